@@ -266,13 +266,16 @@ proc output_of { inst } {
 }
 
 # latest arrival below a load pin, or -1 where clk ends (a test clock mux or a dummy load). a macro clock pin
-# counts 0.25 ns late, so that it is balanced to lead the flops around it by that much.
+# counts 0.25 ns late, so that it is balanced to lead the flops around it by that much. a sink behind a clock
+# inverter sees its active edge as a fall, half a period after the source's rise, so the earlier of the two
+# arrivals is its insertion delay.
 set macro_lead 0.25
 proc latest_below { iterm } {
   global macro_lead
   set output [output_of [$iterm getInst]]
   if { $output eq "sink" } {
-    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+    set pin [get_pins [pin_name $iterm]]
+    set arrival [expr { min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
     if { [[[$iterm getInst] getMaster] isBlock] } {
       set arrival [expr { $arrival + $macro_lead }]
     }
@@ -409,6 +412,26 @@ puts "clock gates padded ahead: [dict size $late_gates]"
 
 balance $root_net [latest_below [lindex [loads_of $root_net] 0]]
 puts "clock padding: $padding buffers"
+
+# the local trees are balanced from their muxes alike. the fe_clk registers that capture on the falling edge
+# sit behind an inverter, about 0.4 ns late at the slow corner, and the port registers of both edges must stay
+# near the domain's mean arrival, so the rising-edge branch is padded to them.
+foreach port {fe_clk spi_sck} {
+  foreach iterm [[pad_net $port] getITerms] {
+    set inst [$iterm getInst]
+    if { ![string match sg13g2_mux2_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set mux_net [[$inst findITerm X] getNet]
+    set target -1
+    foreach load [loads_of $mux_net] {
+      set target [expr { max($target, [latest_below $load]) }]
+    }
+    set before $padding
+    balance $mux_net $target
+    puts "$port padding: [expr { $padding - $before }] buffers to [format %.3f $target] ns"
+  }
+}
 estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -50,5 +50,15 @@ if { $violations > 0 } {
 # the router treats a database read from disk as unrouted and takes every net again (1,329 markers at 30% of
 # the first pass on an unchanged routed database), while in the session that routed it only changed nets are
 # taken again. the routed database is kept in objects/ for reference.
+# if the eco's own routing fails (DRT-0206 on a new hold buffer's net was seen once), the routed database goes
+# on unchanged and the failure is written to the eco summary, so that sign-off judges the routed timing.
 write_db $::env(BUILD)/objects/5_2_drt_routed.odb
-source $::env(FLOW_DIR)/eco.tcl
+if { [catch { source $::env(FLOW_DIR)/eco.tcl } message] } {
+  puts "eco failed: $message"
+  set summary [open $reports/5_3_eco_summary.txt a]
+  puts $summary "eco failed, the routed database goes on unchanged: $message"
+  close $summary
+  if { ![file exists $::env(STAGE_OUTPUT)] } {
+    file copy $::env(BUILD)/objects/5_2_drt_routed.odb $::env(STAGE_OUTPUT)
+  }
+}

@@ -14,14 +14,15 @@ unset_dont_touch $pads
 
 # planned cell area
 # flops are priced at their scan twin, hold padding at the macro inputs and link inputs is added as a fixed
-# area, and the tree and timing repair add 18% on top. see flow/README.rst for the derivation.
+# area, and the tree and timing repair add 13.5% on top, as measured at global route. see flow/README.rst for the
+# derivation.
 set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set hold_padding 12000.0
-set tree_and_repair 0.18
+set tree_and_repair 0.135
 set utilization 0.53
 set aspect 1.2
-set ring [expr { 70 + 70 + 180 + 35 }]
+set ring [expr { 70 + 70 + 7 + 180 + 35 }]
 
 set db [ord::get_db]
 set cell_area 0.0

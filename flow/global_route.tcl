@@ -36,12 +36,38 @@ set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
 set_dont_touch $input_pads
 repair_design -verbose
 unset_dont_touch $input_pads
+# memory data inputs read up to 0.17 ns less hold slack once routed and extracted than on this estimate (the
+# 0.385 ns hold time of the memories at the fast corner meets a clock that arrives late at their pins), so
+# their clock pins get 0.2 ns more hold uncertainty while the repair runs
+set memory_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
+set_clock_uncertainty -hold 0.25 $memory_clock_pins
 if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 } {
   set_dont_touch $input_pads
   # rebuffer chains stay: remove_buffers, as in the clock tree stage, crashed here twice (signal 11 in
   # GlobalRouter::removeNet) once the router held the design's routes
   repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
   unset_dont_touch $input_pads
+}
+unset_clock_uncertainty -hold $memory_clock_pins
+
+# hold in test mode
+# with test_mode high the fe_clk and spi_sck muxes pass clk, so scan shift and capture time the paths between
+# the functional domains as paths of one clock, skewed by the distance between the trees. their hold is
+# repaired here with the muxes switched as in the shift constraints, and the functional view is restored after.
+foreach mux {u_core/u_fe_clk_mux/u_cell u_core/u_spi_clk_mux/u_cell} {
+  unset_disable_timing -from A1 -to X [get_cells $mux]
+  set_disable_timing -from A0 -to X [get_cells $mux]
+}
+set_case_analysis 1 [get_ports test_mode]
+if { [sta::worst_slack -min] < 0 } {
+  set_dont_touch $input_pads
+  repair_timing -hold -hold_margin 0.05 -verbose
+  unset_dont_touch $input_pads
+}
+set_case_analysis 0 [get_ports test_mode]
+foreach mux {u_core/u_fe_clk_mux/u_cell u_core/u_spi_clk_mux/u_cell} {
+  unset_disable_timing -from A0 -to X [get_cells $mux]
+  set_disable_timing -from A1 -to X [get_cells $mux]
 }
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1

@@ -10,6 +10,9 @@ set channel [expr { 150 * $dbu }]
 set halo [expr { 40 * $dbu }]
 set mouth [expr { 60 * $dbu }]
 set keepout 4
+# the memories' Metal1 comes within 0.1 um of their side edges, so two abutted memories break the Metal1
+# spacing (M1.b). the members of a pair stand this far apart, which leaves no row between them.
+set pair_gap [expr { 8 * $dbu }]
 
 # macros by master, in name order
 proc macros_of { block master } {
@@ -62,32 +65,32 @@ proc snap_up { value origin step } {
   return [expr { $origin + (($value - $origin + $step - 1) / $step) * $step }]
 }
 
-# a pair side by side and abutted, from its west edge
-proc place_pair { pair x y side } {
+# a pair side by side, from its west edge
+proc place_pair { pair x y side gap } {
   foreach inst $pair {
     set master [$inst getMaster]
     place_macro -macro_name [$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -orientation [facing $master $side] -exact
-    set x [expr { $x + [$master getWidth] }]
+    set x [expr { $x + [$master getWidth] + $gap }]
   }
 }
 
 # raw bank A at the south edge, pins north, and bank B above it across the raw channel, pins south
 set raw_master [[lindex $raw 0] getMaster]
-set raw_x [expr { $core_right - 2 * [$raw_master getWidth] }]
+set raw_x [expr { $core_right - 2 * [$raw_master getWidth] - $pair_gap }]
 set bank_a_y $core_y
-place_pair [lrange $raw 0 1] $raw_x $bank_a_y north
+place_pair [lrange $raw 0 1] $raw_x $bank_a_y north $pair_gap
 set bank_b_y [snap_up [expr { $bank_a_y + [$raw_master getHeight] + $channel }] $core_y $row_height]
-place_pair [lrange $raw 2 3] $raw_x $bank_b_y south
+place_pair [lrange $raw 2 3] $raw_x $bank_b_y south $pair_gap
 
 # baseline memories at the north edge, pins south, and the frame memories facing them across the post channel
 set base_master [[lindex $base 0] getMaster]
-set base_x [expr { $core_right - 2 * [$base_master getWidth] }]
+set base_x [expr { $core_right - 2 * [$base_master getWidth] - $pair_gap }]
 set base_y [snap_down [expr { $core_top - [$base_master getHeight] }] $core_y $row_height]
-place_pair $base $base_x $base_y south
+place_pair $base $base_x $base_y south $pair_gap
 set frame_master [[lindex $frame 0] getMaster]
 set frame_y [snap_down [expr { $base_y - $channel - [$frame_master getHeight] }] $core_y $row_height]
-place_pair $frame $base_x $frame_y north
+place_pair $frame $base_x $frame_y north $pair_gap
 
 # rows, with a small keep-out on every macro edge
 # the kit has no tap or end-cap cells, so the rows are only cut.
@@ -108,7 +111,7 @@ foreach inst [concat $raw $frame $base] {
 # the channel stays free for the read registers and hold padding.
 set raw_top [expr { $bank_a_y + [$raw_master getHeight] }]
 set frame_top [expr { $frame_y + [$frame_master getHeight] }]
-set frame_right [expr { $base_x + 2 * [$frame_master getWidth] }]
+set frame_right [expr { $base_x + 2 * [$frame_master getWidth] + $pair_gap }]
 foreach {x1 y1 x2 y2} [list \
   $raw_x $raw_top [expr { $raw_x + $mouth }] $bank_b_y \
   [expr { $core_right - $mouth }] $raw_top $core_right $bank_b_y \

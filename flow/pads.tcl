@@ -52,22 +52,25 @@ foreach {supply master} $supply_master {
 }
 
 # pad rows
-# bond pads sit between the seal ring offset and the pad cells, so the rows start 140 um in from the die edge.
+# bond pads sit between the seal ring offset and the pad cells. A 7 um gap is left between a bond pad and its
+# pad cell, because the pad cells' own exit on Metal3 to TopMetal2 is only 3 um long against the kit's
+# recommended 7 um (Pad.fR); the gap is bridged by exit straps when the GDS is sealed.
 set bondpad_size 70
 set sealring_offset 70
+set pad_exit 7
 set pad_height 180
 set pad_width 80
 make_fake_io_site -name IOLibSite -width 1 -height $pad_height
 make_fake_io_site -name IOLibCSite -width $pad_height -height $pad_height
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
-  -offset [expr { $bondpad_size + $sealring_offset }]
+  -offset [expr { $bondpad_size + $sealring_offset + $pad_exit }]
 
 # placement
 # pads stand at least 10 um apart so that an I/O filler always separates two pads, since some supply pads
 # break the kit's rules where they abut.
 set gap 10
 set die [$block getDieArea]
-set row_start [expr { $bondpad_size + $sealring_offset + $pad_height }]
+set row_start [expr { $bondpad_size + $sealring_offset + $pad_exit + $pad_height }]
 set row_length(IO_SOUTH) [expr { [$die dx] / $dbu - 2 * $row_start }]
 set row_length(IO_NORTH) $row_length(IO_SOUTH)
 set row_length(IO_WEST) [expr { [$die dy] / $dbu - 2 * $row_start }]
@@ -119,7 +122,7 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 connect_by_abutment
 
-place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bondpad_size] [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr { -$bondpad_size - $pad_exit }]] [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 remove_io_rows
 
 write_db $::env(STAGE_OUTPUT)
