@@ -123,6 +123,40 @@ global_connect
 connect_by_abutment
 
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr { -$bondpad_size - $pad_exit }]] [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+
+# bond pads on their pad cells' nets, with the ports' terminals on them
+# place_bondpad joins only a bond pad that touches its pad cell's pin, so across the exit gap this is done here.
+set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set bond [$block findInst IO_BOND_[$inst getName]]
+  if { $bond eq "NULL" } {
+    error "[$inst getName] has no bond pad"
+  }
+  set pin pad
+  if { [dict exists $supply_pins [[$inst getMaster] getName]] } {
+    set pin [dict get $supply_pins [[$inst getMaster] getName]]
+  }
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "[$inst getName] has no net on its pin $pin"
+  }
+  set net [$iterm getNet]
+  # the bond pad master has the single pin pad, which findITerm does not return for this cover cell
+  [lindex [$bond getITerms] 0] connect $net
+  foreach bterm [$net getBTerms] {
+    if { [llength [$bterm getBPins]] > 0 } {
+      error "port [$bterm getName] already has a pin"
+    }
+    set box [$bond getBBox]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+  }
+}
 remove_io_rows
 
 write_db $::env(STAGE_OUTPUT)
