@@ -53,8 +53,8 @@ foreach {supply master} $supply_master {
 
 # pad rows
 # bond pads sit between the seal ring offset and the pad cells. A 7 um gap is left between a bond pad and its
-# pad cell, because the pad cells' own exit on Metal3 to TopMetal2 is only 3 um long against the kit's
-# recommended 7 um (Pad.fR); the gap is bridged by exit straps when the GDS is sealed.
+# pad cell and bridged by a strap on Metal2 to TopMetal2, because the pad cells' own exit on Metal3 to
+# TopMetal2 is a 3 um strip ahead of their supply bus, against the kit's recommended 7 um (Pad.fR).
 set bondpad_size 70
 set sealring_offset 70
 set pad_exit 7
@@ -155,6 +155,34 @@ foreach inst [$block getInsts] {
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     $bpin setPlacementStatus FIRM
+  }
+
+  # exit strap across the gap, 1 um into the bond pad and into the pad cell's pin strip on every layer
+  set bond_box [$bond getBBox]
+  set pad_box [$inst getBBox]
+  set overlap $dbu
+  if { [$bond_box yMax] <= [$pad_box yMin] } {
+    set strap [list [$bond_box xMin] [expr { [$bond_box yMax] - $overlap }] [$bond_box xMax] [expr { [$pad_box yMin] + $overlap }]]
+  } elseif { [$bond_box yMin] >= [$pad_box yMax] } {
+    set strap [list [$bond_box xMin] [expr { [$pad_box yMax] - $overlap }] [$bond_box xMax] [expr { [$bond_box yMin] + $overlap }]]
+  } elseif { [$bond_box xMax] <= [$pad_box xMin] } {
+    set strap [list [expr { [$bond_box xMax] - $overlap }] [$bond_box yMin] [expr { [$pad_box xMin] + $overlap }] [$bond_box yMax]]
+  } elseif { [$bond_box xMin] >= [$pad_box xMax] } {
+    set strap [list [expr { [$pad_box xMax] - $overlap }] [$bond_box yMin] [expr { [$bond_box xMin] + $overlap }] [$bond_box yMax]]
+  } else {
+    error "the bond pad of [$inst getName] overlaps its pad cell"
+  }
+  lassign $strap x1 y1 x2 y2
+  if { abs(($x2 - $x1) - ($y2 - $y1)) != (70 - 9) * $dbu } {
+    error "the exit gap of [$inst getName] is not $pad_exit um"
+  }
+  # a pad net carries no routed wire, so it is special and the router leaves it alone
+  if { ![$net isSpecial] } {
+    $net setSpecial
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
   }
 }
 remove_io_rows

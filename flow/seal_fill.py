@@ -78,28 +78,6 @@ for inst in top.each_inst():
     elif macro_pattern.match(name):
         macros += box
         macro_masters.add(inst.cell_index)
-
-# pad exits
-# Each bond pad stands 7 um from its pad cell, and a strap on Metal2 to TopMetal2 bridges the gap, so that the
-# pad metal leaves the bond pad's opening by the kit's recommended 7 um (Pad.fR). The pad cells' own exit, a
-# 3 um strip before their supply bus, is too short for that rule.
-exit_layers = [10, 30, 50, 67, 126, 134]
-bond_pads = [inst for inst in top.each_inst() if inst.cell.name.startswith("bondpad_")]
-pad_cells = [inst for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
-exits = 0
-for inst in pad_cells:
-    strap = db.Box(um(5.0), um(-7.0), um(75.0), 0).transformed(inst.cplx_trans)
-    touching = [bond for bond in bond_pads if bond.bbox().touches(strap) and not bond.bbox().overlaps(strap)]
-    if len(touching) != 1:
-        raise SystemExit(f"seal_fill: {inst.cell.name} at {inst.dbbox()} has {len(touching)} bond pads at its exit")
-    for layer in exit_layers:
-        top.shapes(layout.layer(layer, 0)).insert(strap)
-    pads += db.Region(strap)
-    exits += 1
-if exits == 0 or exits != len(bond_pads):
-    raise SystemExit(f"seal_fill: {exits} pad exits for {len(bond_pads)} bond pads")
-print(f"seal_fill: {exits} pad exits drawn")
-
 cells.merge()
 pads.merge()
 io_fillers.merge()
