@@ -199,9 +199,12 @@ def main():
         else:
             continue
         break
-    if time is None or time < end:
+    # a run that ends itself at the window end stops up to 1 ns before the printed whole nanosecond, and the
+    # window then ends with the dump
+    if time is None or time < end - slack:
         reached = "no time" if time is None else f"{time * tick_ns:.0f} ns"
         sys.exit(f"{args.vcd} ends at {reached}, before the window end at {end_ns:.0f} ns")
+    end = min(end, time)
     if not inside:
         output.write(f"#{start}\n$dumpvars\n")
         output.writelines(f"{value}{code}\n" for code, value in values.items())

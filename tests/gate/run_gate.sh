@@ -21,21 +21,26 @@ fi
 
 # tracing
 # Verilator's SAIF counts time from zero even when the dump starts later, so only VCD is offered.
-# Verilator 5.046 stops with an internal error in V3Localize when this bench is built with tracing, and
-# crashes with -fno-localize, so the traced model is built without optimization (-O0) and runs far slower.
+# Verilator 5.046 stops with an internal error in V3Localize when the pad and clock buffer outputs are traced,
+# at the fork of the bench process that drives their inputs. With gate optimization off (-fno-gate) the build
+# goes through. Yosys names most nets with a leading underscore, which Verilator leaves out of a trace unless
+# --trace-underscore is given.
 case "$dump" in
   "") trace= ; kind=plain ;;
-  *.vcd) trace="--trace-vcd -O0" ; kind=vcd ;;
+  *.vcd) trace="--trace-vcd --trace-underscore -fno-gate" ; kind=vcd ;;
   *) echo "GATE FAIL: $dump is not a .vcd file" ; exit 2 ;;
 esac
 
 # only the netlist's own nets are traced, never the bench or the insides of the cell and memory models
+# scope rules apply in order and the last match wins. the netlist's escaped names may hold dots (group[0].x),
+# which count as levels, so the rule for dut has no level limit.
 cat > "$build/trace.vlt" <<VLT
 \`verilator_config
 tracing_off -file "$build/cells.v"
 tracing_off -file "$kit/sg13g2_sram/verilog/*"
-tracing_off -scope "klang_tfp_tb" -levels 1
 tracing_off -scope "gate_dump"
+tracing_off -scope "klang_tfp_tb"
+tracing_on -scope "klang_tfp_tb.dut"
 VLT
 
 # cell models from the kit's Liberty
@@ -49,7 +54,8 @@ cat "$build/cells.log"
 
 # the model is built again only when an input changed, so that the workloads can share one build
 obj="$build/obj_$kind"
-inputs=$( { echo "$trace $netlist"; cat "$netlist" tb/klang_tfp_tb.sv tests/gate/gate_dump.sv "$build/cells.v"; } \
+inputs=$( { echo "$trace $netlist"
+  cat "$netlist" tb/klang_tfp_tb.sv tests/gate/gate_dump.sv "$build/cells.v" "$build/trace.vlt"; } \
   | sha256sum | cut -d' ' -f1)
 (
   flock 9
@@ -88,7 +94,7 @@ if [ $status -ne 0 ] || grep -q "BENCH FAIL" "$log" || ! grep -q "^BENCH PASS" "
 fi
 [ -n "$dump" ] || exit 0
 
-# the dump, in a run of its own that ends 100 ns after the bench's window
+# the dump, in a run of its own that ends 100 ns after the bench's window or with the bench
 window=$(awk '/^FIGURE window_start_ns/ {start = $3} /^FIGURE window_end_ns/ {end = $3}
   END {if (start != "" && end != "") print start, end}' "$log")
 if [ -n "$window" ]; then
@@ -108,13 +114,24 @@ if [ $status -ne 0 ] || [ ! -s "$dump" ]; then
 fi
 
 # a dump run of the same test takes the same course up to its end
+# the partial-load and idle runs end at the window end themselves, which the bench prints rounded to whole
+# nanoseconds, so their dump may stop up to 1 ns before the printed end.
 if [ -n "$window" ]; then
-  if ! grep -q "^DUMP start_ns $1\$" "$dump_log" || ! grep -q "^DUMP end_ns $(($2 + 100))\$" "$dump_log" \
-    || grep -q "BENCH FAIL" "$dump_log"; then
+  if ! grep -q "^DUMP start_ns $1\$" "$dump_log" || grep -q "BENCH FAIL" "$dump_log" \
+    || { ! grep -q "^DUMP end_ns $(($2 + 100))\$" "$dump_log" && ! grep -q "^BENCH PASS" "$dump_log"; }; then
     echo "GATE FAIL: the dump run of $test did not reach the window end, see $dump_log"
     exit 1
   fi
-  echo "dump $dump, window $window ns, $(du -h "$dump" | cut -f1)"
+  scale=$(head -c 4096 "$dump" | tr '\n' ' ' | sed -n 's/.*\$timescale *\([0-9]*\) *\([munpf]*s\) .*/\1 \2/p')
+  last=$(tail -c 65536 "$dump" | grep '^#[0-9]' | tail -n 1 | tr -d '#')
+  last_ps=$(echo "$scale $last" | awk '{ split("s 1e12 ms 1e9 us 1e6 ns 1e3 ps 1 fs 1e-3", pairs, " ")
+    for (i = 1; i < 12; i += 2) factor[pairs[i]] = pairs[i + 1]
+    if (NF == 3 && ($2 in factor)) printf "%.0f\n", $1 * factor[$2] * $3 }')
+  if [ -z "$last_ps" ] || [ "$last_ps" -lt $((($2 - 1) * 1000)) ]; then
+    echo "GATE FAIL: $dump ends at ${last:-no time} in units of ${scale:-unread timescale}, before the window end"
+    exit 1
+  fi
+  echo "dump $dump, window $window ns, last time $((last_ps / 1000)) ns, $(du -h "$dump" | cut -f1)"
 elif grep -q "BENCH FAIL" "$dump_log" || ! grep -q "^BENCH PASS" "$dump_log"; then
   echo "GATE FAIL: the dump run of $test did not pass, see $dump_log"
   exit 1
