@@ -76,6 +76,41 @@ proc move_gates { net } {
 }
 set root_net [pad_net clk]
 move_gates $root_net
+
+# clock gate enables
+# a gate now stands at the centre of the registers that it clocks, often far from the logic that computes its
+# enable, and a weak driver then loses much on the wire (the decode gate's sg13g2_nand4_1 took 1.3 ns for 500 um
+# at the slow corner, and the gating check missed by 0.86 ns). an enable whose driver stands more than 100 um
+# from its gate gets an sg13g2_buf_8 beside the driver.
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GATE] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [center_of [$driver getInst]] driver_x driver_y
+  lassign [center_of $inst] gate_x gate_y
+  if { abs($driver_x - $gate_x) + abs($driver_y - $gate_y) <= 100 * $dbu } {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list [expr { double($driver_x) / $dbu }] [expr { double($driver_y) / $dbu }]] \
+    -buffer_name gate_enable_$enable_buffers -net_name gate_enable_$enable_buffers
+  incr enable_buffers
+}
+puts "clock gate enable buffers: $enable_buffers"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

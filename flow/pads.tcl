@@ -53,8 +53,8 @@ foreach {supply master} $supply_master {
 
 # pad rows
 # bond pads sit between the seal ring offset and the pad cells. A 7 um gap is left between a bond pad and its
-# pad cell and bridged by a strap on Metal2 to TopMetal2, because the pad cells' own exit on Metal3 to
-# TopMetal2 is a 3 um strip ahead of their supply bus, against the kit's recommended 7 um (Pad.fR).
+# pad cell and bridged by a strap, because the pad cells' own exit on Metal3 to TopMetal2 is a 3 um strip ahead
+# of their supply bus, against the kit's recommended 7 um (Pad.fR).
 set bondpad_size 70
 set sealring_offset 70
 set pad_exit 7
@@ -157,7 +157,7 @@ foreach inst [$block getInsts] {
     $bpin setPlacementStatus FIRM
   }
 
-  # exit strap across the gap, 1 um into the bond pad and into the pad cell's pin strip on every layer
+  # exit strap across the gap, 1 um into the bond pad and into the pad cell's pin strip
   set bond_box [$bond getBBox]
   set pad_box [$inst getBBox]
   set overlap $dbu
@@ -176,12 +176,15 @@ foreach inst [$block getInsts] {
   if { abs(($x2 - $x1) - ($y2 - $y1)) != (70 - 9) * $dbu } {
     error "the exit gap of [$inst getName] is not $pad_exit um"
   }
-  # a pad net carries no routed wire, so it is special and the router leaves it alone
+  # a signal pad's net carries no routed wire, so it is special and the router leaves it alone. its strap
+  # stays on Metal2 to Metal5, the signal layers, and the top metals of its bond pad then have no exit at all.
+  set strap_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
   if { ![$net isSpecial] } {
     $net setSpecial
+    set strap_layers {Metal2 Metal3 Metal4 Metal5}
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  foreach layer $strap_layers {
     odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
   }
 }

@@ -2,6 +2,11 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# register arrays
+# map each array word by word, because synth would join its words into wide rows named by row index
+# (sums[1] held words 8 to 15), and those flip-flops no longer match the RTL's words.
+memory -nowiden
+
 # coarse synthesis, every module kept for the per-unit breakdown
 synth -run :fine
 keep_hierarchy
