@@ -47,5 +47,7 @@ Known at the freeze and not changed in the RTL
   check missed by 0.689 ns after the tree (r07). The clock tree stage now pads such a gate ahead instead of
   behind, which moves its clock pin later by the padding (-0.302 ns after the tree on the same placement).
 - The ``idle`` run ends at cycle 53,553, over the requirements' 50,000: the learn capture takes about 12,560
-  cycles before its 40,000-cycle window can start. Only a faster learn path (for example 64 decode columns) would
-  bring it under.
+  cycles before its 40,000-cycle window can start. A later count with monitors in a copy of the bench placed the
+  time in post-processing: the learn strobe at cycle 553, the last link value at 5,506, the first frame half at
+  7,599 and 64 rows at 86 cycles each until the baseline is valid at 13,108. A build with 64 decode columns
+  reached the same cycle, so only shorter learn rows in the RTL would bring the run under 50,000.
