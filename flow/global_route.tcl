@@ -46,9 +46,9 @@ if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 } {
   # rebuffer chains stay: remove_buffers, as in the clock tree stage, crashed here twice (signal 11 in
   # GlobalRouter::removeNet) once the router held the design's routes
   repair_timing -setup -repair_tns 100 -verbose
-  # a memory input whose hold buffer would break its setup is left after 300 iterations; without the bound
+  # a memory input whose hold buffer would break its setup is left after 300 passes; without the bound
   # the repair ran on without progress (r09: stuck at -0.087 ns on one address pin after iteration 270)
-  repair_timing -hold -hold_margin 0.05 -max_iterations 300 -verbose
+  repair_timing -hold -hold_margin 0.05 -max_passes 300 -verbose
   unset_dont_touch $input_pads
 }
 unset_clock_uncertainty -hold $memory_clock_pins
@@ -64,7 +64,7 @@ foreach mux {u_core/u_fe_clk_mux/u_cell u_core/u_spi_clk_mux/u_cell} {
 set_case_analysis 1 [get_ports test_mode]
 if { [sta::worst_slack -min] < 0 } {
   set_dont_touch $input_pads
-  repair_timing -hold -hold_margin 0.05 -max_iterations 300 -verbose
+  repair_timing -hold -hold_margin 0.05 -max_passes 300 -verbose
   unset_dont_touch $input_pads
 }
 set_case_analysis 0 [get_ports test_mode]
