@@ -136,6 +136,10 @@ output_ns = [0.0, 10.0]
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# the I/O supply runs only in the pad ring and has no block pin; it is fed at the exit straps of its four
+# IOVDD and four IOVSS bond pads, whose centres the pad stage places here for the committed floorplan
+sources.IOVDD = [["TopMetal2", 2858.50, 1622.00], ["TopMetal2", 1971.00, 2360.50], ["TopMetal2", 143.50, 1637.00], ["TopMetal2", 1971.00, 143.50]]
+sources.IOVSS = [["TopMetal2", 2858.50, 1992.00], ["TopMetal2", 2440.00, 2360.50], ["TopMetal2", 143.50, 1992.00], ["TopMetal2", 2440.00, 143.50]]
 
 [[allow]]
 what = "latch"
