@@ -416,12 +416,19 @@ foreach net [$block getNets] {
       incr y $load_y
     }
     set location [list [expr { double($x) / [llength $group] / $dbu }] [expr { double($y) / [llength $group] / $dbu }]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap load $group { pin_name $load }]] \
+    # each pin is found by its exact name: get_pins matches none of a list of names that hold an escaped
+    # slash (clkbuf_4_6__f_u_core\/spi_sck_int_regs/A), which left seven branch roots at 32 loads in r08
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { sta::find_pin [pin_name $load] }] \
       -location $location -buffer_name clk_split_$splits -net_name clk_split_$splits
     incr splits
   }
 }
 puts "clock fanout splits: $splits buffers"
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [llength [loads_of $net]] > 8 } {
+    error "clock net [$net getName] still drives [llength [loads_of $net]] pins after the split"
+  }
+}
 if { $splits > 0 } {
   foreach net [$block getNets] {
     if { [string match clk_split_* [$net getName]] } {

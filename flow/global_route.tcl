@@ -33,8 +33,10 @@ timing_summary $reports/5_1_grt_summary.txt "global route"
 # the resizer reroutes the nets that it changes itself while the parasitics come from global routing, so only
 # the legalization after all repairs is wrapped in an incremental route
 set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
+# slew and capacitance are repaired 20% inside their limits, because the routed extraction of r08 read up to
+# 17% more slew (2.927 ns against 2.507 at the slow corner) and 20% more load than this estimate
 set_dont_touch $input_pads
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_touch $input_pads
 # memory data inputs read up to 0.17 ns less hold slack once routed and extracted than on this estimate (the
 # 0.385 ns hold time of the memories at the fast corner meets a clock that arrives late at their pins), so
