@@ -301,16 +301,22 @@ proc output_of { inst } {
 }
 
 # latest arrival below a load pin, or -1 where clk ends (a test clock mux or a dummy load). a macro clock pin
-# counts 0.25 ns late, so that it is balanced to lead the flops around it by that much. a sink behind a clock
-# inverter sees its active edge as a fall, half a period after the source's rise, so the earlier of the two
-# arrivals is its insertion delay.
+# counts 0.25 ns late, so that it is balanced to lead the flops around it by that much. a register behind a
+# clock inverter takes its rising clock edge from the source's falling edge, half a period later, so its rise
+# arrival comes after its fall arrival and its insertion delay is the rise arrival less half the period. its
+# fall arrival, through the source's rising edge, read 0.73 ns earlier at the slow corner in r08 and left the
+# fe_clk port registers 0.634 ns apart in sign-off.
 set macro_lead 0.25
 proc latest_below { iterm } {
   global macro_lead
   set output [output_of [$iterm getInst]]
   if { $output eq "sink" } {
     set pin [get_pins [pin_name $iterm]]
-    set arrival [expr { min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival > [get_property $pin arrival_max_fall] } {
+      set period [get_property [lindex [get_property $pin clocks] 0] period]
+      set arrival [expr { $arrival - $period / 2.0 }]
+    }
     if { [[[$iterm getInst] getMaster] isBlock] } {
       set arrival [expr { $arrival + $macro_lead }]
     }
@@ -456,7 +462,7 @@ balance $root_net [latest_below [lindex [loads_of $root_net] 0]]
 puts "clock padding: $padding buffers"
 
 # the local trees are balanced from their muxes alike. the fe_clk registers that capture on the falling edge
-# sit behind an inverter, about 0.4 ns late at the slow corner, and the port registers of both edges must stay
+# sit behind an inverter, about 1.1 ns late at the slow corner, and the port registers of both edges must stay
 # near the domain's mean arrival, so the rising-edge branch is padded to them.
 foreach port {fe_clk spi_sck} {
   foreach iterm [[pad_net $port] getITerms] {
