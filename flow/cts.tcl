@@ -446,15 +446,6 @@ if { $splits > 0 } {
   estimate_parasitics -placement
 }
 
-# long clock wires
-# some leaf nets of scattered registers spread over 140 x 360 um (u_baseline base_last_learn in r08), and 14
-# clock pins came out over sign-off's 150 ps at the typical corner, so clock wires longer than 150 um get a
-# buffer ahead of the balance.
-repair_clock_nets -max_wire_length 150
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-estimate_parasitics -placement
-
 # gates whose enable misses its gating check before the balance
 set late_gates [dict create]
 foreach inst [$block getInsts] {
