@@ -127,7 +127,9 @@ place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr { -$bondpad_size - $pa
 # bond pads on their pad cells' nets, with the ports' terminals on them
 # place_bondpad joins only a bond pad that touches its pad cell's pin, so across the exit gap this is done here.
 set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
-set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+# a port's pin lies on the bond pad's Metal5, the top signal layer, since sign-off holds every signal and
+# port to Metal5 and counted the 38 pins on TopMetal2 as nets above it (r08)
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
     continue
@@ -153,7 +155,7 @@ foreach inst [$block getInsts] {
     }
     set box [$bond getBBox]
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     $bpin setPlacementStatus FIRM
   }
 
