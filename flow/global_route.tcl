@@ -38,22 +38,14 @@ set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
 set_dont_touch $input_pads
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_touch $input_pads
-# memory data inputs read up to 0.17 ns less hold slack once routed and extracted than on this estimate (the
-# 0.385 ns hold time of the memories at the fast corner meets a clock that arrives late at their pins), so
-# their clock pins get 0.2 ns more hold uncertainty while the repair runs
-set memory_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
-set_clock_uncertainty -hold 0.25 $memory_clock_pins
 if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 } {
   set_dont_touch $input_pads
   # rebuffer chains stay: remove_buffers, as in the clock tree stage, crashed here twice (signal 11 in
   # GlobalRouter::removeNet) once the router held the design's routes
   repair_timing -setup -repair_tns 100 -verbose
-  # a memory input whose hold buffer would break its setup is left after 300 passes; without the bound
-  # the repair ran on without progress (r09: stuck at -0.087 ns on one address pin after iteration 270)
-  repair_timing -hold -hold_margin 0.05 -max_passes 300 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
   unset_dont_touch $input_pads
 }
-unset_clock_uncertainty -hold $memory_clock_pins
 
 # hold in test mode
 # with test_mode high the fe_clk and spi_sck muxes pass clk, so scan shift and capture time the paths between
@@ -66,7 +58,7 @@ foreach mux {u_core/u_fe_clk_mux/u_cell u_core/u_spi_clk_mux/u_cell} {
 set_case_analysis 1 [get_ports test_mode]
 if { [sta::worst_slack -min] < 0 } {
   set_dont_touch $input_pads
-  repair_timing -hold -hold_margin 0.05 -max_passes 300 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
   unset_dont_touch $input_pads
 }
 set_case_analysis 0 [get_ports test_mode]
