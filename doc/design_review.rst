@@ -86,39 +86,41 @@ First review
        18.4% of full load against 15%.
      - Full load uses an 8 x 1 sweep (5,529 cycles); always-on logic is held to 3% of full-load power; ``reg_file``,
        ``irq_ctrl`` and ``frame_seq`` are gated.
-     - clock-gating share on the first routed database: 9,546 of 9,688 flip-flops (98.5%) behind a gate
-       (``make reports``, r05). Power of the three workloads on the final netlist: the project's report is
-       written (``flow/power_report.tcl``) and sign-off's own full-load run gave 26.18 mW (r05); the ratios are
-       open
+     - ``make reports`` on gate-level dumps of the three bench runs, final netlist of r08 with extracted
+       parasitics: 9,546 of 9,688 flip-flops (98.5%) behind a gate; standard cells 24.839 mW at full load, 10.328
+       mW (41.6%) at partial load, 6.040 mW (24.3%, above the 18% target) in idle; memories 0.998 mW at full
+       load and 0.052 mW (5.2%) in idle. The idle miss is open: of the 6.040 mW, the clock network takes 3.530 and
+       the flip-flops 1.903 mW; the split by unit has not been made
    * - R11
      - high
      - The farthest sinks are 3.6 mm from the clock pad and the fanout limit of 8 adds buffer levels: 3.9 to 4.3
        ns of insertion with a stock tree.
      - A scripted trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 at double width, taps per unit, branches below
        the taps; budget 3.0 ns.
-     - ``flow/clock_report.tcl`` on the first routed database, extracted and scaled by corner (r05): insertion
-       3.483, 2.215 and 1.499 ns, skew 0.471, 0.334 and 0.267 ns at the slow, typical and fast corners
+     - ``flow/clock_report.tcl``, extracted and scaled by corner: insertion 3.442, 2.141 and 1.428 ns, skew
+       0.586, 0.362 and 0.256 ns at the slow, typical and fast corners (r08; 3.483 and 0.471 ns slow in r05)
    * - R12
      - medium
      - Rotated frame memories turn their Metal4 supply pins parallel to the Metal5 straps, so they never reach the
        grid; the decode region overlapped raw bank B.
      - No macro is rotated; the frame memories face the baseline memories across a post channel; regions redrawn.
-     - floorplan check in CI (82 checks, and a turned memory that must fail); sign-off's grid and macros
-       checks pass on the first routed database (r05)
+     - floorplan check in CI (82 checks, and a turned memory that must fail); sign-off's macros check passes
+       (r05, r08), and its grid check passes for VDD and VSS (r08)
    * - R13
      - medium
      - The input pad's falling arc (0.68 ns) against the data's rising arc (0.13 ns) fails hold at the
        falling-edge link capture with any ``fe_clk`` tree over about 0.3 ns.
      - One buffer after the pad and about 0.6 ns of delay cells on ``fe_data`` and ``fe_frame``.
-     - ``flow/hold_report.tcl`` on the first routed database (r05): worst hold from ``fe_data`` and
-       ``fe_frame`` to the capture registers +0.309 ns at the slow and +0.696 ns at the fast corner
+     - ``flow/hold_report.tcl``: worst hold from ``fe_data`` and ``fe_frame`` to the capture registers +0.087
+       ns at the slow and +0.565 ns at the fast corner (r08, with the ``fe_clk`` tree balanced from its mux;
+       +0.309 and +0.696 ns in r05)
    * - R14
      - medium
      - SRAM data and mask hold is up to 1.05 ns at the slow corner, so about 1,250 macro inputs need padding, and
        the soft-blocked channels leave no room for it.
      - A 0.2 to 0.3 ns macro clock lead, padding ahead of fan-out, and the middle of the channels left free.
-     - ``flow/hold_report.tcl`` on the first routed database (r05): memory input pins +0.083 ns at the slow
-       corner; -0.093 ns at the fast corner with 13 of 2,104 pins missing, which the timing ECO is to repair
+     - ``flow/hold_report.tcl``: memory input pins +0.413 ns at the slow and +0.076 ns at the fast corner, none
+       of 2,104 missing (r08; -0.093 ns at the fast corner in r05)
 
 Second review
 -------------

@@ -90,9 +90,37 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna
      - 
+   * - r08
+     - 6785c43 (RTL), 2509a57 (flow)
+     - GDS with seal ring and fill; whole sign-off with ``--record``
+     - met in every mode (sign-off)
+     - 0
+     - met in every mode; memory inputs +0.076 fast
+     - 0
+     - 0 router, 0 antenna; routing rules clean; DRC clean in every part that ended (extra part 0 running); LVS pass
+     - 2,151,491 um² with memories, 53.18%
+   * - r09
+     - 6785c43 (RTL), 622d6b7 to cccfc01 (flow)
+     - global route, stopped
+     - -0.005 after the tree
+     - -0.005
+     - 
+     - 0
+     - 
+     - 
+   * - r10
+     - 6785c43 (RTL), 4f8be81 (flow)
+     - started; see the r08 record
+     - -0.005 after the tree
+     - -0.005
+     - 
+     - 
+     - 
+     - 
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
 first pass through routing). ``r05_first_route_and_signoff.rst`` (the first full route and
 the first sign-off pass), ``r06_rtl_freeze.rst`` (the RTL freeze), ``r07_whole_signoff.rst`` (the whole sign-off run
-and the next flow run).
+and the next flow run), ``r08_pad_exits_and_closure.rst`` (the floorplan at 53%, pad exits, timing closure and
+the whole sign-off run of ``runs/signoff.csv``, with runs r09 and r10).

@@ -5,34 +5,37 @@ lines, in IHP SG13G2. It takes the integrated sense values of each Hadamard-code
 from the sense front end, decodes them into a mutual-capacitance image, removes display noise, tracks a per-node
 baseline, finds up to ten touches and reports them over SPI. It also sequences the front end's symbols and picks
 the drive frequency from listen captures. The die is one flat level, `klang_tfp`: a 58-pad ring, a 120 MHz core
-clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,008 x 2,509.6 um.
+clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,504.5 um.
 
 ![routed design, cells coloured by unit](runs/routed.png)
 
-The picture is the routed database of run r05: raw memories at the south edge, frame and baseline memories at
+The picture is the routed database of run r08: raw memories at the south edge, frame and baseline memories at
 the north edge, `segment` (blue) west, the decode array (red) between the memory pairs, `reg_file` (purple) in
 the north-west corner.
 
 ## Status
 
-The design has been taken through every stage to a sealed and filled GDS, and sign-off has judged it in
-`func`, `shift` and `bist` in every group (runs r05 and r07); the whole run of r07 had not ended, with one part
-of the DRC deck and the project checks after it still to come. It is not signed off: the misses stand in
-`signoff/pending` with their figures. The RTL is frozen at commit 6785c43 (runs/r06). The figures below are those of the first
-routed database (run r05: RTL of 6785c43, stage scripts of 9ec3521) unless a row names another run.
+The design is not signed off. The figures below come from run r08 (runs/r08_pad_exits_and_closure.rst): RTL of
+6785c43 (frozen, runs/r06), the flow of 2509a57, and a whole `signoff run signoff/klang_tfp.toml -j 8 --record`
+with the configuration of that commit. That run had not ended when this state was committed (one part of the
+DRC deck was left), so `runs/signoff.csv` is not written yet and the figures are its per-check lines. Setup and
+hold meet in every mode at every corner and LVS passes; the misses stand in `signoff/pending`. Commits after 2509a57 change
+synthesis, the pad stage, the clock tree stage and global route for the misses of r08 (see Open); run r10 was
+started with them and had not been judged when this state was committed.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles | bench `+test=full_load`, 5c90c9a |
-| setup at the slow corner | -0.921 ns, TNS -11.71 ns over 24 endpoints (decode broadcast) | sign-off, r05 |
-| hold at the slow and fast corners | slow +0.083 ns; fast -0.093 ns at 15 memory inputs; shift mode -0.513 ns | sign-off, r05 and r07 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.483 / 0.471 ns slow, 2.215 / 0.334 typical, 1.499 / 0.267 fast | `flow/clock_report.tcl`, r05 |
-| idle standard-cell power at most 18% of full load, partial load at most 45% | not measured: the gate-level dumps of the three workloads are open | open |
-| at least 90% of flip-flops behind clock gates | 98.5% (9,546 of 9,688) | `flow/gating_report.tcl`, r05 |
-| SRAM idle power at most 15% of full load | not measured (as above) | open |
-| static IR drop at most 2% at 1.25 x full-load power (the specification's limit 1.6% at full load) | sign-off at full load: 0.141% (1.70 mV, 26.18 mW) | sign-off, r05 |
-| core utilization 53%, die 1.2:1 | 51.7% final (cells 1,076,146 um², memories 1,062,245 um², core 4,134,314 um²); die 3,008 x 2,509.6 um (1.199) | `flow/utilization_report.tcl`, r05 |
-| DRC and LVS without waivers | LVS passes (26 items). DRC fails: 402 M1.b between abutted memories, 56,813 minimum-area markers from a stream written after extraction, 765 recommended pad exit lengths and 5 others; density clean | sign-off, r07 |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles | bench `+test=full_load`, sign-off r08 |
+| setup at the slow corner | met in `func`, `shift` and `bist` at every corner | sign-off, r08 |
+| hold at the slow and fast corners | met in every mode at every corner; memory inputs +0.076 ns, link inputs +0.087 ns at their worst corner | sign-off and `flow/hold_report.tcl`, r08 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.442 / 0.586 ns slow, 2.141 / 0.362 typical, 1.428 / 0.256 fast | `flow/clock_report.tcl`, r08 |
+| idle standard-cell power at most 18% of full load | 24.3% (6.040 of 24.839 mW): miss | `flow/power_report.tcl` on gate-level dumps, r08 |
+| partial-load standard-cell power at most 45% of full load | 41.6% (10.328 of 24.839 mW) | as above, r08 |
+| at least 90% of flip-flops behind clock gates | 98.5% (9,546 of 9,688) | `flow/gating_report.tcl`, r08 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 0.998 mW) | `flow/power_report.tcl`, r08 |
+| static IR drop at most 2% at 1.25 x full-load power (the specification's limit 1.6% at full load) | own script 0.141% VDD at full load, 0.176% at 1.25 times; sign-off ir passes | r08 |
+| core utilization 53%, die 1.2:1 | 53.18% (cells 1,089,246 um², memories 1,062,245 um², core 4,045,531 um²); die 3,001.6 x 2,504.5 um (1.198) | `flow/utilization_report.tcl`, r08 |
+| DRC and LVS without waivers | LVS passes (26 items); DRC: every part of the kit's deck that ended finds nothing (density, front end, back end, wells, extra parts 1 to 5); extra part 0 was still running when this state was committed | sign-off, r08 |
 
 ## Repository
 
@@ -77,48 +80,49 @@ folder elsewhere, and every stage reruns when the content of its inputs changes.
 
 ## Closed
 
+- Timing: setup, hold, recovery and removal meet in `func`, `shift` and `bist` at the slow, typical and fast
+  corners on extracted parasitics with 5% OCV (sign-off, r08). The flow repairs every stage on sign-off's
+  corner parasitics, repairs hold in test mode with the clock muxes switched, and closes the last misses by an
+  in-session ECO on the routed database (two cells resized in r08).
 - Scan: four chains of 2,422 flip-flops from `scan_in[3:0]` to `scan_out[3:0]` with four lockup latches,
   stitched after placement by domain, edge and location; none ends on a synchronizer's first stage. The scan
-  shift simulation passes on all four chains of the routed netlist.
-- Clock trees as planned, with insertion and skew within 3.5 and 0.6 ns at every corner (r05). The memory
-  clock pins lead their read registers by 0.185 to 0.275 ns at the slow corner, six of 24 pins under the
-  planned 0.2 ns.
-- Crossings, structure, equivalence, gate-level bench from random starts, grid, placement, antenna, power and
-  IR pass in sign-off (r05).
-- Coverage 99.49% of lines and 98.65% of branches, in CI; mutants 27 of 30 and 16 of 20.
+  shift simulation passes on all four chains of the final netlist (r08).
+- Clock trees as planned, with insertion and skew within 3.5 and 0.6 ns at every corner (r08).
+- Floorplan: 53.18% utilization, memory pairs 8 um apart, pad exit straps of 7 um on Metal2 to TopMetal2; the
+  back-end, well and density parts of the kit's DRC deck find nothing (r08).
+- LVS, crossings, structure, equivalence, gate-level bench from random starts, placement, macros, routing rules,
+  antenna, power and IR pass in sign-off (r08); the grid check passes on the r08 database with the committed
+  configuration (58ceea5), which names the I/O supply's bond pads as its feed points.
+- Power ratios measured on gate-level dumps of the three bench runs (Verilator with `-fno-gate`, 14 minutes for
+  all three): partial load 41.6% and SRAM idle 5.2% meet their targets; the gating share is 98.5%.
+- Coverage 99.49% of lines and 98.65% of branches, in CI; mutants pass.
 - The four-state run and the BIST run on the final netlist pass.
 
 ## Open
 
-The pending list `signoff/pending` gives each sign-off miss with its figure. In short:
+The pending list `signoff/pending` gives each sign-off miss of r08 with its figure. In short:
 
-- Setup at the slow corner (-0.921 ns in r05, on the decode broadcast and the decode unit's clock gate enable),
-  hold at 15 memory inputs at the fast corner, and hold in shift mode on paths between the functional clock
-  domains, which the flow does not repair. Run r07's flow (every stage on sign-off's corner parasitics, gates
-  padded ahead, `repair_design` after the tree and at global route) routed with no setup miss at the slow corner
-  and a hold miss of 0.106 ns at the fast corner on its own scaled extraction. Its timing ECO, run in the routing
-  session, repaired the hold but the router's connectivity check failed on a new hold buffer's net (DRT-0206), so
-  the stage stopped before the final stage and sign-off.
-- Electrical: slew, capacitance and fanout misses inside the core (r05, before the repairs above).
-- Clocks: the `fe_clk` port registers spread by 0.734 ns (limit 0.6), and seven clock pins over 150 ps at the
-  typical corner.
-- Routing: the first final database was written after extraction, which dropped the router's patches
-  (minimum-area markers); fixed in the flow, not yet in a signed-off run. The bond pads' TopMetal2 shapes count as
-  nets above Metal5 in sign-off's routing check.
-- DRC: the abutted memory pairs leave 0.12 um between their Metal1 edges (rule M1.b, 0.18 um), so the memory
-  stage must leave a gap; the recommended metal exit lengths at the pads (Pad.fR), four N-well spacing markers
-  and one Metal2 spacing marker are not yet examined. Not every part of the DRC deck had finished when r07 was
-  recorded.
-- `rtl`: 407 registers, all bits of multi-dimensional arrays, are reported as differing from the RTL while the
-  netlist proves equal to synthesis and passes the bench.
-- `runs/signoff.csv` is not written yet: the whole run with `--record` (r07) was still in the first extra part
-  of the DRC deck when this state was committed, so it gave no verdict.
-- Utilization is 51.7% against the 53% fixed at RTL freeze: the tree and repairs added 12.9% where 18% was
-  planned.
-- Power ratios of the three workloads and the SRAM idle ratio: the scripts exist, the gate-level dumps of the
-  workloads were not finished.
-- The `idle` run ends at cycle 53,553, over the requirements' 50,000, because the learn capture takes about
-  12,560 cycles before the 40,000-cycle window.
+- Electrical: 43 slew and 9 capacitance misses at the slow corner and 8 memory BIST enable pins over the
+  memories' slew limit at the typical corner, because global route repaired on an estimate that read up to 17%
+  less slew than the routed extraction; seven clock branch roots drive 32 buffers because the tree stage's split
+  did not find pins whose names hold an escaped slash. Both are fixed in later commits (a5e7ef0), not yet judged.
+- Clocks: the `fe_clk` port registers stand 0.634 ns from their mean (limit 0.6), because the balance took the
+  falling-edge registers' fall arrival (fixed in 2e7ab7a, not yet judged); 14 clock pins over 150 ps at the
+  typical corner on long leaf nets.
+- Routing: the ports' pins lay on the bond pads' TopMetal2, which the check counts as nets above Metal5; they
+  now lie on Metal5 (5c13bc9, not yet run).
+- `rtl`: 407 registers of register arrays that synthesis had joined into wide rows named by row; arrays are now
+  mapped word by word (622d6b7), which passed the check on a trial synthesis.
+- DRC: extra part 0 of the kit's deck (front-end rules, run on one thread over the flat die) had not ended when
+  this state was committed, so the recorded run has no DRC verdict yet; every other part finds nothing.
+- Idle standard-cell power is 24.3% of full load against 18%; the clock network takes 3.53 mW and the flip-flops
+  1.90 mW of the 6.04 mW, and the split by unit has not been made.
+- The memory clock lead is 0.194 to 0.279 ns at the slow corner (four pins of `u_raw1` under 0.2 ns) and shrinks
+  with the corner.
+- The `idle` run ends at cycle 53,553, over the requirements' 50,000: post-processing of the learn capture sets
+  the baseline valid at cycle 13,108, so a 40,000-cycle window after it cannot end before 53,108 without an RTL
+  change.
+- Run r10 holds every fix above; its database had not been judged when this state was committed.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
@@ -127,5 +131,5 @@ The pending list `signoff/pending` gives each sign-off miss with its figure. In 
   that `baseline`'s covers, and a `noise_hop` energy bit that is overwritten before it is read.
 - Cases that the pins cannot reach: a failing memory BIST (the kit's models hold no fault), an SPI access in the
   first core cycle after a soft reset (a request needs at least 8 SPI bits, the reset lasts 4 cycles).
-- No locked limit was found to misstate the requirements; the routing check's count of the bond pads is listed
-  as a tool matter.
+- No locked limit was found to misstate the requirements. The routing check's count of the port pins, listed
+  before as a matter of the tool, was the layout's.
