@@ -89,8 +89,9 @@ First review
      - ``make reports`` on gate-level dumps of the three bench runs, final netlist of r08 with extracted
        parasitics: 9,546 of 9,688 flip-flops (98.5%) behind a gate; standard cells 24.839 mW at full load, 10.328
        mW (41.6%) at partial load, 6.040 mW (24.3%, above the 18% target) in idle; memories 0.998 mW at full
-       load and 0.052 mW (5.2%) in idle. The idle miss is open: of the 6.040 mW, the clock network takes 3.530 and
-       the flip-flops 1.903 mW; the split by unit has not been made
+       load and 0.052 mW (5.2%) in idle. The idle miss is open: by unit the top-level clock tree takes 3.025 mW in
+       idle, 4.082 mW at partial load and 7.713 mW at full load, about 2.2 mW of it on branches that run
+       whatever the load (``flow/unit_power_report.tcl``)
    * - R11
      - high
      - The farthest sinks are 3.6 mm from the clock pad and the fanout limit of 8 adds buffer levels: 3.9 to 4.3

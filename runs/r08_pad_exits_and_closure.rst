@@ -133,6 +133,10 @@ Own checks on the r08 database
    * - power, gate-level dumps of the three bench runs
      - full load 24.839 mW cells, 0.998 mW memories; partial load 10.328 mW (41.6%: pass); idle 6.040 mW
        (24.3% against 18%: fail); memories in idle 0.052 mW (5.2% against 15%: pass)
+   * - power by unit (``flow/unit_power_report.tcl``)
+     - top-level clock tree 7.713, 4.082 and 3.025 mW at full load, partial load and idle; decode array
+       7.982, 2.776 and 1.160 mW; ``row_noise`` 3.375, 1.173 and 0.488 mW. A line through the clock tree's
+       three figures against the captures per window leaves about 2.2 mW that runs whatever the load
    * - static drop (own script, pads as sources)
      - full load 0.141% VDD, 0.091% VSS; 0.176% at 1.25 times the power
    * - scan shift on the final netlist

@@ -115,8 +115,10 @@ The pending list `signoff/pending` gives each sign-off miss of r08 with its figu
   mapped word by word (622d6b7), which passed the check on a trial synthesis.
 - DRC: extra part 0 of the kit's deck (front-end rules, run on one thread over the flat die) had not ended when
   this state was committed, so the recorded run has no DRC verdict yet; every other part finds nothing.
-- Idle standard-cell power is 24.3% of full load against 18%; the clock network takes 3.53 mW and the flip-flops
-  1.90 mW of the 6.04 mW, and the split by unit has not been made.
+- Idle standard-cell power is 24.3% of full load against 18%. By unit (`flow/unit_power_report.tcl`) the
+  top-level clock tree takes 3.03 mW in idle, 4.08 mW at partial load and 7.71 mW at full load, which puts about
+  2.2 mW of it on branches that run whatever the load; the decode array's 1.16 mW in idle is 14.5% of its
+  full-load figure, in step with its captures.
 - The memory clock lead is 0.194 to 0.279 ns at the slow corner (four pins of `u_raw1` under 0.2 ns) and shrinks
   with the corner.
 - The `idle` run ends at cycle 53,553, over the requirements' 50,000: post-processing of the learn capture sets
