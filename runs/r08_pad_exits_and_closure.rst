@@ -106,9 +106,16 @@ DRC
 ---
 
 The kit's deck ran in parts on the sealed and filled GDS, recommended rules included. Density, front end, back
-end, wells and extra parts 1 to 5 found nothing: the Pad.fR, M1.b, M2.b and NW.b1 markers of r05 are gone.
-Extra part 0 (181 front-end rules on one thread over the flat die) was still running after 80 minutes when this
-record was written.
+end, wells and all six extra parts found nothing: the Pad.fR, M1.b, M2.b and NW.b1 markers of r05 are gone. The
+last part (181 front-end rules on one thread over the flat die) ended 9,851 s after the run's start, and the
+run's only DRC item that failed was the pending row with nothing left under it.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 9851 s
+           fail pending/*: nothing fails under the pending row klang_tfp:drc:*: remove the row
+   SIGNOFF FAIL klang_tfp (not signed off): 22 passed; failed: grid, routing, drc, slack; open: rtl, clocks, electrical
+   figures: ... power_mw=26.364 period_ns=8.333 setup_slack_ns=0 hold_slack_ns=0.014066 timed_endpoints=68497
 
 Own checks on the r08 database
 ------------------------------

@@ -95,9 +95,9 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - GDS with seal ring and fill; whole sign-off with ``--record``
      - met in every mode (sign-off)
      - 0
-     - met in every mode; memory inputs +0.076 fast
+     - +0.014 (sign-off, every mode)
      - 0
-     - 0 router, 0 antenna; routing rules clean; DRC clean in every part that ended (extra part 0 running); LVS pass
+     - 0 router, 0 antenna; routing rules clean; DRC clean in every part; LVS pass
      - 2,151,491 um² with memories, 53.18%
    * - r09
      - 6785c43 (RTL), 622d6b7 to cccfc01 (flow)

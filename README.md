@@ -17,9 +17,11 @@ the north-west corner.
 
 The design is not signed off. The figures below come from run r08 (runs/r08_pad_exits_and_closure.rst): RTL of
 6785c43 (frozen, runs/r06), the flow of 2509a57, and a whole `signoff run signoff/klang_tfp.toml -j 8 --record`
-with the configuration of that commit. That run had not ended when this state was committed (one part of the
-DRC deck was left), so `runs/signoff.csv` is not written yet and the figures are its per-check lines. Setup and
-hold meet in every mode at every corner and LVS passes; the misses stand in `signoff/pending`. Commits after 2509a57 change
+with the configuration of that commit, whose figures are in `runs/signoff.csv`. Its verdict was SIGNOFF FAIL:
+setup and hold meet in every mode at every corner, DRC and LVS pass without waivers, and the checks that failed
+were the I/O supply's feed points (grid), the port pins above Metal5 (routing), and pending rows that had nothing
+left under them (slack, routing rules, DRC); rtl, clocks and electrical stayed open. The misses stand in
+`signoff/pending`. Commits after 2509a57 change
 synthesis, the pad stage, the clock tree stage and global route for the misses of r08 (see Open); run r10 was
 started with them and had not been judged when this state was committed.
 
@@ -35,7 +37,7 @@ started with them and had not been judged when this state was committed.
 | SRAM idle power at most 15% of full load | 5.2% (0.052 of 0.998 mW) | `flow/power_report.tcl`, r08 |
 | static IR drop at most 2% at 1.25 x full-load power (the specification's limit 1.6% at full load) | own script 0.141% VDD at full load, 0.176% at 1.25 times; sign-off ir passes | r08 |
 | core utilization 53%, die 1.2:1 | 53.18% (cells 1,089,246 um², memories 1,062,245 um², core 4,045,531 um²); die 3,001.6 x 2,504.5 um (1.198) | `flow/utilization_report.tcl`, r08 |
-| DRC and LVS without waivers | LVS passes (26 items); DRC: every part of the kit's deck that ended finds nothing (density, front end, back end, wells, extra parts 1 to 5); extra part 0 was still running when this state was committed | sign-off, r08 |
+| DRC and LVS without waivers | LVS passes (26 items); DRC passes: the kit's deck with its recommended rules finds nothing in any part (density, front end, back end, wells, six extra parts) | sign-off, r08 |
 
 ## Repository
 
@@ -88,9 +90,10 @@ folder elsewhere, and every stage reruns when the content of its inputs changes.
   stitched after placement by domain, edge and location; none ends on a synchronizer's first stage. The scan
   shift simulation passes on all four chains of the final netlist (r08).
 - Clock trees as planned, with insertion and skew within 3.5 and 0.6 ns at every corner (r08).
-- Floorplan: 53.18% utilization, memory pairs 8 um apart, pad exit straps of 7 um on Metal2 to TopMetal2; the
-  back-end, well and density parts of the kit's DRC deck find nothing (r08).
-- LVS, crossings, structure, equivalence, gate-level bench from random starts, placement, macros, routing rules,
+- Floorplan: 53.18% utilization, memory pairs 8 um apart, pad exit straps of 7 um on Metal2 to TopMetal2.
+- DRC and LVS pass without waivers in sign-off: the kit's deck, recommended rules included, finds nothing in any
+  part (r08).
+- Crossings, structure, equivalence, gate-level bench from random starts, placement, macros, routing rules,
   antenna, power and IR pass in sign-off (r08); the grid check passes on the r08 database with the committed
   configuration (58ceea5), which names the I/O supply's bond pads as its feed points.
 - Power ratios measured on gate-level dumps of the three bench runs (Verilator with `-fno-gate`, 14 minutes for
@@ -113,8 +116,6 @@ The pending list `signoff/pending` gives each sign-off miss of r08 with its figu
   now lie on Metal5 (5c13bc9, not yet run).
 - `rtl`: 407 registers of register arrays that synthesis had joined into wide rows named by row; arrays are now
   mapped word by word (622d6b7), which passed the check on a trial synthesis.
-- DRC: extra part 0 of the kit's deck (front-end rules, run on one thread over the flat die) had not ended when
-  this state was committed, so the recorded run has no DRC verdict yet; every other part finds nothing.
 - Idle standard-cell power is 24.3% of full load against 18%. By unit (`flow/unit_power_report.tcl`) the
   top-level clock tree takes 3.03 mW in idle, 4.08 mW at partial load and 7.71 mW at full load, which puts about
   2.2 mW of it on branches that run whatever the load; the decode array's 1.16 mW in idle is 14.5% of its
