@@ -28,8 +28,8 @@ started with them and had not been judged when this state was committed.
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
 | one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles | bench `+test=full_load`, sign-off r08 |
-| setup at the slow corner | met in `func`, `shift` and `bist` at every corner | sign-off, r08 |
-| hold at the slow and fast corners | met in every mode at every corner; memory inputs +0.076 ns, link inputs +0.087 ns at their worst corner | sign-off and `flow/hold_report.tcl`, r08 |
+| setup at the slow corner | met in `func`, `shift` and `bist` at every corner, TNS 0; the lowest item (0 ns) is a scan lockup latch's D, where the latch borrows time | sign-off, r08 |
+| hold at the slow and fast corners | met in every mode at every corner: worst +0.087 ns slow, +0.014 ns fast; memory inputs +0.076 ns, link inputs +0.087 ns at their worst corner | sign-off and `flow/hold_report.tcl`, r08 |
 | clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.442 / 0.586 ns slow, 2.141 / 0.362 typical, 1.428 / 0.256 fast | `flow/clock_report.tcl`, r08 |
 | idle standard-cell power at most 18% of full load | 24.3% (6.040 of 24.839 mW): miss | `flow/power_report.tcl` on gate-level dumps, r08 |
 | partial-load standard-cell power at most 45% of full load | 41.6% (10.328 of 24.839 mW) | as above, r08 |
