@@ -164,6 +164,37 @@ uncertainty on the memory clock pins, the hold repair ran on without progress at
 ``-max_iterations`` nor ``-max_passes`` bounded it (iterations 300 and 310 passed in two attempts), so the
 extra uncertainty was taken out (4f8be81) and the run was stopped.
 
-Run r10 started from 4f8be81 with every fix named above. Its tree stage met setup (-0.005 ns) with the 18
-branch-root splits complete (no clock net over eight loads) and padded the ``fe_clk`` rising-edge branch by
-114 buffers to 2.789 ns. Its later stages had not been judged when this record was written.
+Run r10 started from 4f8be81 with every fix named above (6 threads). Its tree stage met setup (-0.005 ns)
+with the 18 branch-root splits complete (no clock net over eight loads) and padded the ``fe_clk`` rising-edge
+branch by 114 buffers to 2.789 ns. Global route ended at -0.352 ns slow setup and -0.060 ns fast hold; the
+router reached 0 markers in six passes; on the flow's extraction the routed database read -0.196 ns slow setup
+(22 endpoints) and -0.114 ns fast hold (61 endpoints, without the memory pins' extra uncertainty). The ECO
+changed 47 cells, routed 98 nets again with no connectivity error and left slow setup met and fast hold at
+-0.037 ns (two endpoints).
+
+A sign-off run of ``--only slack,clocks,electrical,routing,grid,rtl`` on r10 (``-j 10``):
+
+.. code-block:: text
+
+   PASS  grid         11 of 11 items passed
+   FAIL  electrical   13 of 29 items passed
+           fail pending/fanout/*: nothing fails under the pending row klang_tfp:electrical:fanout/*: remove the row
+           fail slew/func/slow_1p08V_125C: 27 pins over; worst u_core/u_frame1/_18_/C 3.347 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_core/u_baseline/_1651_/Y 351 fF (at most 300)
+           fail slew/func/fast_1p32V_m40C: 27 pins over; worst u_core/u_base1/u_macro/A_BM[31] 0.4157 ns (at most 0.38)
+   FAIL  slack        54 of 59 items passed
+           fail hold/func/fast_1p32V_m40C: -0.022762 ns (at least 0), u_core/u_segment/buffer[0][16]$_DFFE_PP_/Q to u_core/u_clk_reset/stage1$_DFF_PN0_/SCD; 1 of 20744 endpoints miss
+   FAIL  clocks       24 of 28 items passed
+           fail pending/port_skew/*: nothing fails under the pending row klang_tfp:clocks:port_skew/*: remove the row
+           fail slew/func/typ_1p20V_25C: 220.38 ps (at most 150), u_core/u_baseline/base_last_learn$_DFFE_PP_/CLK; 17 of 9692 pins over
+   FAIL  rtl          7 of 8 items passed
+           fail pending/registers: nothing fails under the pending row klang_tfp:rtl:registers: remove the row
+           note: not a full proof: 1 of 31028 compare points rest on 20000 random cycles (u_core.u_row_noise.rank[4])
+   FAIL  routing      6 of 7 items passed
+           fail pending/rules/*: nothing fails under the pending row klang_tfp:routing:rules/*: remove the row
+
+The failures marked ``pending/`` are rows of the pending list of 4f8be81 that r10 no longer needs: the rtl
+registers, the port skew, the clock fanout, the routing rules and the top layer are mended. What is left is in
+the pending list: slew and load misses inside the 20% margin's reach, memory input slew at the fast corner, 17
+clock pins over 150 ps at the typical corner, and one scan path 0.023 ns short of hold at the fast corner, which
+the flow's own extraction saw at -0.037 ns after the ECO.

@@ -110,12 +110,12 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 
    * - r10
      - 6785c43 (RTL), 4f8be81 (flow)
-     - started; see the r08 record
-     - -0.005 after the tree
-     - -0.005
-     - 
-     - 
-     - 
+     - GDS; sign-off of slack, clocks, electrical, routing, grid and rtl
+     - met (sign-off)
+     - 0
+     - -0.023 fast, one scan path (sign-off)
+     - 0
+     - 0 router, 0 antenna; routing rules and top layer clean
      - 
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``

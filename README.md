@@ -21,9 +21,16 @@ with the configuration of that commit, whose figures are in `runs/signoff.csv`. 
 setup and hold meet in every mode at every corner, DRC and LVS pass without waivers, and the checks that failed
 were the I/O supply's feed points (grid), the port pins above Metal5 (routing), and pending rows that had nothing
 left under them (slack, routing rules, DRC); rtl, clocks and electrical stayed open. The misses stand in
-`signoff/pending`. Commits after 2509a57 change
-synthesis, the pad stage, the clock tree stage and global route for the misses of r08 (see Open); run r10 was
-started with them and had not been judged when this state was committed.
+`signoff/pending`, which follows run r10.
+
+Run r10 (flow of 4f8be81, the committed flow) holds the fixes for the misses of r08: synthesis maps register
+arrays word by word, the pad stage puts the port pins on Metal5, the clock tree stage buffers far clock gate
+enables, splits every branch root over eight loads and balances the falling-edge link registers by their real
+insertion, and global route repairs slew and load 20% inside the limits. A sign-off run of only slack, clocks,
+electrical, routing, grid and rtl on its database passed rtl, routing, grid, the `fe_clk` port skew and fanout,
+and left 27 slew and 2 capacitance misses at the slow corner, memory input slew at the fast corner, 17 clock pins
+over 150 ps at the typical corner, and one scan path 0.023 ns short of hold at the fast corner. The other checks
+have not been run on r10.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
@@ -93,6 +100,8 @@ folder elsewhere, and every stage reruns when the content of its inputs changes.
 - Floorplan: 53.18% utilization, memory pairs 8 um apart, pad exit straps of 7 um on Metal2 to TopMetal2.
 - DRC and LVS pass without waivers in sign-off: the kit's deck, recommended rules included, finds nothing in any
   part (r08).
+- On r10: rtl (31,027 of 31,028 compare points proved, one on random cycles), routing (rules and top layer),
+  grid, the `fe_clk` port skew and the clock fanout pass in sign-off.
 - Crossings, structure, equivalence, gate-level bench from random starts, placement, macros, routing rules,
   antenna, power and IR pass in sign-off (r08); the grid check passes on the r08 database with the committed
   configuration (58ceea5), which names the I/O supply's bond pads as its feed points.
@@ -103,19 +112,16 @@ folder elsewhere, and every stage reruns when the content of its inputs changes.
 
 ## Open
 
-The pending list `signoff/pending` gives each sign-off miss of r08 with its figure. In short:
+The pending list `signoff/pending` gives each miss with its figure, as judged on r10 where sign-off has run on
+it and on r08 elsewhere. In short:
 
-- Electrical: 43 slew and 9 capacitance misses at the slow corner and 8 memory BIST enable pins over the
-  memories' slew limit at the typical corner, because global route repaired on an estimate that read up to 17%
-  less slew than the routed extraction; seven clock branch roots drive 32 buffers because the tree stage's split
-  did not find pins whose names hold an escaped slash. Both are fixed in later commits (a5e7ef0), not yet judged.
-- Clocks: the `fe_clk` port registers stand 0.634 ns from their mean (limit 0.6), because the balance took the
-  falling-edge registers' fall arrival (fixed in 2e7ab7a, not yet judged); 14 clock pins over 150 ps at the
-  typical corner on long leaf nets.
-- Routing: the ports' pins lay on the bond pads' TopMetal2, which the check counts as nets above Metal5; they
-  now lie on Metal5 (5c13bc9, not yet run).
-- `rtl`: 407 registers of register arrays that synthesis had joined into wide rows named by row; arrays are now
-  mapped word by word (622d6b7), which passed the check on a trial synthesis.
+- Electrical (r10): 27 slew misses at the slow corner (worst 3.347 ns at a `u_frame1` gate, limit 2.507), memory
+  inputs over the memories' slew limits at the fast and typical corners (worst 0.416 ns against 0.38), and two
+  capacitance misses; r08 had 43 slew, 9 capacitance and 7 fanout misses.
+- Clocks (r10): 17 clock pins over 150 ps at the typical corner (worst 220 ps) on leaf nets of scattered
+  registers; `repair_clock_nets` would also cut the trunk, so a repair limited to leaf nets is still to be written.
+- Hold (r10): one scan path from `u_segment` to a reset synchronizer's scan input misses by 0.023 ns at the fast
+  corner; r08 met hold everywhere.
 - Idle standard-cell power is 24.3% of full load against 18%. By unit (`flow/unit_power_report.tcl`) the
   top-level clock tree takes 3.03 mW in idle, 4.08 mW at partial load and 7.71 mW at full load, which puts about
   2.2 mW of it on branches that run whatever the load; the decode array's 1.16 mW in idle is 14.5% of its
@@ -125,7 +131,7 @@ The pending list `signoff/pending` gives each sign-off miss of r08 with its figu
 - The `idle` run ends at cycle 53,553, over the requirements' 50,000: post-processing of the learn capture sets
   the baseline valid at cycle 13,108, so a 40,000-cycle window after it cannot end before 53,108 without an RTL
   change.
-- Run r10 holds every fix above; its database had not been judged when this state was committed.
+- Run r10 has not had the whole sign-off run, the power reports or the clock and hold reports.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
