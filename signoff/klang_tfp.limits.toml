@@ -119,3 +119,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_capture_cycles"
 max = 8192
+
+# outline fixed at RTL freeze: 53% core utilization, 1.2:1, die 3,001.6 x 2,504.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 7520000
