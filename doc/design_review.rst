@@ -177,3 +177,83 @@ Second review
      - BASELINE_VALID sits outside the soft reset and is set only after the last learn write; while it is clear
        every capture learns.
      - ``noise`` (soft reset during the learn capture)
+
+Clock gates at the root
+-----------------------
+
+The change of the clock structure for the idle power target (unit gates and three memory gates beside the clock
+root, one trunk per gate) was reviewed before the RTL changed, by a reviewer who had no part in it and was given
+the requirements and the changed specification. The reviewer worked insertion and skew at each corner, enable
+timing from the farthest unit, the memory gates, scan shift and capture, memory BIST, the memory clock lead,
+full-load and idle power and the resets. Cases that showed no fault: enable hold at the fast corner (over 1.3 ns),
+skew across corners (padding and trunk scale alike), scan shift at 20 MHz, BIST at 120 MHz, ``rst_n``, the
+three-cycle outputs, and idle power, estimated at about 16% of full load with 0.7 to 0.8 mW still clocked in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - A unit reads a memory in cycle c0 and drops its clock request in c1 while it waits for another unit. The
+       memory gate, enabled only by the units' requests, closes, and the read register misses its capture edge at
+       the end of c1 and captures a stale word later.
+     - Each wrapper's read strobe registered at the macro (``read_pending``) joins its memory gate's enable.
+     - every bench run; assertion that an access or a pending read implies the memory group's request
+   * - G2
+     - medium
+     - One trunk per gate adds up to about 24 mm of clock wire against about 8 mm for the shared trunk, about
+       0.5 mW at full load, and the IR budget of 1.6% at the estimated 40 mW has no margin left.
+     - Full-load power and the static drop are measured on the routed database of the changed structure instead
+       of the 40 mW estimate (run r08 measured 26.4 mW and 0.141% at full load).
+     - power and IR reports of each workload, sign-off ``ir``
+   * - G3
+     - medium
+     - Launch and capture clocks of a memory input share only the path up to the root, so 5% derate on about
+       2.2 ns of separate clock path costs 0.22 ns of hold at the slow corner, and the 0.55 ns of planned delay
+       cells becomes 0.65 to 0.74 ns.
+     - Hold is repaired on sign-off's corner parasitics at every stage and checked by sign-off at the slow and
+       fast corners; the delay-cell area is reported with the run.
+     - sign-off ``slack`` hold, ``flow/hold_report.tcl``
+   * - G4
+     - medium
+     - With every unit gate closed, a soft reset would leave the registers of idle units at their old values if
+       it were a clocked reset, and a report read in the first cycle after it would return old touches.
+     - No change: the soft reset drives the datapath's asynchronous reset pins from a register on the free trunk
+       and needs no gated edge. The specification now says so.
+     - ``resets``, ``noise`` (soft reset during the learn capture)
+   * - G5
+     - low
+     - A macro clock pin and its read register hang on the same memory trunk, so a lead can only come from
+       padding below the memory gate; the planned 6.56 ns clock to DOUT is 6.63 to 6.65 ns on the two-port
+       port B.
+     - The balance pads the read registers' own clock pins behind the memory gate until the macro pins lead by
+       0.28 ns at the slow corner.
+     - ``flow/clock_report.tcl`` memory clock lead, sign-off setup
+   * - G6
+     - low
+     - The insertion table counted a 3.0 mm trunk and 0.15 ns for a root buffer that drives eleven gates and the
+       free trunk; 3.45 mm and about 0.22 ns give about 3.0 ns at the slow corner.
+     - The table gives the measured stages of the routed run.
+     - ``flow/clock_report.tcl`` insertion and skew at each corner
+   * - G7
+     - low
+     - The plan did not say which clock reaches the macros' BIST clock pins, and a gate opened by ``MEN`` alone
+       would give BIST no clock.
+     - The specification states that the wrapper gate's output drives both clock pins and opens on ``BIST_MEN``
+       while ``BIST_EN`` is high, and that ``mbist``'s request is part of every memory gate's enable.
+     - ``bist``, BIST on the final netlist, sign-off ``bist`` mode
+   * - G8
+     - low
+     - During scan shift the wrapper gates pass the clock while ``MEN`` and ``BIST_EN`` come from shifting
+       flip-flops, and a reset during March C- drops ``BIST_EN`` with ``BIST_MEN``, both against the datasheet's
+       rule of one quiet cycle around every change of ``BIST_EN``. This was so before the change.
+     - No change. Memory contents are not kept across scan test or a reset during BIST, which the specification
+       lists as a known limit.
+     - none (listed)

@@ -238,7 +238,8 @@ Clocks
      - source and tree
    * - ``clk``
      - 8.333 ns
-     - south-west corner pad; scripted trunk to one tap per unit, then built branches
+     - south-west corner pad; root buffer and source gates in the core's south-west corner, one scripted
+       trunk per gate and one for the ungated sinks, then built branches
    * - ``fe_clk``
      - 20 ns
      - forwarded by the front end; one buffer to the link capture flip-flops at the pads
@@ -249,40 +250,83 @@ Clocks
 The three clocks are mutually asynchronous. Every crossing is either a Gray pointer or a held value qualified by a
 synchronized toggle, and each crossing path is bounded by a maximum delay of 8.0 ns, less than one core period.
 
-The first gating level is one clock gate per unit at its tap: decode array, raw writes, post-processing,
-``segment``, ``noise_hop``, ``mbist``, ``reg_file`` with ``irq_ctrl``, and ``frame_seq``. The second level is the
-register-bank gates that synthesis infers from enables. Only the capture timer, the FIFO read side and the
-synchronizers run ungated.
+The first gating level is one clock gate per unit, and every one of them stands beside the clock root in the
+core's south-west corner, so that the trunk to a unit stops with the unit. The eight unit gates serve the decode
+array, raw writes, post-processing (``row_noise`` and ``baseline``), ``segment``, ``noise_hop``, ``mbist``,
+``reg_file`` with ``irq_ctrl``, and ``frame_seq``. Three memory gates serve the raw memories, the frame memories and
+the baseline memories. A memory gate's enable is the OR of the requests of the units that access its memories and of
+its wrappers' pending reads. A pending read is the read strobe registered at the macro, so the read register's
+capture edge is passed even when the reading unit's request falls in the cycle after the read. Inside each wrapper
+a gate runs the macro clock, which also drives the macro's BIST clock pin, only for an access (``MEN``, or
+``BIST_MEN`` while ``BIST_EN`` is high), and ``mbist``'s request is part of every memory gate's enable. The second level is the register-bank gates that synthesis infers from enables, and the memory wrappers'
+own gates in front of each macro clock. Only the synchronizers, the soft-reset counter, the capture timer and the
+FIFO read pointer's synchronizer run ungated, on a small free trunk.
 
-.. list-table:: Insertion delay budget to the farthest sink, slow corner
+.. list-table:: Clock structure of ``clk``
+   :header-rows: 1
+   :widths: 24 76
+
+   * - part
+     - built by
+   * - root buffer
+     - ``sg13g2_buf_16`` at the core's south-west corner, next to the clock pad
+   * - source gates
+     - the eleven gates above, in a column beside the root buffer
+   * - trunks
+     - one per source gate and one from the root for the ungated sinks: ``sg13g2_buf_16`` every 500 um along a
+       rectilinear Steiner arborescence to one ``sg13g2_buf_8`` tap per module, on Metal2 to Metal5 at double
+       width and spacing
+   * - branches
+     - the tree builder below each tap, clusters of at most 8 sinks within 60 um; a sink more than 120 um from its
+       leaf driver gets a buffer of its own
+   * - balance
+     - ``sg13g2_buf_2`` padding behind the source gates, and ahead of the sinks only on the free trunk
+
+A unit's clock request is computed from the unit's registers in the same cycle, as before, and it now travels to
+the gate beside the root. The gate's enable must therefore meet the gate's setup on the root's early clock, which
+leaves about the period less the difference between the sinks' insertion and the gate's clock arrival, about 4.8
+ns at the slow corner with the derate for the request's logic and its wire, of which a repeated 3 mm wire takes
+up to 1.4 ns. Every request met this with its gate at the root except
+the decode array's, whose start condition went through the read position's compare (-1.37 ns after the tree). That
+request now takes the start condition of an idle reader, since ``read_valid`` already holds the request while a
+pass reads, and the change was proved equivalent for the whole module. Registering the requests one cycle ahead
+beside the root was considered and not taken: a register on the root's early clock has the same budget as the
+gate's own check, and requests one cycle ahead would add next-state logic to nine units.
+
+.. list-table:: Insertion delay to the farthest sink, slow corner
    :header-rows: 1
    :widths: 70 30
 
    * - stage
      - ns
-   * - clock pad, rising arc
-     - 0.15
+   * - clock port transition and pad, rising arc
+     - 0.44
    * - root buffer
-     - 0.20
-   * - trunk, 3.6 mm at 0.4 ns/mm
-     - 1.45
-   * - unit gate
-     - 0.30
-   * - two fanout levels to the bank gates
-     - 0.40
+     - 0.15
+   * - source gate
+     - 0.25
+   * - trunk, 3.0 mm at 0.33 ns/mm
+     - 1.00
+   * - tap and two fanout levels to the bank gates
+     - 0.55
    * - register-bank gate
-     - 0.30
+     - 0.25
    * - leaf buffer
-     - 0.20
+     - 0.15
    * - total (limit 3.5)
-     - 3.00
+     - 2.79
 
 The farthest sinks, the read registers of ``u_base1``, lie about 3.6 mm from the clock pad by Manhattan distance.
-The trunk is built by the project's script from ``sg13g2_buf_16`` every 400 to 500 um on Metal4 and Metal5 at
-double width and spacing. Skew over every ``clk`` sink, flip-flops and macro clock pins alike, must stay within
-0.6 ns. Macro clock pins are taken from earlier in their branch so that they lead the flip-flops around them by 0.2
-to 0.3 ns, which adds to the DOUT setup slack and reduces the hold padding at the macro inputs. Register skew is
-held to 0.3 ns so that the total stays within 0.6 ns.
+Skew over every ``clk`` sink, flip-flops and macro clock pins alike, must stay within 0.6 ns. Near branches are
+padded to the farthest sink's insertion, and since that padding stands behind the source gates it stops with its
+unit. Macro clock pins are balanced to lead the flip-flops around them, so that the lead adds to the DOUT setup
+slack and reduces the hold padding at the macro inputs. The balance aims at 0.28 ns at the slow corner. The lead
+shrinks with the tree's delays at the faster corners, where the read path has more slack, and the sign-off
+timing at each corner is the check of what each corner needs.
+
+``fe_clk`` runs whenever the front end forwards it. Its tree from the test clock mux, about 60 cells with the
+padding that holds the link port registers within the port skew limit, took 0.26 mW in every workload of run r08
+(``flow/clock_power_report.tcl``). The padding part of it is 0.04 mW, so it is kept for the port skew.
 
 Resets
 ------
@@ -308,6 +352,9 @@ Resets
      - clears the bit counter and command state of ``spi_target`` only. The toggle handshake with ``reg_file`` is
        reset by ``rst_n`` alone, because it is only correct when both ends reset together.
 
+The soft reset reaches the datapath's registers through their asynchronous reset pins from a register on the
+free trunk, so it needs no edge of a unit's gated clock and acts while every unit gate is closed.
+
 No port accepts a transfer while the logic behind it is in reset: the link is discarded until the datapath has
 resynchronized, and SPI requests are answered by the crossing front end, which is never in soft reset.
 
@@ -330,7 +377,10 @@ Modes
      - ``clk`` at 8.333 ns with memory BIST running March C- on every macro port, about 20,000 cycles
 
 Memory BIST starts only with CAPTURE_EN at 0 and the datapath drained; otherwise it is refused. ``MEN`` and
-``BIST_MEN`` are low for one cycle before and after every change of ``BIST_EN``.
+``BIST_MEN`` are low for one cycle before and after every change of ``BIST_EN``. Two cases do not keep that rule:
+scan shift, in which the wrapper gates pass the clock while ``MEN`` and ``BIST_EN`` come from shifting flip-flops,
+and a reset during March C-, which drops ``BIST_EN`` together with ``BIST_MEN``. Memory contents are therefore not
+kept across scan test or a reset during BIST.
 
 Floorplan
 ---------
