@@ -442,11 +442,17 @@ module decode_array #(
   end
 
   // clock request and idle
+  // while a pass reads, read_valid already holds the request, so the request takes the start condition of an
+  // idle reader. it skips the read position's compare, which the gate beside the clock root cannot wait for.
   logic active;
   logic idle_next;
+  logic idle_start;
 
+  assign idle_start = (queue_count != 2'd0)
+                    & (~opens_half(capture_pass[0])
+                       | ((pass_halves(capture_pass) & (frame_owner_post | half_filling)) == 2'b00));
   assign active = read_valid | stage1_valid | stage2_valid | channel_end | drain_active | (frame_en != 2'b00)
-                | (half_ready != 2'b00) | bank_release | frame_sum_valid | pass_start;
+                | (half_ready != 2'b00) | bank_release | frame_sum_valid | idle_start;
   assign idle_next = ~active & (queue_count == 2'd0);
   assign clock_request = active | bank_ready | (half_release != 2'b00) | (idle ^ idle_next);
 

@@ -9,6 +9,7 @@ module sram_1p_512x32 (
   input  logic        wmask_low,
   input  logic        wmask_high,
   output logic [31:0] rdata,
+  output logic        read_pending,
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -60,6 +61,9 @@ module sram_1p_512x32 (
   always_ff @(posedge clk) begin
     read_q <= read;
   end
+
+  // keeps the memory clock running for the read register's capture edge
+  assign read_pending = read_q;
 
   always_ff @(posedge clk) begin
     if (read_q) begin

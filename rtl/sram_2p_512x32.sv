@@ -17,6 +17,7 @@ module sram_2p_512x32 (
   input  logic        b_wmask_low,
   input  logic        b_wmask_high,
   output logic [31:0] b_rdata,
+  output logic        read_pending,
 
   input  logic        bist_en,
   input  logic        a_bist_men,
@@ -110,6 +111,9 @@ module sram_2p_512x32 (
     a_read_q <= a_read;
     b_read_q <= b_read;
   end
+
+  // keeps the memory clock running for the read registers' capture edge
+  assign read_pending = a_read_q | b_read_q;
 
   always_ff @(posedge clk) begin
     if (a_read_q) begin

@@ -161,6 +161,47 @@ module tfp_core #(
     .gated_clk   (clk_mbist)
   );
 
+  // memory clocks
+  // each memory group runs while any unit that reads or writes it has its clock, so that a read strobe
+  // and its read register are clocked whenever the reading unit is
+  logic clk_raw_memory;
+  logic clk_frame_memory;
+  logic clk_base_memory;
+  logic raw_memory_clock_request;
+  logic frame_memory_clock_request;
+  logic base_memory_clock_request;
+  logic [3:0] raw_read_pending;
+  logic [1:0] frame_read_pending;
+  logic [1:0] base_read_pending;
+
+  assign raw_memory_clock_request = raw_clock_request | decode_clock_request | mbist_clock_request
+                                    | (raw_read_pending != 4'd0);
+  assign frame_memory_clock_request = decode_clock_request | baseline_clock_request | row_noise_clock_request
+                                      | mbist_clock_request | (frame_read_pending != 2'd0);
+  assign base_memory_clock_request = baseline_clock_request | row_noise_clock_request | mbist_clock_request
+                                     | (base_read_pending != 2'd0);
+
+  clock_gate u_raw_memory_gate (
+    .clk         (clk),
+    .enable      (raw_memory_clock_request),
+    .test_enable (scan_en),
+    .gated_clk   (clk_raw_memory)
+  );
+
+  clock_gate u_frame_memory_gate (
+    .clk         (clk),
+    .enable      (frame_memory_clock_request),
+    .test_enable (scan_en),
+    .gated_clk   (clk_frame_memory)
+  );
+
+  clock_gate u_base_memory_gate (
+    .clk         (clk),
+    .enable      (base_memory_clock_request),
+    .test_enable (scan_en),
+    .gated_clk   (clk_base_memory)
+  );
+
   // link fifo
   logic [8*18-1:0] fifo_words;
   logic [3:0]      fifo_wr_gray;
@@ -676,7 +717,7 @@ module tfp_core #(
 
   // raw memories: port A written by raw_ctrl, port B read by the decoder
   sram_2p_512x32 u_raw0 (
-    .clk          (clk),
+    .clk          (clk_raw_memory),
     .test_enable  (scan_en),
     .a_en         (raw_a_en[0]),
     .a_write      (1'b1),
@@ -692,6 +733,7 @@ module tfp_core #(
     .b_wmask_low  (1'b0),
     .b_wmask_high (1'b0),
     .b_rdata      (raw_b_rdata[31:0]),
+    .read_pending (raw_read_pending[0]),
     .bist_en      (bist_en),
     .a_bist_men   (bist_men_port_a),
     .a_bist_wen   (bist_wen),
@@ -706,7 +748,7 @@ module tfp_core #(
   );
 
   sram_2p_512x32 u_raw1 (
-    .clk          (clk),
+    .clk          (clk_raw_memory),
     .test_enable  (scan_en),
     .a_en         (raw_a_en[1]),
     .a_write      (1'b1),
@@ -722,6 +764,7 @@ module tfp_core #(
     .b_wmask_low  (1'b0),
     .b_wmask_high (1'b0),
     .b_rdata      (raw_b_rdata[63:32]),
+    .read_pending (raw_read_pending[1]),
     .bist_en      (bist_en),
     .a_bist_men   (bist_men_port_a),
     .a_bist_wen   (bist_wen),
@@ -736,7 +779,7 @@ module tfp_core #(
   );
 
   sram_2p_512x32 u_raw2 (
-    .clk          (clk),
+    .clk          (clk_raw_memory),
     .test_enable  (scan_en),
     .a_en         (raw_a_en[2]),
     .a_write      (1'b1),
@@ -752,6 +795,7 @@ module tfp_core #(
     .b_wmask_low  (1'b0),
     .b_wmask_high (1'b0),
     .b_rdata      (raw_b_rdata[95:64]),
+    .read_pending (raw_read_pending[2]),
     .bist_en      (bist_en),
     .a_bist_men   (bist_men_port_a),
     .a_bist_wen   (bist_wen),
@@ -766,7 +810,7 @@ module tfp_core #(
   );
 
   sram_2p_512x32 u_raw3 (
-    .clk          (clk),
+    .clk          (clk_raw_memory),
     .test_enable  (scan_en),
     .a_en         (raw_a_en[3]),
     .a_write      (1'b1),
@@ -782,6 +826,7 @@ module tfp_core #(
     .b_wmask_low  (1'b0),
     .b_wmask_high (1'b0),
     .b_rdata      (raw_b_rdata[127:96]),
+    .read_pending (raw_read_pending[3]),
     .bist_en      (bist_en),
     .a_bist_men   (bist_men_port_a),
     .a_bist_wen   (bist_wen),
@@ -797,7 +842,7 @@ module tfp_core #(
 
   // frame memories: written by the decoder, read by post-processing while it owns the half
   sram_1p_512x32 u_frame0 (
-    .clk         (clk),
+    .clk         (clk_frame_memory),
     .test_enable (scan_en),
     .en          (frame_owner_post[0] ? post_frame_en[0] : decode_frame_en[0]),
     .write       (!frame_owner_post[0]),
@@ -806,6 +851,7 @@ module tfp_core #(
     .wmask_low   (decode_frame_wmask_low[0]),
     .wmask_high  (decode_frame_wmask_high[0]),
     .rdata       (frame_rdata[31:0]),
+    .read_pending (frame_read_pending[0]),
     .bist_en     (bist_en),
     .bist_men    (bist_men_single),
     .bist_wen    (bist_wen),
@@ -815,7 +861,7 @@ module tfp_core #(
   );
 
   sram_1p_512x32 u_frame1 (
-    .clk         (clk),
+    .clk         (clk_frame_memory),
     .test_enable (scan_en),
     .en          (frame_owner_post[1] ? post_frame_en[1] : decode_frame_en[1]),
     .write       (!frame_owner_post[1]),
@@ -824,6 +870,7 @@ module tfp_core #(
     .wmask_low   (decode_frame_wmask_low[1]),
     .wmask_high  (decode_frame_wmask_high[1]),
     .rdata       (frame_rdata[63:32]),
+    .read_pending (frame_read_pending[1]),
     .bist_en     (bist_en),
     .bist_men    (bist_men_single),
     .bist_wen    (bist_wen),
@@ -834,7 +881,7 @@ module tfp_core #(
 
   // baseline memories, owned by post-processing
   sram_1p_512x64 u_base0 (
-    .clk         (clk),
+    .clk         (clk_base_memory),
     .test_enable (scan_en),
     .en          (base_en[0]),
     .write       (base_write),
@@ -843,6 +890,7 @@ module tfp_core #(
     .wmask_low   (base_wmask_low),
     .wmask_high  (base_wmask_high),
     .rdata       (base_rdata[63:0]),
+    .read_pending (base_read_pending[0]),
     .bist_en     (bist_en),
     .bist_men    (bist_men_single),
     .bist_wen    (bist_wen),
@@ -852,7 +900,7 @@ module tfp_core #(
   );
 
   sram_1p_512x64 u_base1 (
-    .clk         (clk),
+    .clk         (clk_base_memory),
     .test_enable (scan_en),
     .en          (base_en[1]),
     .write       (base_write),
@@ -861,6 +909,7 @@ module tfp_core #(
     .wmask_low   (base_wmask_low),
     .wmask_high  (base_wmask_high),
     .rdata       (base_rdata[127:64]),
+    .read_pending (base_read_pending[1]),
     .bist_en     (bist_en),
     .bist_men    (bist_men_single),
     .bist_wen    (bist_wen),
