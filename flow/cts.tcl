@@ -52,9 +52,13 @@ proc pin_center { iterm } {
 }
 
 # clock gates
-# the placer leaves a gate between its enable logic and a clock net that spans the die, so a weak
-# sg13g2_slgcp_1 would drive a long wire to its own tree. each gate of clk is moved to the centre of the pins
-# that it clocks, which puts the tree's root beside it.
+# the unit gates, instantiated at the core's top level, stand beside the clock root, so that the whole branch to
+# a unit stops with the unit. every other gate is moved to the centre of the pins that it clocks, which puts the
+# tree's root beside it, since a weak sg13g2_slgcp_1 would otherwise drive a wire across its unit.
+proc is_unit_gate { inst } {
+  return [regexp {^u_core/u_[a-z_]+_gate/u_cell$} [$inst getName]]
+}
+
 proc move_gates { net } {
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
@@ -62,26 +66,55 @@ proc move_gates { net } {
       continue
     }
     set gated [[$inst findITerm GCLK] getNet]
-    set loads [loads_of $gated]
-    set x 0
-    set y 0
-    foreach load $loads {
-      lassign [pin_center $load] load_x load_y
-      incr x $load_x
-      incr y $load_y
+    if { ![is_unit_gate $inst] } {
+      set loads [loads_of $gated]
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [pin_center $load] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      $inst setLocation [expr { $x / [llength $loads] }] [expr { $y / [llength $loads] }]
     }
-    $inst setLocation [expr { $x / [llength $loads] }] [expr { $y / [llength $loads] }]
     move_gates $gated
   }
 }
 set root_net [pad_net clk]
 move_gates $root_net
 
+# root
+# the root buffer stands in the core's south-west corner next to the clock pad, and the unit gates in a column
+# to its east, 8 um apart.
+set core [$block getCoreArea]
+set pad [[lindex [$root_net getITerms] 0] getInst]
+foreach iterm [$root_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set pad [$iterm getInst]
+  }
+}
+set root_x [expr { max([lindex [center_of $pad] 0], [$core xMin] + 10 * $dbu) }]
+set root_y [expr { [$core yMin] + 2 * $dbu }]
+set unit_gates {}
+foreach iterm [loads_of $root_net] {
+  set inst [$iterm getInst]
+  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [is_unit_gate $inst] } {
+    lappend unit_gates $inst
+  }
+}
+set unit_gates [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } $unit_gates]
+set gate_y [expr { $root_y + 10 * $dbu }]
+foreach inst $unit_gates {
+  $inst setLocation [expr { $root_x + 20 * $dbu }] $gate_y
+  incr gate_y [expr { 8 * $dbu }]
+}
+puts "unit gates beside the root: [llength $unit_gates]"
+
 # clock gate enables
-# a gate now stands at the centre of the registers that it clocks, often far from the logic that computes its
-# enable, and a weak driver then loses much on the wire (the decode gate's sg13g2_nand4_1 took 1.3 ns for 500 um
-# at the slow corner, and the gating check missed by 0.86 ns). an enable whose driver stands more than 100 um
-# from its gate gets an sg13g2_buf_8 beside the driver.
+# a unit gate now stands at the root, up to 3 mm from the logic that computes its enable, and a bank gate at
+# the centre of its registers, often far from its enable logic, where a weak driver loses much on the wire (the
+# decode gate's sg13g2_nand4_1 took 1.3 ns for 500 um at the slow corner). an enable whose driver stands more
+# than 100 um from its gate gets an sg13g2_buf_8 beside the driver, and the later repair adds repeaters.
 set enable_buffers 0
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
@@ -114,77 +147,32 @@ puts "clock gate enable buffers: $enable_buffers"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# sinks of clk by unit
-# every load of the clock pad's net belongs to the unit named by its instance path under u_core, and each
-# unit gets one tap at the centre of its loads.
-set units [dict create]
-foreach iterm [$root_net getITerms] {
-  if { [$iterm isOutputSignal] } {
-    continue
-  }
-  set name [[$iterm getInst] getName]
-  if { ![regexp {^u_core/(u_[^/]+)/} $name -> unit] } {
-    set unit core
-  }
-  dict lappend units $unit $iterm
-}
-
-# root
-# the root buffer stands in the core's south-west corner next to the clock pad.
-set core [$block getCoreArea]
-set pad [[lindex [$root_net getITerms] 0] getInst]
-foreach iterm [$root_net getITerms] {
-  if { [$iterm isOutputSignal] } {
-    set pad [$iterm getInst]
-  }
-}
-set root_x [expr { max([lindex [center_of $pad] 0], [$core xMin] + 10 * $dbu) }]
-set root_y [expr { [$core yMin] + 2 * $dbu }]
-set trunk_net [add_buffer sg13g2_buf_16 clk_root $root_net $root_x $root_y]
-
-# taps
-set taps {}
-dict for {unit iterms} $units {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [center_of [$iterm getInst]] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  set x [expr { max($root_x, $x / [llength $iterms]) }]
-  set y [expr { max($root_y, $y / [llength $iterms]) }]
-  lappend taps [list $x $y $unit]
-}
-
-# trunk
-# the trunk is a rectilinear Steiner arborescence from the root, so that each tap is reached along a
-# shortest path: the two nodes whose common corner lies farthest from the root are joined there, until one
-# node is left. buf_16 repeaters stand every 500 um of wire.
-set nodes $taps
-while { [llength $nodes] > 1 } {
-  set best -1
-  for { set i 0 } { $i < [llength $nodes] } { incr i } {
-    for { set j [expr { $i + 1 }] } { $j < [llength $nodes] } { incr j } {
-      set x [expr { min([lindex $nodes $i 0], [lindex $nodes $j 0]) }]
-      set y [expr { min([lindex $nodes $i 1], [lindex $nodes $j 1]) }]
-      if { $x + $y > $best } {
-        set best [expr { $x + $y }]
-        set pair [list $i $j $x $y]
-      }
+# sinks by unit
+# every load of a net belongs to the unit named by its instance path under u_core, and each unit gets one tap at
+# the centre of its loads.
+proc sinks_by_unit { net } {
+  set groups [dict create]
+  foreach iterm [loads_of $net] {
+    set name [[$iterm getInst] getName]
+    if { ![regexp {^u_core/(u_[^/]+)/} $name -> unit] } {
+      set unit core
     }
+    dict lappend groups $unit $iterm
   }
-  lassign $pair i j x y
-  set junction [list $x $y [list [lindex $nodes $i] [lindex $nodes $j]]]
-  set nodes [lreplace [lreplace $nodes $j $j] $i $i]
-  lappend nodes $junction
+  return $groups
 }
 
+# trunks
+# a trunk is a rectilinear Steiner arborescence from its source, so that each tap is reached along a shortest
+# path: the two nodes whose common corner lies farthest from the source are joined there, until one node is
+# left. buf_16 repeaters stand every 500 um of wire. the free trunk starts at the root buffer, and every unit
+# gate has a trunk of its own that starts with a repeater beside the gate.
 set spacing [expr { 500 * $dbu }]
 set junction_spacing [expr { 150 * $dbu }]
 set trunk_buffers 0
-set trunk_nets [list $trunk_net]
+set trunk_nets {}
 set tap_nets {}
+
 proc trunk_buffer { net x y } {
   global trunk_buffers trunk_nets
   set net [add_buffer sg13g2_buf_16 clk_trunk_$trunk_buffers $net $x $y]
@@ -192,8 +180,9 @@ proc trunk_buffer { net x y } {
   incr trunk_buffers
   return $net
 }
+
 proc build_edge { input from_x from_y carried node } {
-  global spacing junction_spacing tap_nets units
+  global spacing junction_spacing tap_nets groups tap_prefix
   lassign $node x y children
   set dx [expr { abs($x - $from_x) }]
   set length [expr { $dx + abs($y - $from_y) }]
@@ -222,16 +211,75 @@ proc build_edge { input from_x from_y carried node } {
       build_edge $net $x $y $carried $child
     }
   } else {
-    set tap_net [add_buffer sg13g2_buf_8 clk_tap_$children $net $x $y]
-    foreach iterm [dict get $units $children] {
+    set tap_net [add_buffer sg13g2_buf_8 clk_tap_${tap_prefix}$children $net $x $y]
+    foreach iterm [dict get $groups $children] {
       $iterm disconnect
       $iterm connect $tap_net
     }
     lappend tap_nets $tap_net
   }
 }
-build_edge $trunk_net $root_x $root_y 0 [lindex $nodes 0]
-puts "clock trunk: [expr { $trunk_buffers + 1 }] buffers, [llength $tap_nets] taps"
+
+proc build_trunk { source_net source_x source_y carried prefix unit_groups } {
+  global groups tap_prefix
+  set groups $unit_groups
+  set tap_prefix $prefix
+  set nodes {}
+  dict for {unit iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [center_of [$iterm getInst]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr { max($source_x, $x / [llength $iterms]) }]
+    set y [expr { max($source_y, $y / [llength $iterms]) }]
+    lappend nodes [list $x $y $unit]
+  }
+  while { [llength $nodes] > 1 } {
+    set best -1
+    for { set i 0 } { $i < [llength $nodes] } { incr i } {
+      for { set j [expr { $i + 1 }] } { $j < [llength $nodes] } { incr j } {
+        set x [expr { min([lindex $nodes $i 0], [lindex $nodes $j 0]) }]
+        set y [expr { min([lindex $nodes $i 1], [lindex $nodes $j 1]) }]
+        if { $x + $y > $best } {
+          set best [expr { $x + $y }]
+          set pair [list $i $j $x $y]
+        }
+      }
+    }
+    lassign $pair i j x y
+    set junction [list $x $y [list [lindex $nodes $i] [lindex $nodes $j]]]
+    set nodes [lreplace [lreplace $nodes $j $j] $i $i]
+    lappend nodes $junction
+  }
+  build_edge $source_net $source_x $source_y $carried [lindex $nodes 0]
+}
+
+# the free trunk
+set free_groups [sinks_by_unit $root_net]
+foreach inst $unit_gates {
+  dict unset free_groups [lindex [split [$inst getName] /] 1]
+}
+set trunk_net [add_buffer sg13g2_buf_16 clk_root $root_net $root_x $root_y]
+lappend trunk_nets $trunk_net
+foreach inst $unit_gates {
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+build_trunk $trunk_net $root_x $root_y 0 free_ $free_groups
+set free_taps [llength $tap_nets]
+
+# unit trunks
+foreach inst $unit_gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set unit [string map {u_ "" _gate ""} [lindex [split [$inst getName] /] 1]]
+  lassign [center_of $inst] gate_x gate_y
+  build_trunk $gated $gate_x $gate_y $spacing ${unit}_ [sinks_by_unit $gated]
+}
+puts "clock trunks: [expr { $trunk_buffers + 1 }] buffers, $free_taps free taps, [expr { [llength $tap_nets] - $free_taps }] gated taps"
 
 # trunk wires at double width and spacing
 create_ndr -name clock_trunk -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
@@ -301,12 +349,12 @@ proc output_of { inst } {
 }
 
 # latest arrival below a load pin, or -1 where clk ends (a test clock mux or a dummy load). a macro clock pin
-# counts 0.25 ns late, so that it is balanced to lead the flops around it by that much. a register behind a
+# counts 0.28 ns late, so that it is balanced to lead the flops around it by that much. a register behind a
 # clock inverter takes its rising clock edge from the source's falling edge, half a period later, so its rise
 # arrival comes after its fall arrival and its insertion delay is the rise arrival less half the period. its
 # fall arrival, through the source's rising edge, read 0.73 ns earlier at the slow corner in r08 and left the
 # fe_clk port registers 0.634 ns apart in sign-off.
-set macro_lead 0.25
+set macro_lead 0.28
 proc latest_below { iterm } {
   global macro_lead
   set output [output_of [$iterm getInst]]
@@ -394,6 +442,109 @@ proc balance { net target } {
     }
   }
 }
+
+# stragglers on leaf nets
+# the tree builder leaves some registers far from the driver of their leaf net (a 460 um leaf gave 220 ps of
+# clock slew at the typical corner in r10, against 150). each sink more than 120 um from its leaf driver moves
+# to the nearest leaf net of the same branch, below the same gate, that has fewer than 8 loads and a driver
+# within 120 um of it. the leaves of one branch are balanced by the tree builder, so the sink keeps its
+# insertion and no stage is added. a buffer would make its whole subtree late and multiply the padding of its
+# siblings (3,035 padding buffers in r11 against 696 in r10), so only sinks beyond 200 um with no leaf to join
+# get one.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc branch_source { net } {
+  while 1 {
+    set driver [driver_of $net]
+    if { $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set leaf 1
+  foreach load [loads_of $net] {
+    if { [output_of [$load getInst]] ne "sink" } {
+      set leaf 0
+    }
+  }
+  if { $leaf } {
+    dict lappend leaves [branch_source $net] $net
+  }
+}
+
+set limit [expr { 120 * $dbu }]
+set moved 0
+set stranded {}
+dict for {source nets} $leaves {
+  foreach net $nets {
+    lassign [pin_center [driver_of $net]] driver_x driver_y
+    foreach load [loads_of $net] {
+      if { [output_of [$load getInst]] ne "sink" } {
+        continue
+      }
+      lassign [pin_center $load] load_x load_y
+      if { abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $limit } {
+        continue
+      }
+      set best ""
+      set best_distance $limit
+      foreach other $nets {
+        if { $other eq $net || [llength [loads_of $other]] >= 8 } {
+          continue
+        }
+        lassign [pin_center [driver_of $other]] other_x other_y
+        set distance [expr { abs($load_x - $other_x) + abs($load_y - $other_y) }]
+        if { $distance <= $best_distance } {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if { $best eq "" } {
+        if { abs($load_x - $driver_x) + abs($load_y - $driver_y) > 200 * $dbu } {
+          lappend stranded $load
+        }
+        continue
+      }
+      $load disconnect
+      $load connect $best
+      incr moved
+    }
+  }
+}
+
+# a sink more than 200 um from its driver with no leaf to join gets a buf_4 of its own beside it
+set buffered 0
+foreach load $stranded {
+  lassign [pin_center $load] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [pin_name $load]] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name clk_straggler_$buffered -net_name clk_straggler_$buffered
+  incr buffered
+}
+foreach net [$block getNets] {
+  if { [string match clk_straggler_* [$net getName]] } {
+    $net setSigType CLOCK
+  }
+}
+puts "clock leaf stragglers: $moved moved to a nearer leaf, $buffered buffered alone"
 
 # fanout of the branch roots
 # the tree builder leaves some branch roots driving 16 or 32 buffers, over the kit's fanout limit of 8, so

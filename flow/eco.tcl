@@ -14,6 +14,12 @@ proc timing_summary { file heading } {
   close $summary
 }
 
+proc center_of { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }] [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]]
+}
+
 # extracted parasitics of the routed database
 set ::env(STAGE_INPUT) $build/objects/5_2_drt_routed.odb
 set ::env(EXTRACT_PREFIX) $build/objects/5_3_eco_before
@@ -30,7 +36,10 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
   > $reports/5_3_eco_hold_before.txt
 
-if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0.02 } {
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "routed: $slew_misses slew and $load_misses capacitance violations"
+if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0.06 && $slew_misses == 0 && $load_misses == 0 } {
   puts "no violation on the routed database, nothing to change"
   write_db $::env(STAGE_OUTPUT)
   return
@@ -47,8 +56,32 @@ foreach inst [$block getInsts] {
 set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
 set_dont_touch $input_pads
 global_route -start_incremental
+# slew and load are repaired on the extraction, 10% inside their limits, since the global-route estimate missed
+# nets that detailed routing lengthened (r10: 3.35 ns of slew on a frame memory enable against 2.51)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+# sign-off's extraction read the fast corner's hold 0.03 ns worse than this one in r08 and r10
+repair_timing -hold -hold_margin 0.06 -verbose
+
+# hold endpoints that the repair leaves (RSZ-0064, a scan input in r10) get a delay cell at the pin, where
+# their setup allows it
+set short_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin slack_max] >= 1.0 } {
+    lappend short_pins [get_full_name $pin]
+  }
+}
+set delay_cells 0
+foreach name [lsort -unique $short_pins] {
+  set pin [sta::find_pin $name]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [center_of $inst] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list $x $y] \
+    -buffer_name hold_delay_$delay_cells -net_name hold_delay_$delay_cells
+  incr delay_cells
+}
+puts "eco: $delay_cells delay cells at hold endpoints"
 unset_dont_touch $input_pads
 
 set locked {}
