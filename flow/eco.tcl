@@ -65,16 +65,17 @@ repair_timing -hold -hold_margin 0.06 -verbose
 
 # hold endpoints that the repair leaves (RSZ-0064, a scan input in r10) get a delay cell at the pin, where
 # their setup allows it
+# the path list is read out before any other timing query, which would free it
 set short_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 50 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if { [get_property $pin slack_max] >= 1.0 } {
-    lappend short_pins [get_full_name $pin]
-  }
+  lappend short_pins [get_full_name [get_property $path endpoint]]
 }
 set delay_cells 0
 foreach name [lsort -unique $short_pins] {
   set pin [sta::find_pin $name]
+  if { [get_property $pin slack_max] < 1.0 } {
+    continue
+  }
   set inst [[sta::sta_to_db_pin $pin] getInst]
   lassign [center_of $inst] x y
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list $x $y] \
