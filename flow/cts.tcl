@@ -530,7 +530,9 @@ dict for {source nets} $leaves {
   }
 }
 
-# a sink more than 200 um from its driver with no leaf to join gets a buf_4 of its own beside it
+# a sink more than 200 um from its driver with no leaf to join gets a buf_4 of its own beside it. the moves above
+# went round the timer's parasitics, which are estimated again first (EST-0104 otherwise).
+estimate_parasitics -placement
 set buffered 0
 foreach load $stranded {
   lassign [pin_center $load] x y
