@@ -151,15 +151,26 @@ drain writes the channel's C values into the frame memories on its own, whether 
      - the single pass writes both halves, so the decoder waits until post-processing has released both
 
 A frame half passes to post-processing only after its last drain write, about 67 cycles after its last pass ends,
-and back to the decoder only when post-processing has released it. The decoder never writes a half that
-post-processing owns: an assertion checks this. FRAME_SUM, the sum of the 2,048 decoded values modulo 2^32, is
-published with the capture's report so that a testbench can check every decoded node through one register.
+and back to the decoder only when post-processing has released it. Post-processing releases a half after the
+write-back of its last baseline word, not after its last frame read, because the decoder's next pass into the half
+may belong to a learn capture and write the baseline memory of that half (see Post-processing). The decoder never
+writes a half that post-processing owns: an assertion checks this. FRAME_SUM, the sum of the 2,048 decoded values
+modulo 2^32, is published with the capture's report so that a testbench can check every decoded node through one
+register.
 
 Post-processing
 ---------------
 
-Rows are processed in order. For a learn capture each node's baseline becomes frame x 256 with a cleared touch
-history, and no touch is reported. Otherwise each row goes through two passes.
+Rows are processed in order, and each row goes through two passes. A learn capture has no row passes.
+
+For a learn capture each node's baseline becomes frame x 256 with a cleared touch history, and no touch is
+reported. ``baseline`` copies every frame write of the decoder for a learn capture, one cycle later, into the
+baseline word of the same half and address, writing only the node's own 32-bit half of the word. The decoder
+writes a half only after post-processing has released it, so the copy never meets a post-processing access of
+the same baseline memory, and a post-processing access of the other memory can run in the same cycle. When a
+learn half is handed over, post-processing releases it at once. After the second half it sends ``segment`` a
+single unflagged node, row 63 and line 31, marked as the last node of a learn capture, and ``segment`` publishes
+the report with no touches and REPORT_INFO.LEARN set.
 
 Pass A reads the row's frame and baseline words and forms delta = (baseline >>> 8) - frame, which is positive under
 a finger because a finger lowers the mutual capacitance. The lower median ``med`` of the 32 deltas (the sixteenth
@@ -213,8 +224,9 @@ Baseline learn
 
 The baseline is not trusted until it has been learned. BASELINE_VALID is cleared by ``rst_n``, by an accepted
 memory BIST start and by CTRL.LEARN. While it is 0, every drive capture that starts is a learn capture. It is set
-when post-processing has written the last baseline word of a learn capture. BASELINE_VALID is outside the soft
-reset, so a soft reset during a learn capture leaves it clear and the next capture learns again.
+when post-processing releases the second half of a learn capture, four cycles after the decoder's last frame write
+of that capture and about 4,140 cycles after the capture's last raw value at 32 columns. BASELINE_VALID is outside
+the soft reset, so a soft reset during a learn capture leaves it clear and the next capture learns again.
 
 Link error recovery
 -------------------

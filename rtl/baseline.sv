@@ -5,19 +5,25 @@ module baseline (
   input  logic [1:0]         half_ready,
   input  logic               half_learn,
   output logic [1:0]         half_release,
+  input  logic [1:0]         decode_write,
+  input  logic               decode_learn,
+  input  logic [8:0]         decode_addr,
+  input  logic               decode_odd,
+  input  logic [15:0]        decode_value0,
+  input  logic [15:0]        decode_value1,
   output logic [1:0]         frame_en,
   output logic [8:0]         frame_addr0,
   output logic [8:0]         frame_addr1,
   input  logic [31:0]        frame_rdata0,
   input  logic [31:0]        frame_rdata1,
   output logic [1:0]         base_en,
-  output logic               base_write,
+  output logic [1:0]         base_write,
   output logic [8:0]         base_addr0,
   output logic [8:0]         base_addr1,
   output logic [63:0]        base_wdata0,
   output logic [63:0]        base_wdata1,
-  output logic               base_wmask_low,
-  output logic               base_wmask_high,
+  output logic [1:0]         base_wmask_low,
+  output logic [1:0]         base_wmask_high,
   input  logic [63:0]        base_rdata0,
   input  logic [63:0]        base_rdata1,
   input  logic [14:0]        cfg_noise_threshold,
@@ -25,7 +31,6 @@ module baseline (
   input  logic [5:0]         cfg_cm_min_count,
   input  logic [3:0]         cfg_baseline_shift,
   output logic               row_start,
-  output logic               row_learn,
   output logic [14:0]        row_noise_threshold,
   output logic [14:0]        row_touch_threshold,
   output logic [5:0]         row_cm_min_count,
@@ -64,10 +69,14 @@ module baseline (
   logic       read_issue;
   logic       stream_free;
   logic       pop;
-  logic       release_now;
+  logic       learn_skip;
+  logic       learn_end;
+  logic [1:0] finish_half;
+  logic [1:0] release_half;
+  logic [1:0] post_en;
+  logic       post_last;
+  logic [1:0] learn_en;
   logic [8:0] frame_addr;
-  logic [8:0] base_addr;
-  logic       base_last_learn;
   logic       pop_valid;
   logic       term_valid;
   logic       rmw_data;
@@ -75,13 +84,24 @@ module baseline (
   // row sequence
   // A row starts once its half is owned. Its frame and baseline reads may overlap the
   // previous row's last write-backs, and a read waits whenever the baseline port writes.
-  assign row_start = !active && owned[row[5]];
+  // A learn half has no rows: its baseline words were written with its frame words.
+  assign row_start = !active && owned[row[5]] && !owned_learn[row[5]];
+  assign learn_skip = !active && owned[row[5]] && owned_learn[row[5]] && !odd_pending && stream_free;
+  assign learn_end = learn_skip && row[5];
   assign write_due = rmw_data;
   assign read_issue = active && !read_count[4] && !write_due;
   assign stream_free = !node_valid || node_ready;
   assign pop = active && cm_ready && !odd_pending && stream_free && !write_due;
   assign pair_next = pop;
-  assign release_now = frame_en != '0 && read_count[4] && row[4:0] == 5'd31;
+
+  // half ownership
+  // A half's rows are finished at its last pop, so the next half can start while the write-backs
+  // drain. The half goes back to the decoder only after its last write-back, because the decoder's
+  // next pass into it may be a learn pass, which writes the baseline memory of the same half.
+  assign finish_half[0] = (learn_skip || (pop && pop_index == 4'd15 && row[4:0] == 5'd31)) && !row[5];
+  assign finish_half[1] = (learn_skip || (pop && pop_index == 4'd15 && row[4:0] == 5'd31)) && row[5];
+  assign release_half[0] = (learn_skip && !row[5]) || (post_last && post_en[0]);
+  assign release_half[1] = (learn_skip && row[5]) || (post_last && post_en[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +109,6 @@ module baseline (
       owned_learn <= '0;
       row <= '0;
       active <= 1'b0;
-      row_learn <= 1'b0;
       row_noise_threshold <= '0;
       row_touch_threshold <= '0;
       row_cm_min_count <= '0;
@@ -103,16 +122,19 @@ module baseline (
           owned[h] <= 1'b1;
           owned_learn[h] <= half_learn;
         end
-        if (release_now && row[5] == h[0]) begin
+        if (finish_half[h]) begin
           owned[h] <= 1'b0;
         end
-        half_release[h] <= release_now && row[5] == h[0];
+        half_release[h] <= release_half[h];
+      end
+
+      if (learn_skip) begin
+        row <= {!row[5], 5'd0};
       end
 
       // configuration, sampled per row
       if (row_start) begin
         active <= 1'b1;
-        row_learn <= owned_learn[row[5]];
         row_noise_threshold <= cfg_noise_threshold;
         row_touch_threshold <= (cfg_touch_threshold == '0) ? 15'd1 : cfg_touch_threshold;
         row_cm_min_count <= cfg_cm_min_count;
@@ -168,7 +190,7 @@ module baseline (
   assign frame_addr0 = frame_addr;
   assign frame_addr1 = frame_addr;
 
-  // deltas, or frame values when learning
+  // deltas
   // The read words are registered before the subtraction and the deltas after it. The half
   // select comes from its own flop so that the fanout of row[5] stays off this path.
   logic signed [15:0] frame_even;
@@ -183,33 +205,24 @@ module baseline (
       base_odd <= data_half ? base_rdata1[55:40] : base_rdata0[55:40];
     end
     if (word_valid) begin
-      if (row_learn) begin
-        load_delta_even <= 17'(frame_even);
-        load_delta_odd <= 17'(frame_odd);
-      end else begin
-        load_delta_even <= 17'(base_even) - 17'(frame_even);
-        load_delta_odd <= 17'(base_odd) - 17'(frame_odd);
-      end
+      load_delta_even <= 17'(base_even) - 17'(frame_even);
+      load_delta_odd <= 17'(base_odd) - 17'(frame_odd);
     end
   end
 
   // pass B read-modify-write
   // Each popped pair reads its baseline word, forms the update terms the next cycle and
-  // writes the word back three cycles after the read. A learn capture reads nothing.
+  // writes the word back three cycles after the read.
   logic signed [15:0] pop_cd_even;
   logic signed [15:0] pop_cd_odd;
   logic [1:0]         pop_flag;
-  logic               pop_learn;
   logic [3:0]         pop_shift;
   logic [9:0]         pop_tag;
-  logic               pop_last;
   logic signed [23:0] term_even;
   logic signed [23:0] term_odd;
   logic [1:0]         term_flag;
-  logic               term_learn;
   logic [9:0]         term_tag;
   logic               term_low_half;
-  logic               term_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,20 +240,16 @@ module baseline (
     if (pop) begin
       pop_cd_even <= pair_cd_even;
       pop_cd_odd <= pair_cd_odd;
-      pop_flag <= row_learn ? 2'b00 : {pair_flag_odd, pair_flag_even};
-      pop_learn <= row_learn;
-      pop_shift <= row_learn ? 4'd0 : shift;
+      pop_flag <= {pair_flag_odd, pair_flag_even};
+      pop_shift <= shift;
       pop_tag <= {row, pop_index};
-      pop_last <= row_learn && row == 6'd63 && pop_index == 4'd15;
     end
     if (pop_valid) begin
       term_even <= signed'({pop_cd_even, 8'h00}) >>> pop_shift;
       term_odd <= signed'({pop_cd_odd, 8'h00}) >>> pop_shift;
       term_flag <= pop_flag;
-      term_learn <= pop_learn;
       term_tag <= pop_tag;
       term_low_half <= !pop_tag[9];
-      term_last <= pop_last;
     end
   end
 
@@ -256,47 +265,84 @@ module baseline (
   assign unused_history = {base_rdata1[63], base_rdata1[31], base_rdata0[63], base_rdata0[31]};
 
   always_comb begin
-    update_word = {update_node(rmw_odd, term_odd, term_flag[1], term_learn),
-                   update_node(rmw_even, term_even, term_flag[0], term_learn)};
+    update_word = {update_node(rmw_odd, term_odd, term_flag[1]),
+                   update_node(rmw_even, term_even, term_flag[0])};
   end
 
   // baseline port
+  logic        post_write;
+  logic [8:0]  post_addr;
+  logic [63:0] post_wdata;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_en <= '0;
-      base_write <= 1'b0;
-      learn_written <= 1'b0;
+      post_en <= '0;
+      post_write <= 1'b0;
+      post_last <= 1'b0;
     end else begin
-      learn_written <= base_en != '0 && base_write && base_last_learn;
+      post_last <= rmw_data && term_tag[8:0] == 9'h1FF;
       if (rmw_data) begin
-        base_en[0] <= !term_tag[9];
-        base_en[1] <= term_tag[9];
-        base_write <= 1'b1;
+        post_en[0] <= !term_tag[9];
+        post_en[1] <= term_tag[9];
+        post_write <= 1'b1;
       end else begin
-        base_en[0] <= ((read_issue || pop) && !row_learn) && !row[5];
-        base_en[1] <= ((read_issue || pop) && !row_learn) && row[5];
-        base_write <= 1'b0;
+        post_en[0] <= (read_issue || pop) && !row[5];
+        post_en[1] <= (read_issue || pop) && row[5];
+        post_write <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rmw_data) begin
-      base_addr <= term_tag[8:0];
-      base_wdata0 <= update_word;
-      base_last_learn <= term_last;
+      post_addr <= term_tag[8:0];
+      post_wdata <= update_word;
     end else if (read_issue) begin
-      base_addr <= {row[4:0], read_count[3:0]};
+      post_addr <= {row[4:0], read_count[3:0]};
     end else if (pop) begin
-      base_addr <= {row[4:0], pop_index};
+      post_addr <= {row[4:0], pop_index};
     end
   end
 
-  assign base_addr0 = base_addr;
-  assign base_addr1 = base_addr;
-  assign base_wdata1 = base_wdata0;
-  assign base_wmask_low = 1'b1;
-  assign base_wmask_high = 1'b1;
+  // learned baseline words
+  // Each frame write of a learn capture is copied a cycle later into the baseline word of the same
+  // half and address, as frame x 256 with a cleared history, in the node's own 32-bit half.
+  logic [8:0]  learn_addr;
+  logic        learn_odd;
+  logic [15:0] learn_value0;
+  logic [15:0] learn_value1;
+  logic        learn_take;
+
+  assign learn_take = decode_learn && decode_write != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      learn_en <= '0;
+      learn_written <= 1'b0;
+    end else begin
+      learn_en <= decode_learn ? decode_write : 2'b00;
+      learn_written <= learn_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (learn_take) begin
+      learn_addr <= decode_addr;
+      learn_odd <= decode_odd;
+      learn_value0 <= decode_value0;
+      learn_value1 <= decode_value1;
+    end
+  end
+
+  // the decoder writes a half only while post-processing has released it, so the two never meet
+  assign base_en = post_en | learn_en;
+  assign base_write = learn_en | {2{post_write}};
+  assign base_addr0 = learn_en[0] ? learn_addr : post_addr;
+  assign base_addr1 = learn_en[1] ? learn_addr : post_addr;
+  assign base_wdata0 = learn_en[0] ? {2{8'h00, learn_value0, 8'h00}} : post_wdata;
+  assign base_wdata1 = learn_en[1] ? {2{8'h00, learn_value1, 8'h00}} : post_wdata;
+  assign base_wmask_low = ~(learn_en & {2{learn_odd}});
+  assign base_wmask_high = ~(learn_en & {2{!learn_odd}});
 
   // node stream
   always_ff @(posedge clk or negedge rst_n) begin
@@ -310,6 +356,8 @@ module baseline (
       end else if (odd_pending && stream_free) begin
         node_valid <= 1'b1;
         odd_pending <= 1'b0;
+      end else if (learn_end) begin
+        node_valid <= 1'b1;
       end else if (node_ready) begin
         node_valid <= 1'b0;
       end
@@ -320,15 +368,23 @@ module baseline (
     if (pop) begin
       node_row <= row;
       node_line <= {pop_index, 1'b0};
-      node_cd <= row_learn ? 16'd0 : pair_cd_even;
-      node_flag <= !row_learn && pair_flag_even;
-      node_learn <= row_learn;
+      node_cd <= pair_cd_even;
+      node_flag <= pair_flag_even;
+      node_learn <= 1'b0;
       node_last <= 1'b0;
     end else if (odd_pending && stream_free) begin
       node_line[0] <= 1'b1;
-      node_cd <= pop_learn ? 16'd0 : pop_cd_odd;
+      node_cd <= pop_cd_odd;
       node_flag <= pop_flag[1];
       node_last <= node_row == 6'd63 && node_line[4:1] == 4'd15;
+    end else if (learn_end) begin
+      // a learn capture sends segment one unflagged node, the last, which carries the learn bit
+      node_row <= 6'd63;
+      node_line <= 5'd31;
+      node_cd <= 16'd0;
+      node_flag <= 1'b0;
+      node_learn <= 1'b1;
+      node_last <= 1'b1;
     end
   end
 
@@ -338,10 +394,10 @@ module baseline (
 
   assign busy = active || owned[row[5]] || frame_en != '0 || read_access || read_data
              || word_valid || load_valid
-             || pop_valid || term_valid || rmw_data || base_en != '0 || node_valid
+             || pop_valid || term_valid || rmw_data || post_en != '0 || learn_en != '0 || node_valid
              || half_release != '0 || learn_written;
-  assign idle_next = !busy && owned == '0 && half_ready == '0;
-  assign clock_request = busy || half_ready != '0 || idle != idle_next;
+  assign idle_next = !busy && owned == '0 && half_ready == '0 && !learn_take;
+  assign clock_request = busy || half_ready != '0 || learn_take || idle != idle_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -354,8 +410,7 @@ module baseline (
   // new node word
   function automatic logic [31:0] update_node(input logic [30:0] node,
                                               input logic signed [23:0] term,
-                                              input logic flag,
-                                              input logic load);
+                                              input logic flag);
     logic [12:0]        low;
     logic [12:0]        high;
     logic [12:0]        high_borrow;
@@ -375,9 +430,7 @@ module baseline (
     end else begin
       updated = difference[23:0];
     end
-    if (load) begin
-      return {8'h00, term};
-    end else if (flag) begin
+    if (flag) begin
       return {node[30:24], 1'b1, node[23:0]};
     end
     return {node[30:24], 1'b0, updated};
@@ -389,6 +442,7 @@ module baseline (
     end else begin
       assert ((frame_en & ~owned) == '0);
       assert ((half_ready & owned) == '0);
+      assert ((learn_en & (post_en | owned)) == '0);
     end
   end
 

@@ -26,6 +26,7 @@ module decode_array #(
   output logic [31:0] frame_wdata1,
   output logic [1:0]  frame_wmask_low,
   output logic [1:0]  frame_wmask_high,
+  output logic        frame_learn,
 
   output logic [1:0]  half_ready,
   output logic        half_learn,
@@ -395,6 +396,7 @@ module decode_array #(
   assign frame_wdata1 = {write_value[PORTS-1], write_value[PORTS-1]};
   assign frame_wmask_low = {2{~write_odd}};
   assign frame_wmask_high = {2{write_odd}};
+  assign frame_learn = write_learn;
 
   // frame sum over every drained value
   logic [31:0] sum_base;

@@ -3,7 +3,6 @@ module row_noise (
   input  logic               rst_n,
   output logic               clock_request,
   input  logic               row_start,
-  input  logic               row_learn,
   input  logic [14:0]        row_noise_threshold,
   input  logic [14:0]        row_touch_threshold,
   input  logic [5:0]         row_cm_min_count,
@@ -247,7 +246,7 @@ module row_noise (
   always_ff @(posedge clk) begin
     if (state == SUM) begin
       reciprocal <= reciprocal_lookup;
-      cm_zero <= row_learn || count_next == '0 || count_next < row_cm_min_count;
+      cm_zero <= count_next == '0 || count_next < row_cm_min_count;
       cm_single <= count_next == 6'd1;
       product <= 23'sd32768;
     end else if (state == MULTIPLY) begin

@@ -392,6 +392,7 @@ module tfp_core #(
   logic [31:0] decode_frame_wdata [2];
   logic [1:0]  decode_frame_wmask_low;
   logic [1:0]  decode_frame_wmask_high;
+  logic        decode_frame_learn;
   logic [1:0]  half_ready;
   logic        half_learn;
   logic [1:0]  half_release;
@@ -424,6 +425,7 @@ module tfp_core #(
     .frame_wdata1     (decode_frame_wdata[1]),
     .frame_wmask_low  (decode_frame_wmask_low),
     .frame_wmask_high (decode_frame_wmask_high),
+    .frame_learn      (decode_frame_learn),
     .half_ready       (half_ready),
     .half_learn       (half_learn),
     .half_release     (half_release),
@@ -437,14 +439,13 @@ module tfp_core #(
   logic [8:0]         post_frame_addr [2];
   logic [63:0]        frame_rdata;
   logic [1:0]         base_en;
-  logic               base_write;
+  logic [1:0]         base_write;
   logic [8:0]         base_addr [2];
   logic [63:0]        base_wdata [2];
-  logic               base_wmask_low;
-  logic               base_wmask_high;
+  logic [1:0]         base_wmask_low;
+  logic [1:0]         base_wmask_high;
   logic [127:0]       base_rdata;
   logic               row_start;
-  logic               row_learn;
   logic [14:0]        row_noise_threshold;
   logic [14:0]        row_touch_threshold;
   logic [5:0]         row_cm_min_count;
@@ -473,6 +474,12 @@ module tfp_core #(
     .half_ready          (half_ready),
     .half_learn          (half_learn),
     .half_release        (half_release),
+    .decode_write        (decode_frame_en),
+    .decode_learn        (decode_frame_learn),
+    .decode_addr         (decode_frame_addr[0]),
+    .decode_odd          (decode_frame_wmask_high[0]),
+    .decode_value0       (decode_frame_wdata[0][15:0]),
+    .decode_value1       (decode_frame_wdata[1][15:0]),
     .frame_en            (post_frame_en),
     .frame_addr0         (post_frame_addr[0]),
     .frame_addr1         (post_frame_addr[1]),
@@ -493,7 +500,6 @@ module tfp_core #(
     .cfg_cm_min_count    (cfg_cm_min_count),
     .cfg_baseline_shift  (cfg_baseline_shift),
     .row_start           (row_start),
-    .row_learn           (row_learn),
     .row_noise_threshold (row_noise_threshold),
     .row_touch_threshold (row_touch_threshold),
     .row_cm_min_count    (row_cm_min_count),
@@ -523,7 +529,6 @@ module tfp_core #(
     .rst_n               (rst_core_n),
     .clock_request       (row_noise_clock_request),
     .row_start           (row_start),
-    .row_learn           (row_learn),
     .row_noise_threshold (row_noise_threshold),
     .row_touch_threshold (row_touch_threshold),
     .row_cm_min_count    (row_cm_min_count),
@@ -879,16 +884,16 @@ module tfp_core #(
     .bist_din    ({32{bist_data}})
   );
 
-  // baseline memories, owned by post-processing
+  // baseline memories
   sram_1p_512x64 u_base0 (
     .clk         (clk_base_memory),
     .test_enable (scan_en),
     .en          (base_en[0]),
-    .write       (base_write),
+    .write       (base_write[0]),
     .addr        (base_addr[0]),
     .wdata       (base_wdata[0]),
-    .wmask_low   (base_wmask_low),
-    .wmask_high  (base_wmask_high),
+    .wmask_low   (base_wmask_low[0]),
+    .wmask_high  (base_wmask_high[0]),
     .rdata       (base_rdata[63:0]),
     .read_pending (base_read_pending[0]),
     .bist_en     (bist_en),
@@ -903,11 +908,11 @@ module tfp_core #(
     .clk         (clk_base_memory),
     .test_enable (scan_en),
     .en          (base_en[1]),
-    .write       (base_write),
+    .write       (base_write[1]),
     .addr        (base_addr[1]),
     .wdata       (base_wdata[1]),
-    .wmask_low   (base_wmask_low),
-    .wmask_high  (base_wmask_high),
+    .wmask_low   (base_wmask_low[1]),
+    .wmask_high  (base_wmask_high[1]),
     .rdata       (base_rdata[127:64]),
     .read_pending (base_read_pending[1]),
     .bist_en     (bist_en),
