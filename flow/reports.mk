@@ -50,3 +50,19 @@ $(REPORTS)/power_targets.ok: $(foreach workload,$(WORKLOADS),$(REPORTS)/power_$(
 	rm -f $@
 	python3 $(FLOW_DIR)/power_targets.py $(REPORTS)
 	touch $@
+
+# drop map of each rail and workload, from the voltages that power_report.tcl leaves for the solver's nodes
+IR_NETS := VDD VSS
+IR_NOMINAL_VDD := 1.2
+IR_NOMINAL_VSS := 0.0
+INPUTS_reports_ir_map := $(FLOW_DIR)/ir_map.py
+reports: $(foreach workload,$(WORKLOADS),$(foreach net,$(IR_NETS),$(REPORTS)/ir_$(workload).$(net).png))
+
+define ir_map
+$(REPORTS)/ir_$(1).$(2).png: $(REPORTS)/power_$(1).ok $(BUILD)/inputs/reports_ir_map.hash
+	$(PYTHON_EXE) $(FLOW_DIR)/ir_map.py $(BUILD)/objects/ir_$(1).$(2).csv $$@.tmp.png --def $(BUILD)/final.def \
+	  --nominal $(IR_NOMINAL_$(2)) --sources $(BUILD)/objects/ir_$(1).$(2).vsrc \
+	  --title "static drop on $(2), $(subst _, ,$(1)) power" --report $(REPORTS)/ir_$(1).$(2).txt
+	mv $$@.tmp.png $$@
+endef
+$(foreach workload,$(WORKLOADS),$(foreach net,$(IR_NETS),$(eval $(call ir_map,$(workload),$(net)))))

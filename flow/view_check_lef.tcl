@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
   }
 }
 set ports {}
+set supply_pins 0
 foreach mterm [$master getMTerms] {
   set bterm [$block findBTerm [$mterm getName]]
-  if { $bterm eq "NULL" } {
+  set net [$block findNet [$mterm getName]]
+  if { $bterm eq "NULL" && $net ne "NULL" && [$net getSigType] in {POWER GROUND} && [llength [$net getBTerms]] == 0 } {
+    incr supply_pins
+  } elseif { $bterm eq "NULL" } {
     error "pin [$mterm getName] is no port of the design"
   }
   foreach mpin [$mterm getMPins] {
@@ -37,8 +41,9 @@ foreach mterm [$master getMTerms] {
     }
   }
 }
-if { [llength [$master getMTerms]] != [llength [$block getBTerms]] } {
-  error "[llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports"
+if { [llength [$master getMTerms]] != [llength [$block getBTerms]] + $supply_pins } {
+  error "[llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports and $supply_pins supply nets\
+    without a port"
 }
 if { [llength [lsort -unique $ports]] != [llength $pads] } {
   error "[llength [lsort -unique $ports]] pin shapes for [llength $pads] bond pads"

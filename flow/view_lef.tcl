@@ -90,8 +90,17 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName 
   puts $lef "  END $name"
   unset pads($net)
 }
-if { [array size pads] > 0 } {
-  error "bond pads on nets without a port: [array names pads]"
+# the i/o supply has bond pads but no port, since it runs only in the pad ring, so its pins are named by net
+foreach net [lsort [array names pads]] {
+  set use [[$block findNet $net] getSigType]
+  if { $use ni {POWER GROUND} } {
+    error "bond pads on the signal net $net, which has no port"
+  }
+  puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;"
+  foreach pad [lsort -integer -index 0 [lsort -integer -index 1 $pads($net)]] {
+    puts $lef "    PORT\n      LAYER $pad_layer ;\n        RECT [microns $pad] ;\n    END"
+  }
+  puts $lef "  END $net"
 }
 
 # obstructions
@@ -108,4 +117,4 @@ foreach rectangle [rectangles_outside $die_box $pad_rectangles] {
 }
 puts $lef "  END\nEND $design\n\nEND LIBRARY"
 close $lef
-puts "$design abstract: [llength [$block getBTerms]] pins on [llength $pad_rectangles] bond pads"
+puts "$design abstract: [expr { [llength [$block getBTerms]] + [llength [array names pads]] }] pins on [llength $pad_rectangles] bond pads"

@@ -93,3 +93,12 @@ views-check: $(VIEW_FILES)
 	done
 	yosys -q -l $(VIEWS)/logs/check_yosys.log -p '$(VIEW_YOSYS_LINK)'
 	yosys -q -l $(VIEWS)/logs/check_yosys_power.log -p '$(VIEW_YOSYS_READ)'
+
+# pin table
+# doc/pin_table.rst is committed with its generator; the CSV stays with the views
+.PHONY: pin_table
+pin_table: $(VIEW_DATABASE)
+	mkdir -p $(VIEWS)/logs
+	STAGE_INPUT=$(abspath $(VIEW_DATABASE)) PIN_TABLE_RST=$(ROOT)/doc/pin_table.rst \
+	  PIN_TABLE_CSV=$(VIEWS)/$(DESIGN_NAME)_pins.csv $(OPENROAD) $(FLOW_DIR)/pin_table.tcl 2>&1 \
+	  | tee $(VIEWS)/logs/pin_table.log

@@ -1,0 +1,474 @@
+Klang-TFP integration notes
+===========================
+
+Klang-TFP is delivered as one flat die, ``klang_tfp``, in IHP SG13G2: a code-division touch frame processor with
+a 58-pad ring, a 120 MHz core clock, eight SRAM macros and a memory BIST controller, sealed and filled. These notes
+give what a chip or package team needs to place, bond, clock, test and power it. Pins, registers and protocols
+are specified in the Klang-TFP interface document, and the position and bond pad of every pad in the Klang-TFP
+pin table.
+
+The design is not signed off. Every figure below names the run that produced it. Run r10 (RTL of 6785c43,
+flow of 4f8be81) is the latest finished database, and run r08 (RTL of 6785c43, flow of 2509a57) the latest one
+with a whole sign-off run and the project's power reports for all three workloads. Each of these figures will be
+replaced by that of the run that is signed off.
+
+Die and seal ring
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - item
+     - value
+     - run
+   * - die outline
+     - 3,002.0 x 2,504.5 um, origin at the south-west corner
+     - r10
+   * - core area
+     - 2,277.60 x 1,780.38 um at (362.40, 362.04) um
+     - r10
+   * - seal ring
+     - the kit's seal ring, drawn inside the die outline by ``make gds``
+     - r10
+   * - fill
+     - Activ, GatPoly and Metal1 to TopMetal2, inside the seal ring, none over pads, corners or bond pads
+     - r10
+   * - signal layers
+     - Metal1 to Metal5
+     - 
+   * - core supply grid
+     - Metal5 over the memories, TopMetal1 and TopMetal2 over the whole core
+     - 
+
+The GDS contains every cell of the die, the seal ring and the fill. It is clean in the kit's DRC deck with its
+recommended rules and in LVS, without waivers, as judged by sign-off on run r08. DRC and LVS have not been run on
+r10.
+
+Fill densities of the r10 stream, as ``seal_fill.py`` reports them (share of the die):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - Activ
+     - GatPoly
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+   * - fill, %
+     - 7.07
+     - 4.63
+     - 18.51
+     - 22.33
+     - 17.94
+     - 19.90
+     - 28.15
+     - 16.60
+     - 16.94
+
+Pad ring and supplies
+---------------------
+
+The ring holds 38 signal pads and 20 supply pads of the kit's I/O library, four ``sg13g2_Corner`` cells and I/O
+fillers. Pad cells are 80 um wide and 180 um deep, and two pads stand at least 10 um apart, so an I/O filler
+always separates them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - pad cell
+     - count
+     - use
+   * - ``sg13g2_IOPadIn``
+     - 21
+     - every input
+   * - ``sg13g2_IOPadOut16mA``
+     - 17
+     - every output, each loaded by 10 pF on the board
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - 6 and 6
+     - core supply ``VDD`` and ``VSS``, 1.2 V
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - 4 and 4
+     - I/O supply ``IOVDD`` and ``IOVSS``, 3.3 V
+
+Every side carries one pad of each I/O supply rail and at least one pad of each core rail. The south side holds
+the front-end link next to the clock pad in the south-west corner, the west side the front-end controls and
+``rst_n``, the north side SPI and ``irq``, the east side the test pins. ``make pin_table`` checks these sides on
+the final database and writes the Klang-TFP pin table from it.
+
+The core ring (TopMetal1 and TopMetal2, 10 um) joins the twelve core supply pads, and the core is fed from them
+alone. ``IOVDD`` and ``IOVSS`` run only in the pad ring, where the pad cells join them by abutment, together with
+the pad cells' own core supply rails. The package must connect every supply pad, since the static drop below is
+computed with each core rail fed at all six of its pads.
+
+Bonding
+-------
+
+Each pad has a ``bondpad_70x70`` bond pad outside its pad cell, 70 um square with TopMetal2 on top, whose
+passivation opening is 2.135 um smaller on every side (65.73 um square). A 7 um gap between bond pad and pad cell
+is bridged by a strap on Metal2 to TopMetal2 for supply pads and on Metal2 to Metal5 for signal pads. The bond
+pads stand between the 70 um seal ring zone and the pad cells, so their centres lie 105 um from the die edge. In
+run r10 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
+the gap to the next. The Klang-TFP pin table gives each bond pad's centre in die coordinates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - clock
+     - pad
+     - period
+     - source and tree
+   * - ``clk``
+     - south, position 1 (south-west corner)
+     - 8.333 ns
+     - core clock from the board; root buffer at the core's south-west corner next to the pad, buffered trunks
+       to one tap per unit, balanced branches
+   * - ``fe_clk``
+     - south, next to ``clk``
+     - 20 ns
+     - forwarded by the front end with the link data, free running; local tree to the link capture registers
+   * - ``spi_sck``
+     - north
+     - 80 ns
+     - SPI host, idle low between transactions (mode 0); local tree at the SPI pads
+
+The three clocks are asynchronous to each other, and the board need not relate their phases. Every crossing is
+synchronized in the die.
+
+Insertion of ``clk`` counts from the clock pad's input to every flip-flop, latch and memory clock pin of the
+``clk`` domain, without derates, and skew is the spread of insertion over all of them (``flow/clock_report.tcl``,
+run r10, 9,414 sinks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ns)
+     - skew (ns)
+     - memory clock lead (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.932 to 3.370
+     - 0.438
+     - 0.182 to 0.266
+   * - typical (1.20 V, 25 C)
+     - 1.820 to 2.109
+     - 0.289
+     - 0.112 to 0.166
+   * - fast (1.32 V, -40 C)
+     - 1.191 to 1.425
+     - 0.235
+     - 0.069 to 0.111
+
+The limits are 3.5 ns of insertion and 0.6 ns of skew. With the constraints' derates the arrival at the slow
+corner is 3.376 to 3.836 ns from the ``clk`` port. The memory clock lead is each memory clock pin's lead on its
+read registers, planned at 0.2 to 0.3 ns at the slow corner.
+
+Port timing
+-----------
+
+Sign-off times every port in the three modes at the slow, typical and fast corners, with 5% on-chip variation
+on cells and wires, 0.25 ns setup and 0.05 ns hold uncertainty. Every input is driven by an ``sg13g2_buf_4``
+model and every output loaded by 10 pF. The constraints are those of ``flow/sdc``, one file a mode, and the
+hand-off view of each mode holds them as the timer read them.
+
+.. list-table:: Functional and BIST modes
+   :header-rows: 1
+   :widths: 28 72
+
+   * - ports
+     - constraint
+   * - ``fe_data[7:0]``, ``fe_frame``
+     - input delay 1.0 to 4.0 ns from each edge of ``fe_clk``, captured on the opposite edge
+   * - ``spi_mosi``, ``spi_csn``
+     - input delay 0 to 32 ns from the falling edge of ``spi_sck``
+   * - ``spi_miso``
+     - launched on the falling edge of ``spi_sck``, output delay 0 to 28 ns to the rising edge
+   * - ``fe_sym[5:0]``, ``fe_sym_stb``, ``fe_freq[2:0]``, ``fe_listen``, ``irq``
+     - 12 ns clock-to-out from ``clk`` as three-cycle paths (output delay 13.0 ns, multicycle 3 for setup and 2
+       for hold); each changes at most once in three ``clk`` cycles
+   * - ``rst_n``
+     - asynchronous; its path to the reset synchronizers and the SPI target is bounded to 8 ns
+   * - ``test_mode``, ``scan_en``
+     - held at 0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - test data only, zero input and output delay to ``clk``; ``scan_out`` is held low while ``test_mode`` is 0
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 28 72
+
+   * - ports
+     - constraint
+   * - ``clk``
+     - 50 ns (20 MHz)
+   * - ``test_mode``, ``scan_en``, ``rst_n``
+     - held at 1
+   * - ``spi_csn``
+     - held at 0
+   * - ``scan_in[3:0]`` and every other input
+     - driven 20 to 25 ns after the rising edge of ``clk``
+   * - ``scan_out[3:0]``
+     - output delay 0 to 20 ns, so each bit is valid from 30 ns after the rising edge to the next rising edge
+   * - other outputs
+     - not sampled; output delay 0 to 10 ns
+
+The timing models of run r10 (functional mode, 10 pF, ideal input slew, no derates) put ``irq`` 8.780 ns after
+the rising edge at the ``clk`` pad at the slow corner and 3.183 ns at the earliest at the fast corner, and
+``spi_miso`` 7.621 ns after the falling edge of ``spi_sck`` at the slow corner.
+
+In run r08 sign-off met setup and hold in every mode at every corner (worst hold +0.014 ns at the fast corner).
+In run r10 setup is met everywhere, and hold misses by 0.023 ns at the fast corner on one internal scan path,
+which involves no port.
+
+Reset
+-----
+
+``rst_n`` is active low and asserts asynchronously everywhere. Its release passes through a two-stage reset
+synchronizer in the ``clk`` domain and another in the ``fe_clk`` domain, so each domain leaves reset on the second
+rising edge of its own clock after ``rst_n`` rises. Both clocks must therefore run for the release to complete.
+``spi_target`` takes ``rst_n`` directly, so ``spi_sck`` must be idle (low) while ``rst_n`` changes.
+
+After reset every register holds its reset value, BASELINE_VALID is 0 and the link is in recovery: the first
+capture waits until no ``fe_frame`` has been seen for LINK_TIMEOUT ``clk`` cycles (1,024 after reset), and it is
+a learn capture. The host then enables captures through CTRL as described in the interface document.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 28 72
+
+   * - reset
+     - effect at the pins
+   * - CTRL.SOFT_RESET written
+     - the ``clk`` datapath is held in reset for 4 ``clk`` cycles. Configuration registers and BASELINE_VALID are
+       kept and stay readable and writable over SPI during the reset, while other registers read 0 and ignore
+       writes. The link FIFO is emptied and the link resynchronizes as after a link error.
+   * - ``fe_clk`` stopped, or its domain held in reset
+     - no values arrive, so a capture in progress ends with a timeout link error (LINK_ERROR interrupt), and the
+       link recovers as after any link error
+   * - ``spi_csn`` high
+     - ends the SPI transaction and clears only the SPI bit counter and command state
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan test
+---------
+
+With ``test_mode`` at 1 the ``fe_clk`` and ``spi_sck`` domains run on ``clk`` through test clock multiplexers,
+the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens every clock gate. Every flip-flop
+is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated with
+``test_mode`` in the die, so it stays low in operation.
+
+.. list-table:: Scan chains, run r10 (``reports/chains.txt``)
+   :header-rows: 1
+
+   * - chain
+     - from
+     - to
+     - flip-flops
+     - lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2,422
+     - 2
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2,422
+     - 0
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,422
+     - 0
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2,422
+     - 2
+
+Each chain is ordered by clock domain and edge, with a lockup latch at every change, so it shifts correctly on
+one ``clk``. The tester proceeds as follows:
+
+#. Hold ``test_mode`` at 1, ``rst_n`` at 1 and ``spi_csn`` at 0 for the whole test. ``spi_csn`` high would hold
+   the SPI target's bit counter and command state in reset and with them their scan flip-flops.
+#. Shift with ``scan_en`` at 1 and ``clk`` at 20 MHz, 2,422 cycles a load, driving ``scan_in`` 20 to 25 ns after
+   each rising edge and sampling ``scan_out`` in the last 20 ns before the next one.
+#. Capture with ``scan_en`` at 0 for the pattern's capture cycles, then unload while the next pattern loads.
+
+The shift simulation on the final netlist passes all four chains (runs r08 and r10, ``make scan_shift``). No
+pattern set is delivered.
+
+Memory BIST
+-----------
+
+The BIST controller runs March C- on every port of the eight SRAM macros at the 120 MHz ``clk``, in about
+20,000 cycles. It is started and read over SPI:
+
+#. Clear CTRL.CAPTURE_EN, wait until STATUS.CAPTURING is 0 and the last capture's report has been published
+   (FRAME_DONE), so that the datapath is drained. A start while captures are enabled or the datapath is busy is
+   refused: IRQ_STATUS.BIST_REFUSED is set and nothing else changes.
+#. Write CTRL with BIST_START (bit 4) set. STATUS.BIST_BUSY rises and BASELINE_VALID is cleared.
+#. Wait for the BIST_DONE interrupt (IRQ_ENABLE bit 2 enables it on ``irq``) or poll STATUS until BIST_DONE is 1.
+#. Read STATUS.BIST_PASS and BIST_RESULT (0x13), which holds one fail flag per macro: raw memories bits 0 to 3,
+   frame memories bits 4 and 5, baseline memories bits 6 and 7.
+#. Clear the interrupt by writing 1 to IRQ_STATUS.BIST_DONE. The first capture after BIST is a learn capture.
+
+The bench's ``bist`` test, which follows these steps with a refused start first, passes on the final netlist of
+run r08 (``make bist_netlist``) and of run r10 (81,618 cycles, run on the model that ``tests/gate/run_gate.sh``
+builds for the power dumps). The kit's memory models hold no fault, so a failing BIST has not been simulated.
+
+Power and static drop
+---------------------
+
+Power is computed at the typical corner on the final database with its extracted parasitics and the activity of
+each workload's gate-level dump over the bench's power window (``flow/power_report.tcl``). The static drop is
+solved with each core rail fed at its six bond pads and the pads' own current left out. The memories' power
+rests on the kit's SRAM Liberty models, and the pads' power is that of the pad cells' Liberty models.
+
+.. list-table:: Run r08
+   :header-rows: 1
+
+   * - workload
+     - standard cells (mW)
+     - memories (mW)
+     - pads (mW)
+     - total (mW)
+     - worst drop VDD
+     - worst drop VSS
+   * - full load
+     - 24.839
+     - 0.998
+     - 0.463
+     - 26.300
+     - 1.69 mV (0.141%)
+     - 1.09 mV (0.091%)
+   * - partial load
+     - 10.328
+     - 0.149
+     - 0.161
+     - 10.638
+     - 0.76 mV (0.063%)
+     - 0.52 mV (0.043%)
+   * - idle
+     - 6.040
+     - 0.052
+     - 0.078
+     - 6.170
+     - 0.52 mV (0.044%)
+     - 0.39 mV (0.033%)
+
+At 1.25 times full-load power the worst drop is 2.11 mV on VDD (0.176%) and 1.36 mV on VSS (0.114%), against the
+requirement of 2% per rail. The limit is for the die alone, so a package and board drop must be budgeted on top.
+Sign-off's own IR check passes on r08.
+
+The idle workload has also been run on the final netlist of r10: standard cells 6.066 mW, memories 0.052 mW,
+pads 0.079 mW, in all 6.197 mW, with a worst drop of 0.49 mV on VDD (0.041%) and 0.37 mV on VSS (0.031%). Full
+and partial load have not been run on r10. ``make reports`` draws each rail's drop map beside the reports
+(``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``).
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/klang_tfp/views/`` from the final database and stream, and
+``make views-check`` reads each one back. ``make pin_table`` writes the pin table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 14 20 22
+
+   * - file
+     - content
+     - corner or mode
+     - made by
+     - checked by
+   * - ``klang_tfp.gds``
+     - the die with seal ring and fill
+     - 
+     - ``make gds`` (``sealring.py``, ``seal_fill.py``), copied
+     - sign-off DRC and LVS
+   * - ``klang_tfp.lef``
+     - abstract: die outline, one pin per port on its bond pads (TopMetal2), every routing layer obstructed
+       over the die and TopMetal2 outside the bond pads
+     - 
+     - ``view_lef.tcl``
+     - ``view_check_lef.tcl``: read back and compared with the database's die and bond pads
+   * - ``klang_tfp.v``
+     - netlist without supply pins, without fill, decap, supply pads, fillers, corners and bond pads
+     - 
+     - ``view_netlist.tcl``
+     - linked by ``yosys`` against the kit's Liberty; read by ``sta`` with each corner's SPEF
+   * - ``klang_tfp.pwr.v``
+     - netlist with supply pins, every cell but the bond pads
+     - 
+     - ``view_netlist.tcl``
+     - read by ``yosys``
+   * - ``klang_tfp_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of one extraction with the platform's rules, capacitance scaled by 1.12, 1.0 and 0.88
+     - slow, typical, fast
+     - ``view_spef.tcl``
+     - ``view_check_netlist.tcl``: every name found, every loaded net inside the die annotated
+   * - ``klang_tfp_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the die from its pads
+     - slow, typical, fast; ``func``
+     - ``view_lib.tcl`` (``write_timing_model``)
+     - ``view_check_model.tcl``: clock tree, clock-to-output, setup and hold arcs present, paths through a
+       board netlist
+   * - ``klang_tfp_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - each mode's constraints as the timer holds them
+     - ``func``, ``shift``, ``bist``
+     - ``view_sdc.tcl`` (``write_sdc``)
+     - ``view_check_netlist.tcl``: read with the netlist (slow with ``func``, typical with ``shift``, fast with
+       ``bist``), every name matched, ``check_setup`` clean
+   * - ``klang_tfp_pins.csv``, Klang-TFP pin table
+     - every pad in order along each side with its signal, direction, pad cell and bond pad centre
+     - 
+     - ``pin_table.tcl``
+     - the script itself stops when a pad is on another side than the requirements give
+
+The timing models cover the functional mode only. They hold the corner's delays without the 5% derates, which
+the reader applies, take setup, hold and clock-to-output at an ideal slew on the input pads, and write the supply
+pins as inputs without arcs. The kit has no Verilog model of the bond pad, so neither netlist contains one.
+``klang_tfp_bist.sdc`` equals ``klang_tfp_func.sdc``.
+
+Known limits
+------------
+
+The following misses stand in ``signoff/pending``:
+
+- Electrical (r10): 27 pins over the slew limit at the slow corner (worst 3.347 ns against 2.507 ns), memory
+  inputs over the memories' slew limits at the fast corner (worst 0.416 ns against 0.38 ns) and two at the
+  typical corner, and two cell outputs over the capacitance limit (worst 351 fF against 300 fF).
+- Clock slew (r10): 17 of 9,692 clock pins over 150 ps at the typical corner, worst 220 ps.
+- Hold (r10): one scan path from ``u_segment`` to a reset synchronizer's scan input misses by 0.023 ns at the
+  fast corner in every mode.
+- Idle standard-cell power is 24.3% of full load against at most 18% (r08).
+- The memory clock pins lead their read registers by 0.182 to 0.266 ns at the slow corner, the two clock pins of
+  ``u_base1`` under the planned 0.2 ns (r10; r08 had four pins of ``u_raw1`` under it).
+- The idle workload ends at cycle 53,553, over the 50,000 cycles of the requirements, because the learn capture
+  sets the baseline valid at cycle 13,108.
+
+Other limits of the delivery:
+
+- Sign-off has been run on r10 for slack, clocks, electrical, routing, grid and rtl only. DRC, LVS, power, IR,
+  the bench on the netlist and the remaining checks were last run on r08.
+- No mode times the capture cycle of a scan test (``test_mode`` at 1, ``scan_en`` at 0). Its hold between the
+  functional clock domains is repaired by the flow with the shift constraints, but is not signed off.
+- ``make views`` stops at the abstract on the database of r10, because the bond pads of ``IOVDD`` and ``IOVSS``
+  lie on nets without a port (``view_lef.tcl``). The other views of r10 were written and pass the other steps of
+  ``make views-check``.
+- The check of the netlist with supplies reads it without linking it to cell models, so a cell that the kit does
+  not have passes it.
+- The timing models cover only the functional mode and carry no supply arcs.
+- A failing memory BIST cannot be simulated with the kit's memory models.
