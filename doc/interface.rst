@@ -208,8 +208,11 @@ A transaction starts with ``spi_csn`` low and a command byte ``{RW, ADDR[6:0]}``
 listed below return 0 and writes to them are ignored.
 
 The first read word is requested from the core after the command byte and taken at the last bit of the dummy
-byte. Each further word is requested at the start of the word before it, 16 bits ahead. A burst therefore sees
-each register at a slightly different time, except the report, which is double-buffered (see Reports).
+byte. Each further word is requested at the start of the word before it, 16 bits ahead. A word holds the
+register's value in the core cycle that takes its request, about three ``clk`` cycles after the requesting
+``spi_sck`` edge, and a later change of the register during the dummy byte or the word before does not reach
+it. A burst therefore sees each register at a slightly different time, except the report, which is
+double-buffered (see Reports).
 
 Registers
 ---------

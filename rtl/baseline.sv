@@ -446,4 +446,18 @@ module baseline (
     end
   end
 
+  // clock request
+  // The post-processing clock also runs for row_noise, so these registers must hold on every edge that this unit
+  // did not request. A soft reset between two edges may return them to their reset values.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({owned, row, active, read_count, pop_index, half_release, frame_en, read_access, read_data, word_valid,
+            load_valid, pop_valid, term_valid, rmw_data, base_en, base_write, learn_written, node_valid,
+            odd_pending} == $past({owned, row, active, read_count, pop_index, half_release, frame_en, read_access,
+            read_data, word_valid, load_valid, pop_valid, term_valid, rmw_data, base_en, base_write, learn_written,
+            node_valid, odd_pending}))
+    || ({owned, row, active, read_count, pop_index, half_release, frame_en, read_access, read_data, word_valid,
+            load_valid, pop_valid, term_valid, rmw_data, base_en, base_write, learn_written, node_valid,
+            odd_pending} == '0));
+
 endmodule

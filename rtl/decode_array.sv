@@ -482,4 +482,13 @@ module decode_array #(
   assert property (@(posedge clk) disable iff (in_reset) (half_release & ~frame_owner_post) == 2'b00);
   assert property (@(posedge clk) disable iff (in_reset) ~bank_ready | (queue_count != 2'd2) | capture_done);
 
+  // clock request
+  // the control registers hold on every edge that this unit did not request
+  assert property (@(posedge clk) disable iff (in_reset)
+    $past(clock_request)
+    || ({queue_count, read_valid, read_position, stage1_valid, stage2_valid, half_ready, frame_owner_post,
+            half_filling, frame_sum_valid, bank_release, idle} == $past({queue_count, read_valid, read_position,
+            stage1_valid, stage2_valid, half_ready, frame_owner_post, half_filling, frame_sum_valid, bank_release,
+            idle})));
+
 endmodule

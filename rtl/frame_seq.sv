@@ -330,4 +330,12 @@ module frame_seq (
     (fe_sym_stb == $past(fe_sym_stb))
     || ((fe_sym == $past(fe_sym)) && (fe_freq == $past(fe_freq)) && (fe_listen == $past(fe_listen))));
 
+  // clock request
+  // the gated registers hold on every free-running edge that this unit did not request
+  assert property (@(posedge clk_free) disable iff (!rst_n)
+    $past(clock_request)
+    || ({mode, outstanding, drive_index, listen_freq, listen_symbol, hop_count, capturing, idle, spacing,
+            sweep_wait, sweep_decided, sym_issue} == $past({mode, outstanding, drive_index, listen_freq,
+            listen_symbol, hop_count, capturing, idle, spacing, sweep_wait, sweep_decided, sym_issue})));
+
 endmodule

@@ -49,4 +49,16 @@ module irq_ctrl (
     end
   end
 
+  // clock request
+  // The register clock also runs for reg_file, so these registers must hold on every edge that this unit did not
+  // request. A reset between two edges may return them to their reset values.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({irq_status} == $past({irq_status}))
+    || ({irq_status} == '0));
+  assert property (@(posedge clk) disable iff (!rst_keep_n)
+    $past(clock_request)
+    || ({irq, hold_count} == $past({irq, hold_count}))
+    || ({irq, hold_count} == '0));
+
 endmodule

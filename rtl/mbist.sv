@@ -259,4 +259,16 @@ module mbist (
     end
   end
 
+  // clock request
+  // the control registers hold on every edge that this unit did not request
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({state, run, element, second, address, drain_count, bist_busy, bist_done, bist_pass, bist_en,
+            bist_fail} == $past({state, run, element, second, address, drain_count, bist_busy, bist_done,
+            bist_pass, bist_en, bist_fail})));
+
+  // the request ends one cycle after the last start, acceptance or completion
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !clock_request || !((state == IDLE) && !bist_start && $past((state == IDLE) && !bist_start)));
+
 endmodule

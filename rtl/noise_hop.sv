@@ -334,4 +334,23 @@ module noise_hop (
   assert property (@(posedge clk) disable iff (!rst_n)
     !(square_valid && new_freq && acc_started) || (!final_valid && !compare_valid));
 
+  // clock request
+  // the control registers hold on every edge that this unit did not request
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({state, acc_started, prod_valid, square_valid, high_valid, final_valid, compare_valid, cur_found,
+            best_found, hop_event, drive_freq} == $past({state, acc_started, prod_valid, square_valid, high_valid,
+            final_valid, compare_valid, cur_found, best_found, hop_event, drive_freq})));
+
+  // the request ends one cycle after the unit and its inputs fall idle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !clock_request
+    || (state != STATE_IDLE) || pipeline_busy || listen_valid || sweep_start || sweep_end || sweep_abort
+    || cfg_drive_freq_write
+    || $past((state != STATE_IDLE) || pipeline_busy || listen_valid || sweep_start || sweep_end || sweep_abort
+             || cfg_drive_freq_write));
+
+  // a sweep starts with no listen value of an earlier sweep in the squaring stages
+  assert property (@(posedge clk) disable iff (!rst_n) !sweep_start || !(prod_valid || square_valid || high_valid));
+
 endmodule

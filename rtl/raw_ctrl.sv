@@ -368,4 +368,19 @@ module raw_ctrl (
   assert property (@(posedge clk) disable iff (!rst_n) !allocate || bank_free);
   assert property (@(posedge clk) disable iff (!rst_n) !bank_release || (bank_state[bank_release_id] == BANK_FULL));
 
+  // clock request
+  // the gated registers hold on every free-running edge that this unit did not request
+  assert property (@(posedge clk_free) disable iff (!rst_n)
+    $past(clock_request)
+    || ({tag_count, issue_bank, in_symbol, line_count, sweep_active, raw_a_en, listen_valid, sweep_start,
+            sweep_end, sweep_abort, sym_done, bank_ready, link_error, link_quiet} == $past({tag_count, issue_bank,
+            in_symbol, line_count, sweep_active, raw_a_en, listen_valid, sweep_start, sweep_end, sweep_abort,
+            sym_done, bank_ready, link_error, link_quiet})));
+
+  // the request ends one cycle after the last FIFO word, strobe, outstanding symbol, bank release or recovery
+  assert property (@(posedge clk_free) disable iff (!rst_n)
+    !clock_request
+    || fifo_ready || entry_valid || sym_issue || bank_release || !link_quiet || (tag_count != 2'd0)
+    || $past(fifo_ready || entry_valid || sym_issue || bank_release || !link_quiet || (tag_count != 2'd0)));
+
 endmodule

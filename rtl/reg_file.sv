@@ -385,4 +385,31 @@ module reg_file (
 
   assign read_data = config_hit ? config_data : (core_in_reset ? 16'd0 : datapath_data);
 
+  // clock request
+  // The register clock also runs for irq_ctrl, so these registers must hold on every edge that this unit did not
+  // request. A reset between two edges may return them to their reset values.
+  assert property (@(posedge clk) disable iff (!rst_keep_n)
+    $past(clock_request)
+    || ({req_seen, ack_toggle, ack_rdata, soft_reset_armed, cfg_drive_freq_write, cfg_capture_en, cfg_listen_en,
+            irq_enable, cfg_hysteresis, cfg_drive_freq} == $past({req_seen, ack_toggle, ack_rdata,
+            soft_reset_armed, cfg_drive_freq_write, cfg_capture_en, cfg_listen_en, irq_enable, cfg_hysteresis,
+            cfg_drive_freq}))
+    || ({req_seen, ack_toggle, ack_rdata, soft_reset_armed, cfg_drive_freq_write, cfg_capture_en, cfg_listen_en,
+            irq_enable, cfg_hysteresis, cfg_drive_freq} == '0));
+  assert property (@(posedge clk) disable iff (!rst_keep_n)
+    $past(clock_request)
+    || ({capture_period, link_timeout, noise_threshold, touch_threshold, cm_min_count, baseline_shift, num_freq,
+            sym_per_freq, hop_period} == $past({capture_period, link_timeout, noise_threshold, touch_threshold,
+            cm_min_count, baseline_shift, num_freq, sym_per_freq, hop_period}))
+    || ({capture_period, link_timeout, noise_threshold, touch_threshold, cm_min_count, baseline_shift, num_freq,
+            sym_per_freq, hop_period} == {16'h2000, 16'h0400, 15'd100, 15'd400, 6'd8, 4'd4, 3'd7, 3'd0, 8'd1}));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({learn_request, bist_start, irq_clear, link_causes, link_error_count, frame_count, report_writing,
+            swap_pending, active_buffer, report_shown, frame_done} == $past({learn_request, bist_start, irq_clear,
+            link_causes, link_error_count, frame_count, report_writing, swap_pending, active_buffer, report_shown,
+            frame_done}))
+    || ({learn_request, bist_start, irq_clear, link_causes, link_error_count, frame_count, report_writing,
+            swap_pending, active_buffer, report_shown, frame_done} == '0));
+
 endmodule

@@ -322,4 +322,17 @@ module row_noise (
     end
   end
 
+  // clock request
+  // The post-processing clock also runs for baseline, so a register must hold on every edge that this unit did
+  // not request. A soft reset between two edges may return state and step to their reset values. The select
+  // stage reloads in every cycle and is read only after SELECT, so it is left out, as is the delta store.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({state, step} == $past({state, step}))
+    || ({state, step} == '0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({low_count, alive, rank, key, key_next, median, window_low, window_high, reciprocal, cm}
+        == $past({low_count, alive, rank, key, key_next, median, window_low, window_high, reciprocal, cm})));
+
 endmodule

@@ -748,4 +748,11 @@ module segment (
   assert property (@(posedge clk) !(pop && node_on && alloc) || free_any);
   assert property (@(posedge clk) !(push && node_flag && !node_learn) || !node_cd[15]);
 
+  // clock request
+  // the control registers hold on every edge that this unit did not request
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(clock_request)
+    || ({phase, buffer_count, node_ready, report_done, idle} == $past({phase, buffer_count, node_ready,
+            report_done, idle})));
+
 endmodule

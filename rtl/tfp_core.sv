@@ -923,4 +923,25 @@ module tfp_core #(
     .bist_din    ({64{bist_data}})
   );
 
+  // clock request checks
+  // An access, and the read register's load on the edge after a read, must find its memory group's clock
+  // running. Under BIST_EN the macro ports follow the BIST strobes.
+  assert property (@(posedge clk) disable iff (!rst_core_n)
+    raw_memory_clock_request
+    || !(bist_en ? (bist_men_port_a || bist_men_port_b) : ((raw_a_en != 4'd0) || (raw_b_en != 4'd0)))
+       && !$past(bist_en ? ((bist_men_port_a || bist_men_port_b) && bist_ren) : (raw_b_en != 4'd0)));
+  assert property (@(posedge clk) disable iff (!rst_core_n)
+    frame_memory_clock_request
+    || !(bist_en ? bist_men_single
+                 : (((frame_owner_post & post_frame_en) | (~frame_owner_post & decode_frame_en)) != 2'd0))
+       && !$past(bist_en ? (bist_men_single && bist_ren) : ((frame_owner_post & post_frame_en) != 2'd0)));
+  assert property (@(posedge clk) disable iff (!rst_core_n)
+    base_memory_clock_request
+    || !(bist_en ? bist_men_single : (base_en != 2'd0))
+       && !$past(bist_en ? (bist_men_single && bist_ren) : ((base_en & ~base_write) != 2'd0)));
+
+  // row_noise works only while baseline requests the post-processing clock, so its own term in the gate's enable
+  // changes no edge
+  assert property (@(posedge clk) disable iff (!rst_core_n) !row_noise_clock_request || baseline_clock_request);
+
 endmodule

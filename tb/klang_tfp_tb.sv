@@ -2212,8 +2212,48 @@ module klang_tfp_tb;
     end
     x_write(REG_LINK_TIMEOUT, timeout_kept);
 
+    // A read returns the register as its request reaches the core. IRQ_STATUS requested 20 cycles before a
+    // LINK_ERROR event reads 0, although the event and the rise of irq come while the dummy byte is sent.
+    launch_ns = send_spurious(2600.0);
+    sck_ns = launch_ns + event_delay_ns - 20 * period_ns;
+    start_ns = sck_ns - (SPI_MOSI_NS + 7 * 2.0 * SPI_HALF_NS + SPI_HALF_NS - SPI_MOSI_NS);
+    #(start_ns - $realtime);
+    x_read(REG_IRQ_STATUS, 1);
+    if (irq_rise_ns < launch_ns || irq_rise_ns > sck_rise_ns)
+      fail("no LINK_ERROR interrupt before the read of IRQ_STATUS had finished");
+    if (spi_read_words[0] != 16'h0000)
+      fail($sformatf("IRQ_STATUS 0x%04h, requested 20 cycles before its LINK_ERROR event, 0x0000 expected",
+                     spi_read_words[0]));
+    x_write(REG_IRQ_STATUS, IRQ_LINK_ERROR);
+    x_expect_link_error("link error during a read of IRQ_STATUS");
+    x_wait_link_recovered("link error during a read of IRQ_STATUS");
+
     x_write(REG_IRQ_STATUS, 16'h001F);
     x_expect(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS after the unrequested symbols");
+    spi_release();
+  endtask
+
+  // rst_n also holds the link receiver in reset. A whole unrequested symbol sent while rst_n is low must leave
+  // neither words nor an overflow in the link FIFO, so the next unrequested symbol is an early-frame error alone.
+  task automatic reset_link_check();
+    real launch_ns;
+    spi_acquire();
+    x_write(REG_CTRL, 16'h0000);
+    x_wait_status_clear(STATUS_CAPTURING, "captures stopped before rst_n");
+    wait (!fe_sending && fe_q_kind.size() == 0);
+    rst_n = 1'b0;
+    bench_state_after_reset();
+    launch_ns = send_spurious(100.0);
+    #(launch_ns + 64.0 * FE_HALF_NS + 100.0 - $realtime);
+    rst_n = 1'b1;
+    fork
+      arm_outputs();
+    join_none
+    x_expect(REG_ID, 16'h4B54, "first access after rst_n held through an unrequested symbol");
+    x_configure();
+    x_wait_link_recovered("rst_n held through an unrequested symbol");
+    x_spurious_error("unrequested symbol after rst_n held through another");
+    x_write(REG_IRQ_STATUS, IRQ_LINK_ERROR);
     spi_release();
   endtask
 
@@ -2274,6 +2314,8 @@ module klang_tfp_tb;
       test_bench_sweeps();
     check_energies();
     end_checks();
+    if (test_name == "link_errors")
+      reset_link_check();
     finish_run();
   end
 

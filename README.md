@@ -54,7 +54,7 @@ have not been run on r10.
 | `rtl/` | SystemVerilog, one module per file; `klang_tfp` holds the pads and `tfp_core` |
 | `model/` | the bit-exact reference model and the generator of the testbench cases |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | generated cases, the model's tests, the CI steps, the four-state run, the scan shift simulation and the gate-level bench runs |
+| `tests/` | generated cases, the model's tests, the CI steps, the four-state run, the scan shift simulation, the gate-level bench runs and the mutant replays and proofs |
 | `flow/` | constraints by mode (`flow/sdc`), synthesis settings, the own stages after synthesis, own reports and the hand-off views |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something and `signoff.csv` |
@@ -86,6 +86,32 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 
 `DECODE_COLUMNS` (default 32) and `NUM_CORES` (default 8) are make variables. `build/` may be a link to a
 folder elsewhere, and every stage reruns when the content of its inputs changes.
+
+## Mutant survivors
+
+The sign-off mutant run reads the RTL without its assertions, so it still lists 6 and 98 below as survivors,
+while it finds 109 and 110 caught by `link_errors`. `sh tests/mutants/replay.sh [NUMBER ...]` applies each
+survivor that a test catches to a copy of `rtl/` and runs the bench run that must fail; a number given by hand,
+such as 16, replays any listed change.
+`sh tests/mutants/prove.sh` proves with SymbiYosys, by k-induction, that survivors 16 and 23 change no output. A
+held clock request shows at no pin, so the units check their own requests with concurrent assertions: every
+control register holds on an edge that its unit did not request, and the `mbist`, `raw_ctrl` and `noise_hop`
+requests fall one cycle after their work ends.
+
+| number | change | seen by |
+|---|---|---|
+| 6 | `mbist` clock request held on | request assertion of `mbist` in every run (`bist` replayed) |
+| 16 | `row_noise_clock_request` left out of the post-processing gate's enable | none, since `baseline` requests every cycle that `row_noise` requests (`post_request` proof) |
+| 23 | `noise_hop` `final_energy[2]` inverted at the first value of a sweep | none, since the bit is rewritten before any compare reads it (`hop_energy` proof) |
+| 97 | `frame_seq` `sym_learn` kept through listen strobes | none, see below |
+| 98 | `raw_ctrl` `outputs_active` held on | request assertion of `raw_ctrl` in every run (`idle` replayed) |
+| 109 | `u_fe_reset` never asserted outside test mode | `link_errors`: a symbol sent while `rst_n` is low leaves a FIFO overflow behind |
+| 110 | `reg_file` loads read data while no request is taken | `link_errors`: IRQ_STATUS read as its request reached the core, and the register clock assertion of `reg_file` |
+
+The `hop_energy` proof assumes what `noise_hop` asserts in every bench run: a sweep starts in STATE_IDLE with no
+listen value in the squaring stages. Without that assumption the bit can reach a compare. Survivor 97 leaves the
+learn flag of a drive capture on the listen symbols after it. `raw_ctrl` reads a symbol's learn flag only when
+the symbol completes a drive capture, and every drive strobe loads `sym_learn` afresh, so no output changes.
 
 ## Closed
 
@@ -136,8 +162,10 @@ it and on r08 elsewhere. In short:
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
   the capture ends with a timeout error instead.
-- Mutant survivors with no effect at the pins: the `mbist` clock request held on, the `row_noise` clock request
-  that `baseline`'s covers, and a `noise_hop` energy bit that is overwritten before it is read.
+- Mutant survivors (see Mutant survivors): the sign-off run reads the RTL without its assertions, so the held
+  clock requests of `mbist` and `raw_ctrl` survive there although the units' assertions catch them. The
+  `row_noise` request term and a `noise_hop` energy bit are proved to change no output, the latter under the
+  unit's own assertion on sweep starts, which the bench checks but no proof covers.
 - Cases that the pins cannot reach: a failing memory BIST (the kit's models hold no fault), an SPI access in the
   first core cycle after a soft reset (a request needs at least 8 SPI bits, the reset lasts 4 cycles).
 - No locked limit was found to misstate the requirements. The routing check's count of the port pins, listed
