@@ -257,3 +257,83 @@ cycle.
      - No change. Memory contents are not kept across scan test or a reset during BIST, which the specification
        lists as a known limit.
      - none (listed)
+
+Learn capture without a row pass
+--------------------------------
+
+The change that writes a learn capture's baseline during decoding, made for the idle run's length, was reviewed
+by a reviewer who had no part in it and was given the requirements, the specification and the interface
+document. The review came after the RTL change of that commit, not before it; its findings were fixed in the
+next change of the RTL. Cases that showed no fault: a learn at 16, 32 and 64 columns, a normal half 1 in
+post-processing while a learn writes half 0, a second learn overwriting the first, LEARN during a normal
+capture's post-processing, soft reset and ``rst_n`` in the middle of the learn writes, a link error in a learn's
+raw fill, the report order, and the workload lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - LEARN written while a learn capture is in flight changes nothing, since BASELINE_VALID is already 0, and
+       the learn then sets BASELINE_VALID, so the next capture is normal. The hole existed before over the
+       learn's row pass.
+     - ``frame_seq`` counts the learn captures in flight and those started since the last LEARN or accepted BIST;
+       a completing learn sets BASELINE_VALID only when no LEARN came after it started; a clear wins over a set.
+     - directed runs in a copy of the bench (LEARN during capture 1 and 2, and swept over the completion cycle);
+       no committed run yet
+   * - L2
+     - medium
+     - A learn report comes about 4,180 cycles after its bank is ready and a normal one about 7,640, so the
+       interval from a learn report to the next normal report is about 9,050 cycles, over 8,192, while the
+       sustained rate is unchanged.
+     - The throughput figure is to be measured on intervals of normal captures.
+     - ``full_load`` (``capture_cycles`` reads 9,046 until the bench measures normal captures only)
+   * - L3
+     - medium
+     - Back-to-back captures after reset give two learn captures at 32 and 64 columns and three at 16, because
+       every capture that starts before BASELINE_VALID is set learns.
+     - No change of the rule; the specification and interface state it.
+     - ``full_load`` (capture 1 is a learn)
+   * - L4
+     - medium
+     - The plan did not say which unit forms FRAME_SUM, so a learn with no row pass could publish a stale sum.
+     - ``decode_array`` forms FRAME_SUM in its drain for every capture; the specification says so.
+     - FRAME_SUM checks of every report in the workload runs
+   * - L5
+     - medium
+     - The baseline copy register and the baseline memory write must find their clocks running in a learn,
+       which has no row pass to request them.
+     - No change: ``baseline`` requests its clock in the decoder's write cycle and the copy's write cycle.
+     - every run with a learn; the clock-request assertions
+   * - L6
+     - medium
+     - BIST_START accepted between the last learn frame write and the BASELINE_VALID set would change BIST_EN
+       while a baseline macro is enabled, and the set would leave BASELINE_VALID at 1 over March C- contents.
+     - A learn capture keeps ``frame_seq`` busy from its start to its completion, so BIST_START is refused, and
+       a BIST clear wins over a learn set. No BIST_START was accepted in that window before the change either.
+     - directed run in a copy of the bench (BIST_START swept over the completion)
+   * - L7
+     - medium
+     - The power derivation assumed the same SRAM energy for every capture, but a learn has no row pass.
+     - The power windows hold normal captures only (the idle window's capture is the capture after the learn).
+     - power reports of the three workloads
+   * - L8
+     - medium
+     - At full load the next capture's second pass waits for half 1 of the previous capture, with no stated
+       margin, and a half is now released after its last write-back.
+     - The specification states the wait measured in ``full_load``: after ten-touch captures ``segment`` holds
+       the next half for up to 270 cycles, and post-processing took up to 5,775 cycles a capture against the
+       link's 5,592, within 8,192.
+     - ``full_load``
+   * - L9
+     - low
+     - The plan's 5,529 cycles a capture, "about 67 cycles" of drain and the soft reset between the BASELINE_VALID
+       set and the learn report were wrong or missing.
+     - Corrected to 5,592 and 37 cycles; the interface describes the soft reset case.
+     - documentation

@@ -320,7 +320,8 @@ All registers are 16 bits. Configuration registers keep their values through a s
      - FRAME_SUM_LO
      - R
      - 0x0000
-     - bits [15:0] of the sum of all 2,048 decoded values of the reported capture, modulo 2^32
+     - bits [15:0] of the sum of all 2,048 decoded values of the reported capture, modulo 2^32, learn captures
+       included
    * - 0x12
      - FRAME_SUM_HI
      - R
@@ -426,11 +427,23 @@ Where requests meet
      - the write completes before the reset asserts; the datapath is held in reset for 4 ``clk`` cycles; an access
        in the first cycle after the reset ends is served normally
    * - BIST_START while CAPTURE_EN is 1 or the datapath is busy
-     - refused: BIST_REFUSED is raised and nothing else changes
+     - refused: BIST_REFUSED is raised and nothing else changes. The datapath is busy from the start of a capture
+       until its report has been written into the report buffer, which for a learn capture includes the
+       baseline writes and the setting of BASELINE_VALID
    * - BIST_START accepted
      - BASELINE_VALID is cleared, so the first capture after BIST is a learn capture
    * - LEARN written during a capture
      - the capture in progress completes normally; the next drive capture to start is a learn capture
+   * - LEARN written while a learn capture is in progress, before it has set BASELINE_VALID
+     - the learn capture completes and reports normally but does not set BASELINE_VALID. Only a learn capture
+       that starts after the write sets it. A capture that starts in the cycle of the write counts as started
+       before it
+   * - LEARN or an accepted BIST_START in the cycle in which a learn capture completes
+     - the clear wins: BASELINE_VALID stays 0
+   * - captures enabled after ``rst_n``, a LEARN write or BIST
+     - every drive capture that starts while BASELINE_VALID is 0 is a learn capture. When captures follow each
+       other at link rate, the second capture starts before the first has finished decoding, so two learn
+       captures are reported at 32 and 64 decode columns and three at 16
    * - thresholds, CM_MIN_COUNT, BASELINE_SHIFT written during a capture
      - take effect from the next row processed; a capture may therefore use old values for its first rows
    * - CAPTURE_PERIOD, HOP_CONFIG, HOP_PERIOD, HOP_HYSTERESIS written
@@ -462,7 +475,9 @@ Resets
      - the ``clk`` datapath is reset: captures, sweeps, reports, status and interrupt status. Configuration,
        BASELINE_VALID and the SPI interface are kept. The link FIFO is emptied and the link is resynchronized as
        after a link error. If a learn capture had not finished, BASELINE_VALID is still 0 and the next capture
-       learns again.
+       learns again. BASELINE_VALID is set at least 46 cycles before a learn capture's report is written (32 decode
+       columns), so a soft reset in between leaves BASELINE_VALID at 1 with no learn report, and the next
+       capture is a normal one.
    * - ``spi_csn`` high
      - ends the SPI transaction; clears only the SPI bit counter and command state
    * - ``fe_clk`` domain held in reset or ``fe_clk`` stopped

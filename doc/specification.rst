@@ -150,13 +150,18 @@ drain writes the channel's C values into the frame memories on its own, whether 
      - 2,048 plus the wait for both halves
      - the single pass writes both halves, so the decoder waits until post-processing has released both
 
-A frame half passes to post-processing only after its last drain write, about 67 cycles after its last pass ends,
-and back to the decoder only when post-processing has released it. Post-processing releases a half after the
-write-back of its last baseline word, not after its last frame read, because the decoder's next pass into the half
-may belong to a learn capture and write the baseline memory of that half (see Post-processing). The decoder never
-writes a half that post-processing owns: an assertion checks this. FRAME_SUM, the sum of the 2,048 decoded values
-modulo 2^32, is published with the capture's report so that a testbench can check every decoded node through one
-register.
+A frame half passes to post-processing in the cycle after its last drain write, and back to the decoder only
+when post-processing has released it. At 32 columns the last drain write comes 37 cycles after the pass's last
+raw read address, since the final sums stand after five cycles and the drain writes the 32 values one a cycle.
+Post-processing releases a half after the write-back of its last baseline word, not after its last frame read,
+because the decoder's next pass into the half may belong to a learn capture and write the baseline memory of that
+half (see Post-processing). The decoder never writes a half that post-processing owns: an assertion checks this.
+
+FRAME_SUM is formed by ``decode_array``, which adds every value that it writes into the frame memories, the
+2,048 decoded values of a capture, modulo 2^32. The sum goes to ``reg_file`` with the capture's last frame write
+and is published with the capture's report, so that a testbench can check every decoded node through one
+register. A learn capture's FRAME_SUM is likewise the sum of its decoded frame, which is also the frame that it
+writes into the baseline.
 
 Post-processing
 ---------------
@@ -167,10 +172,12 @@ For a learn capture each node's baseline becomes frame x 256 with a cleared touc
 reported. ``baseline`` copies every frame write of the decoder for a learn capture, one cycle later, into the
 baseline word of the same half and address, writing only the node's own 32-bit half of the word. The decoder
 writes a half only after post-processing has released it, so the copy never meets a post-processing access of
-the same baseline memory, and a post-processing access of the other memory can run in the same cycle. When a
-learn half is handed over, post-processing releases it at once. After the second half it sends ``segment`` a
-single unflagged node, row 63 and line 31, marked as the last node of a learn capture, and ``segment`` publishes
-the report with no touches and REPORT_INFO.LEARN set.
+the same baseline memory, and a post-processing access of the other memory can run in the same cycle. The copy
+register is loaded at the end of the decoder's write cycle, in which ``baseline`` requests the post-processing
+clock, and the baseline memory is written in the next cycle, in which the same request opens the baseline memory
+gate. When a learn half is handed over, post-processing releases it at once. After the second half it sends
+``segment`` a single unflagged node, row 63 and line 31, marked as the last node of a learn capture, and
+``segment`` publishes the report with no touches and REPORT_INFO.LEARN set.
 
 Pass A reads the row's frame and baseline words and forms delta = (baseline >>> 8) - frame, which is positive under
 a finger because a finger lowers the mutual capacitance. The lower median ``med`` of the 32 deltas (the sixteenth
@@ -216,17 +223,56 @@ After every HOP_PERIOD-th drive capture a listen sweep follows if CTRL.LISTEN_EN
 
 At link rate a drive capture takes 2,048 link periods, 4,915 core cycles. The requirement is one capture every
 8,192 core cycles. The full-load workload follows every drive capture with a sweep of eight frequencies of one
-symbol each (614 cycles), so a capture comes every 5,529 cycles. Decoding takes 4,096 cycles at 32 columns and
-post-processing of a half overlaps the decoding of the next pass, so the link sets the capture rate.
+symbol each (614 cycles). Together with the gaps between a capture, its sweep and the next start, the full-load
+testbench measures one drive capture every 5,592 cycles. Decoding takes 4,096 cycles at 32 columns and
+post-processing of a half overlaps the decoding of the next pass, so without touches the link sets the capture
+rate.
+
+Post-processing takes 86 cycles a row, 2,752 cycles a half, when ``segment`` does not stall the node stream, and
+a capture's half 1 is processed only after its half 0. At 32 columns the second pass of capture N+1 opens half
+1 2,048 cycles after the first and waits until post-processing has released half 1 of capture N. In the
+full-load testbench that pass started 47 cycles after the release for the captures that followed a capture
+without touches. After a capture with ten touches, ``segment`` was still writing that report while half 0 of
+the next capture streamed, which stalled the stream by about 180 and 270 cycles, and the second pass of the last
+capture waited 138 cycles. One capture with ten touches therefore uses up the margin. The last two captures of
+the run took 5,691 and 5,775 cycles of post-processing against the link's 5,592, so with ten touches in every
+capture post-processing would set the capture rate, well within 8,192 cycles. No run holds ten touches for more
+than three captures in a row.
+
+While BASELINE_VALID is 0 every drive capture that starts is a learn capture, under the same scheduling rule.
+With captures back to back after ``rst_n``, a LEARN write or BIST, the next capture starts as soon as the first one
+has filled its raw bank, long before the first learn capture sets BASELINE_VALID. Two learn captures are therefore
+reported at 32 and 64 decode columns, and three at 16, before the first normal one.
 
 Baseline learn
 --------------
 
 The baseline is not trusted until it has been learned. BASELINE_VALID is cleared by ``rst_n``, by an accepted
-memory BIST start and by CTRL.LEARN. While it is 0, every drive capture that starts is a learn capture. It is set
-when post-processing releases the second half of a learn capture, four cycles after the decoder's last frame write
-of that capture and about 4,140 cycles after the capture's last raw value at 32 columns. BASELINE_VALID is outside
-the soft reset, so a soft reset during a learn capture leaves it clear and the next capture learns again.
+memory BIST start and by CTRL.LEARN. While it is 0, every drive capture that starts is a learn capture. A learn
+capture completes when post-processing releases its second half, three cycles after the decoder's last frame
+write of that capture, and BASELINE_VALID is set in the next cycle. At 32 columns, when the decoder takes the
+capture as soon as its raw bank is full, this is 4,137 cycles after the bank is full: two passes of 2,048
+cycles, 37 cycles to the last frame write and four more. For the first capture of the full-load testbench the
+bank was full 4,962 cycles after the capture started, and the learn report was written 46 cycles after
+BASELINE_VALID was set.
+
+A learn capture sets BASELINE_VALID only if no LEARN write or BIST start was accepted after the capture started.
+A learn capture that starts in the cycle of such a clear counts as started before it, and a clear in the cycle of
+a completion wins. ``frame_seq`` keeps two counts for this: the learn captures in flight, and those of them that
+started after the last clear. Learn captures complete in the order in which they started, so the ones started
+after the last clear are the youngest, and a completing capture qualifies when the two counts are equal. A link
+error removes the learn captures whose raw bank was not yet full, the youngest ones, and a soft reset removes all
+of them. A LEARN write during a learn capture thus leaves BASELINE_VALID at 0 until a learn capture started after
+the write has completed, and the next capture to start after the write is a learn capture.
+
+A learn capture counts as busy from its start until it completes, and ``segment`` stays busy from the
+learn node until the report has been written, so a BIST start in that time is refused. BIST_EN therefore never
+changes while the copy or post-processing enables a baseline macro, and BIST never runs over words that a later
+learn completion would declare valid.
+
+BASELINE_VALID is outside the soft reset, so a soft reset during a learn capture leaves it clear and the next
+capture learns again. A soft reset between the setting of BASELINE_VALID and the writing of the learn report
+leaves BASELINE_VALID at 1 and the learn capture without a report.
 
 Link error recovery
 -------------------
@@ -452,10 +498,12 @@ pads as the only sources.
    * - total (limit 1.6)
      - 1.6
 
-SRAM energy per capture is the same in every workload, because listening and touches add no memory access. SRAM
-idle power is therefore 5,529 / 40,000 = 13.8% of full load, against 15%. The capture-driven share of standard-cell
-power is 13.8% in idle and 33.7% in partial load (5,529 / 16,384), which leaves the logic clocked in every cycle,
-the free clock branch and leakage at most 3% of full-load standard-cell power against the limits of 18% and 45%.
+SRAM energy per capture is the same in every workload, because listening and touches add no memory access. With
+the full-load capture interval of 5,592 cycles (see Capture scheduling), SRAM idle power is 5,592 / 40,000 =
+14.0% of full load, against 15%. The capture-driven share of standard-cell power is 14.0% in idle and 34.1% in
+partial load (5,592 / 16,384). The logic clocked in every cycle, the free clock branch and leakage may therefore
+take at most 4.0% of full-load standard-cell power within the idle limit of 18%, and 10.9% within the partial-load
+limit of 45%.
 
 Timing budgets
 --------------

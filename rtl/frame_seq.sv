@@ -18,6 +18,8 @@ module frame_seq (
   input  logic        link_error,
   input  logic        link_quiet,
   input  logic        bank_free,
+  input  logic        bank_ready,
+  input  logic        bank_ready_learn,
   input  logic        bist_busy,
   input  logic        learn_written,
   input  logic        bist_accepted,
@@ -64,7 +66,6 @@ module frame_seq (
   logic [15:0] timer;
   logic        timer_done;
   logic        sweep_wait;
-  logic        learn_stale;
   logic        sweep_decided;
 
   logic        can_issue;
@@ -80,6 +81,18 @@ module frame_seq (
   logic        listen_last;
   logic [7:0]  hop_period;
   logic        hop_due;
+  logic        learn_clear;
+  logic        learn_start;
+  logic        learn_commit;
+  logic        learn_current;
+  logic [1:0]  learn_pending;
+  logic [1:0]  learn_receiving;
+  logic [1:0]  learn_fresh;
+  logic [1:0]  receiving_left;
+  logic [1:0]  abandoned;
+  logic [1:0]  fresh_left;
+  logic [1:0]  fresh_abandoned;
+  logic [1:0]  pending_next;
 
   // capture timer on the free clock. It starts at 2 because the decision and the strobe take two
   // cycles, so that starts are exactly CAPTURE_PERIOD cycles apart. It saturates, so the first capture
@@ -183,7 +196,7 @@ module frame_seq (
       mode <= mode_next;
       outstanding <= outstanding_next;
       capturing <= (mode_next != MODE_IDLE) | (outstanding_next != 2'd0);
-      idle <= (mode_next == MODE_IDLE) & (outstanding_next == 2'd0);
+      idle <= (mode_next == MODE_IDLE) & (outstanding_next == 2'd0) & (pending_next == 2'd0);
 
       if (start_drive) begin
         capture_freq <= drive_freq;
@@ -287,32 +300,58 @@ module frame_seq (
     end
   end
 
-  // baseline learn marking, outside the soft reset
-  // a learn request or BIST while a learn capture is still being processed makes that capture stale: its last
-  // baseline write must not validate the baseline, and the next capture to start learns again
+  // learn captures in flight
+  // Learn captures finish in the order they started, so the ones started since the last LEARN or BIST
+  // clear are the youngest learn_fresh of the learn_pending in flight. A link error abandons the ones
+  // whose raw bank is not yet full, which are the youngest learn_receiving. A capture that starts in
+  // the cycle of a clear counts as started before it.
+  assign learn_clear = learn_request || bist_accepted;
+  assign learn_start = start_drive && !baseline_valid;
+  assign learn_commit = bank_ready && bank_ready_learn;
+  assign learn_current = learn_written && learn_pending != 2'd0 && learn_fresh == learn_pending;
+  assign receiving_left = learn_receiving - 2'(learn_commit);
+  assign abandoned = link_error ? receiving_left : 2'd0;
+  assign fresh_left = learn_fresh - 2'(learn_current);
+  assign fresh_abandoned = (fresh_left < abandoned) ? fresh_left : abandoned;
+  assign pending_next = learn_pending + 2'(learn_start) - 2'(learn_written) - abandoned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      learn_pending <= '0;
+      learn_receiving <= '0;
+      learn_fresh <= '0;
+    end else begin
+      learn_pending <= pending_next;
+      learn_receiving <= link_error ? 2'd0 : receiving_left + 2'(learn_start);
+      if (learn_clear) begin
+        learn_fresh <= '0;
+      end else begin
+        learn_fresh <= fresh_left - fresh_abandoned + 2'(learn_start);
+      end
+    end
+  end
+
+  // baseline valid, outside the soft reset
+  // only a learn capture started after the last clear validates the baseline, and a clear wins
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
       baseline_valid <= 1'b0;
-      learn_stale <= 1'b0;
-    end else if (learn_request || bist_accepted) begin
+    end else if (learn_clear) begin
       baseline_valid <= 1'b0;
-      learn_stale <= 1'b1;
-    end else begin
-      if (start_drive) begin
-        learn_stale <= 1'b0;
-      end
-      if (learn_written && !learn_stale) begin
-        baseline_valid <= 1'b1;
-      end
+    end else if (learn_current) begin
+      baseline_valid <= 1'b1;
     end
   end
 
   assign clock_request = start_ready | (mode != MODE_IDLE) | (outstanding != 2'd0) | (spacing != 5'd0)
                        | sym_issue | sym_done | link_error | (link_recovery & link_quiet)
-                       | learn_request | learn_written | bist_accepted | sweep_wait | sweep_end;
+                       | learn_request | learn_written | bist_accepted | sweep_wait | sweep_end | bank_ready;
 
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) outstanding != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n) !learn_start || learn_pending != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n) !learn_written || learn_pending != 2'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !learn_commit || learn_receiving != 2'd0);
   assert property (@(posedge clk) disable iff (!rst_n) !sym_done || (outstanding != 2'd0) || link_error);
 
   // three-cycle outputs never change twice within 3 cycles, and the strobe never with the others

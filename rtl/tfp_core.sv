@@ -247,6 +247,8 @@ module tfp_core #(
   logic [2:0] link_error_cause;
   logic       link_quiet;
   logic       bank_free;
+  logic       bank_ready;
+  logic       bank_ready_learn;
   logic       baseline_valid;
   logic       capturing;
   logic       link_recovery;
@@ -285,6 +287,8 @@ module tfp_core #(
     .link_error         (link_error),
     .link_quiet         (link_quiet),
     .bank_free          (bank_free),
+    .bank_ready         (bank_ready),
+    .bank_ready_learn   (bank_ready_learn),
     .bist_busy          (bist_busy),
     .learn_written      (learn_written),
     .bist_accepted      (bist_accepted),
@@ -316,9 +320,7 @@ module tfp_core #(
   logic [8:0]   raw_b_addr;
   logic [127:0] raw_a_rdata;
   logic [127:0] raw_b_rdata;
-  logic         bank_ready;
   logic         bank_ready_id;
-  logic         bank_ready_learn;
   logic         bank_release;
   logic         bank_release_id;
 
