@@ -6,7 +6,7 @@ lines. It receives the integrated sense values of each Hadamard-coded drive symb
 DDR link, decodes them into a mutual-capacitance image, removes display noise, tracks a per-node baseline, finds up
 to ten touches and reports them over SPI. It also sequences the front end's symbols and chooses the next drive
 frequency from listen captures. The die is one flat level, ``klang_tfp``, in IHP SG13G2 with a 58-pad ring, a
-120 MHz core clock, eight SRAM macros and about 31,000 standard cells.
+120 MHz core clock, eight SRAM macros and about 39,000 logic cells.
 
 The pins, registers and protocols are given in the Klang-TFP interface document. The bit-exact arithmetic is
 implemented by the reference model in ``model/``, which follows the rules below.
@@ -445,12 +445,19 @@ Floorplan
 
 The macros cover 1.062 mm² (four 2P 512x32 at 685.49 x 219.77 um, two 1P 512x32 at 416.64 x 191.34 um, two 1P
 512x64 at 784.48 x 191.34 um). The core is sized by the floorplan stage from the synthesized standard-cell area:
-each flip-flop is priced at its scan twin, 12,000 um² of hold padding is added, and 18% on top covers the clock
-tree and timing repair. At 53% utilization of the core by cells and macros, with the pad ring around it (70 um
-seal-ring offset, 70 um bond pad, 180 um pad cell, 35 um core margin, 355 um a side) and the die 1.2 times as wide
-as it is tall, the synthesis of run r03 (744,351 um² of cells, planned growth 1.405) gives a core of 2,297.28 x
-1,799.28 um and a die of 3,007.5 x 2,509.6 um. The plan's first estimate was 2,860 x 2,385 um with 0.85 mm² of
-cells.
+each flip-flop is priced at its scan twin, 12,000 um² of hold padding is added, and 13.5% on top covers the clock
+tree and timing repair, as measured at global route in run r07. At 53% utilization of the core by cells and
+macros, with the pad ring around it (70 um seal-ring offset, 70 um bond pad, 7 um pad exit, 180 um pad cell,
+35 um core margin, 362 um a side) and the die 1.2 times as wide as it is tall, the floorplan of run r08 gave a
+core of 2,277.12 x 1,780.38 um and a die of 3,001.6 x 2,504.5 um (1.198 to 1, 7,517,507 um²). That outline was
+fixed at RTL freeze, and the specification's limit holds the die area at 7,520,000 um² or less.
+
+The design is larger than first planned. The plan estimated about 31,000 standard cells and 0.85 mm² after scan,
+tree and repair, with a die of 2,860 x 2,385 um. Synthesis at 32 decode columns gives about 39,000 logic cells
+without buffers (39,120 cells, 9,738 flip-flops and 749,814 um² in run r11), because ``segment`` (13,400 cells),
+post-processing (7,300 in ``row_noise`` and ``baseline``) and ``reg_file`` (4,700) came out larger than planned.
+At 16 columns a capture would take the whole 8,192-cycle interval, so 32 columns stay, and the design is neither
+padded nor cut to meet the estimate.
 
 Macros are placed R0 or MX only, so that their upright Metal4 supply pins cross the horizontal Metal5 straps. The
 kit's memories carry every signal pin on their bottom edge, so R0 faces the pins south and MX north. Raw bank A
@@ -461,7 +468,7 @@ across a 150 um post channel. All four pairs are flush with the core's east edge
 west, towards the logic. Macros keep 40 um hard keep-outs on their pin edges and 4 um around them, and the
 channels' mouths carry 60 um soft placement blockages.
 
-Standard cells are placed by timing-driven global placement without fences. In the placed design of run r03 the
+Standard cells are placed by timing-driven global placement without fences. In the placed design of run r08 the
 decode array lies between the two memory pairs next to both channels, ``segment`` fills the west of the core,
 ``reg_file`` the north-west corner beside the SPI pads, and the link, ``raw_ctrl`` and ``frame_seq`` the
 south-west beside the link and clock pads.
@@ -477,9 +484,12 @@ net every 30 um) are laid only over the memories, where they cross every ``VDD!`
 and join TopMetal1 above. They take 13% of Metal5 there, because Metal5 is the only signal layer over the
 macros.
 
-Full-load core power is estimated at 40 mW, 31 mW in standard cells and 9 mW in the SRAMs. The requirement of 2%
+Full-load core power was first estimated at 40 mW, 31 mW in standard cells and 9 mW in the SRAMs. Run r08
+measured 24.8 mW in standard cells and 1.0 mW in the SRAMs over the full-load window, from gate-level activity
+at the typical corner (the SRAM figure rests on the kit's Liberty model and is an estimate). The requirement of 2%
 static drop at 1.25 times full-load power is 1.6% at full-load power, which is the specification's limit, with the
-pads as the only sources.
+pads as the only sources. The budget below was made for the 40 mW estimate, and run r08 measured 0.141% at
+full-load power.
 
 .. list-table:: Static drop budget at full-load power
    :header-rows: 1
