@@ -116,14 +116,17 @@ hold_reports: $(BUILD)/6_1_final.odb
 include $(wildcard flow/gds.mk flow/views.mk flow/reports.mk)
 
 # own simulations on the final netlist and the RTL
-.PHONY: scan_shift four_state bist_netlist own_checks
+.PHONY: scan_shift four_state bist_netlist workload_cycles own_checks
 scan_shift: $(BUILD)/6_1_final.odb
 	SCAN_BUILD=$(BUILD)/scan tests/scan/run_scan.sh $(BUILD)/final.v $(BUILD)/reports/chains.txt
 four_state:
 	FOURSTATE_BUILD=$(BUILD)/fourstate tests/fourstate/run_fourstate.sh
 bist_netlist: $(BUILD)/6_1_final.odb
 	GATE_BUILD=$(BUILD)/gate GATE_JOBS=$(NUM_CORES) tests/gate/run_gate.sh $(BUILD)/final.v bist
-own_checks: clock_reports hold_reports reports scan_shift four_state bist_netlist
+workload_cycles:
+	BENCH_BUILD=$(BUILD)/bench sh tests/bench/run_bench.sh full_load partial_load idle
+	python3 tests/bench/workload_cycles.py $(BUILD)/bench
+own_checks: clock_reports hold_reports reports scan_shift four_state bist_netlist workload_cycles
 
 # the whole sign-off from the sources: every stage to the sealed GDS, the hand-off views, the signoff command
 # with its record, and the project's own checks. every part runs even when an earlier one misses, and the

@@ -124,5 +124,5 @@ foreach workload {full_load partial_load idle} {
     set ahead [expr { $ahead + $value }]
   }
   puts [format "%-13s %-40s %5d %8.3f mW" $workload "ahead of the unit gates" [dict size $parts] [expr { $ahead * 1e3 }]]
-  puts [format "%-13s %-40s %5d %8.3f mW" $workload "all standard cells" [dict size $power] [expr { $total * 1e3 }]]
+  puts [format "%-13s %-40s %5d %8.3f mW" $workload "every instance" [dict size $power] [expr { $total * 1e3 }]]
 }

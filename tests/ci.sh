@@ -48,8 +48,23 @@ rotated_memory() {
     openroad -exit -no_init tests/floorplan/rotate_memory.tcl && floorplan_check "$log_dir/rotated.odb"
 }
 
+workload_runs() {
+  BENCH_BUILD=build/bench sh tests/bench/run_bench.sh full_load partial_load idle \
+    && python3 tests/bench/workload_cycles.py build/bench
+}
+
+# the idle log with its run pushed to the limit
+long_idle() {
+  mkdir -p "$log_dir/long_idle"
+  cp build/bench/full_load.log build/bench/partial_load.log "$log_dir/long_idle/"
+  sed 's/^FIGURE cycles .*/FIGURE cycles 50000/' build/bench/idle.log > "$log_dir/long_idle/idle.log"
+  python3 tests/bench/workload_cycles.py "$log_dir/long_idle"
+}
+
 step model python3 -m pytest -q tests/model
 step cases python3 model/gen_cases.py --check
+step workloads workload_runs
+step_fails workloads_bad_input long_idle
 step function signoff_verdict signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
 step place make place NUM_CORES="$jobs"
 step floorplan floorplan_check build/klang_tfp/3_3_dpl.odb
