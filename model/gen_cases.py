@@ -20,13 +20,15 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 NOT_COMPARED = 0xFFFF
 COMMON_WORDS = 16
 WINDOW_WORD = 56
+SHORT_WORD = 62
 ACTION_WORD = 64
 PARAM_WORDS = 128
 PAUSE = 0xFF
 NO_WINDOW = 0xFFFF
 
-# the learned baseline is valid about 12,560 cycles after the learn capture's symbol 0 strobe
-LEARN_PHASE = 13000
+# The learned baseline is valid about 9,100 cycles after the learn capture's symbol 0 strobe, and a capture that
+# starts 9,250 cycles after it is normal. Idle's window of 40,000 cycles then ends at about cycle 49,800.
+LEARN_PHASE = 9250
 
 # capture timing classes
 AUTO = "auto"
@@ -60,6 +62,8 @@ class Run:
         # first capture of the power window, capture that ends it, its length in cycles, first record of
         # capture_cycles, words read of the first and of the last record (0: the bench's default)
         self.window = [NO_WINDOW, NO_WINDOW, 0, NO_WINDOW, 0, 0]
+        # records read in words 0 and 1 only
+        self.short = []
 
 
 POST_SETTINGS = (km.NOISE_THRESHOLD, km.TOUCH_THRESHOLD, km.CM_MIN_COUNT, km.BASELINE_SHIFT)
@@ -183,7 +187,14 @@ def emit(run, folder):
     for item in params:
         flat += item if isinstance(item, list) else [item]
     assert len(flat) <= WINDOW_WORD and len(run.actions) <= (PARAM_WORDS - ACTION_WORD - 1) // 4
-    flat += [0] * (WINDOW_WORD - len(flat)) + run.window
+    short_mask = 0
+    for index in run.short:
+        assert index < 16
+        short_mask |= 1 << index
+    if run.window[0] != NO_WINDOW:
+        # the bench takes record k of a workload run for drive capture k
+        assert all(c.inject == 0 for c in run.captures) and len(records) == len(run.captures)
+    flat += [0] * (WINDOW_WORD - len(flat)) + run.window + [short_mask]
     flat += [0] * (ACTION_WORD - len(flat)) + [len(run.actions)]
     for action in run.actions:
         flat += list(action)
@@ -205,18 +216,17 @@ def touches_row(panel, count, step, depth_base=900):
 
 
 def full_load():
-    writes = [(km.IRQ_ENABLE, 0x0001), (km.CAPTURE_PERIOD, 0), (km.LINK_TIMEOUT, 256)]
+    writes = [(km.IRQ_ENABLE, 0x0001), (km.CAPTURE_PERIOD, LEARN_PHASE), (km.LINK_TIMEOUT, 256)]
     run = Run("full_load", writes, ctrl_start=0x0003, limit=50, delivery=1)
     panel = Panel(101)
-    learn = panel.link(panel.frame())
-    twin = panel.link(panel.frame())
-    run.captures.append(Capture(learn, note="learn"))
-    run.captures.append(Capture(twin, timing=LEARN, note="learn, starts before the first learn is written"))
-    run.captures.append(Capture(twin, timing=EITHER, note="repeat of capture 1, learn or normal"))
+    run.captures.append(Capture(panel.link(panel.frame()), note="learn"))
+    for _ in range(2):
+        run.captures.append(Capture(panel.link(panel.frame()), expect_touches=0, note="no touch"))
     for step in range(3):
         image = panel.frame(touches_row(panel, 10, step))
         run.captures.append(Capture(panel.link(image), expect_touches=10, note="ten touches"))
-    run.window = [5, 6, 0, 1, 2, 22]
+    run.actions = [(1, 1, km.CAPTURE_PERIOD, 0)]
+    run.window = [5, 6, 0, 0, 2, 2]
 
     # noise per frequency for sweeps 0..5: the drive frequency moves 0 -> 5 -> 2 -> 6
     plan = [
@@ -507,20 +517,27 @@ def report_swap():
 
 def bist():
     writes = [(km.CAPTURE_PERIOD, 16384), (km.IRQ_ENABLE, 0x001F)]
-    run = Run("bist", writes, ctrl_start=0x0001, limit=110)
+    run = Run("bist", writes, ctrl_start=0x0001, limit=230)
     panel = Panel(1010)
     run.captures.append(Capture(panel.link(panel.frame()), note="learn"))
     run.captures.append(Capture(panel.link(panel.frame()), after_bist=True, note="learn after BIST"))
     run.captures.append(Capture(panel.link(panel.frame([(14.6, 25.3, 1000, 1.5), (25.1, 50.2, 1400, 2.0)])),
                                 expect_touches=2, note="touches"))
-    # BIST start during capture 0 at symbol 30 (refused); run BIST after record 0
-    run.extra = [0, 30, 0]
+    # BIST starts around the completion of learn captures, in cycles from the learn report's rise of irq
+    offsets = [-51, -50, -49, -48, -47, -46, -45, -4, 6]
+    first = len(run.captures)
+    for _ in offsets:
+        run.captures.append(Capture(panel.link(panel.frame()), timing=LEARN, note="learn, BIST start around its end"))
+    run.short = list(range(first, len(run.captures)))
+    # BIST start during capture 0 at symbol 30 (refused); run BIST after record 0; the sweep's first capture,
+    # its number of starts and their offsets
+    run.extra = [0, 30, 0, first, len(offsets)] + offsets
     return run
 
 
 def noise():
     writes = [(km.CAPTURE_PERIOD, 13000), (km.LINK_TIMEOUT, 256), (km.IRQ_ENABLE, 0x001F)]
-    run = Run("noise", writes, ctrl_start=0x0001, limit=150)
+    run = Run("noise", writes, ctrl_start=0x0001, limit=175)
     panel = Panel(1111)
     run.captures.append(Capture(panel.link(panel.frame()), inject=4, note="soft reset during the learn capture"))
     run.captures.append(Capture(panel.link(panel.frame(row_offset={17: -500})),
@@ -541,8 +558,20 @@ def noise():
     run.captures.append(Capture(km.encode(learned), note="learn, row 0 at full scale"))
     run.captures.append(Capture(km.encode(learned), note="learn again, LEARN written during a learn capture"))
     run.captures.append(Capture(km.encode(touched), expect_touches=1, note="row 0 common mode saturated"))
+
+    # Back to back from capture 9: capture 10 learns while capture 9 still post-processes its half 1, LEARN is
+    # written while captures 10 and 11 learn, so capture 12 learns again and capture 13 starts before it ends
+    run.captures.append(Capture(km.encode(learned), expect_touches=0, note="no touch, LEARN written"))
+    run.captures.append(Capture(panel.link(panel.frame()), note="learn, half 0 waits for half 1 of capture 9"))
+    run.captures.append(Capture(panel.link(panel.frame()), timing=LEARN, note="learn, LEARN written"))
+    run.captures.append(Capture(panel.link(panel.frame()), note="learn after the LEARN during two learns"))
+    run.captures.append(Capture(panel.link(panel.frame()), timing=LEARN, note="learn, starts before 12 ends"))
+    fingers = [(7.5, 12.2, 1100, 1.5), (24.1, 51.6, 900, 1.3)]
+    run.captures.append(Capture(panel.link(panel.frame(fingers)), expect_touches=2, note="touches on capture 13"))
+    run.short = [8, 9, 10, 11, 12]
     run.actions = [(3, 30, km.CTRL, 0x0005), (5, 30, km.TOUCH_THRESHOLD, 650), (5, 40, km.CTRL, 0x0005),
-                   (6, 30, km.CTRL, 0x0005)]
+                   (6, 30, km.CTRL, 0x0005), (9, 20, km.CAPTURE_PERIOD, 0), (9, 30, km.CTRL, 0x0005),
+                   (11, 5, km.CTRL, 0x0005)]
     return run
 
 

@@ -446,6 +446,10 @@ module baseline (
     end
   end
 
+  // a post-processing read of a baseline memory is for the half whose row it reads
+  assert property (@(posedge clk) disable iff (!rst_n)
+    post_write || post_en == '0 || post_en == ($past(row[5]) ? 2'b10 : 2'b01));
+
   // clock request
   // The post-processing clock also runs for row_noise, so these registers must hold on every edge that this unit
   // did not request. A soft reset between two edges may return them to their reset values.

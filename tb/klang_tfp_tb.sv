@@ -11,6 +11,7 @@ module klang_tfp_tb;
   localparam int MAX_FAILURES = 20;
   localparam int POST_RECORD_KCYCLES = 100;
   localparam int WINDOW_WORD = 56;
+  localparam int SHORT_WORD = 62;
   localparam int ACTION_WORD = 64;
   localparam int NOT_SET = 16'hFFFF;
   localparam int PAUSE = 8'hFF;
@@ -135,6 +136,7 @@ module klang_tfp_tb;
   int interval_record = NOT_SET;
   int first_record_words = 0;
   int last_record_words = 0;
+  bit window_record_read = 1'b0;
   bit action_hold = 1'b0;
 
   // register shadow of the configuration the bench wrote
@@ -152,6 +154,7 @@ module klang_tfp_tb;
   longint event_cycle [0:MAX_REPORTS-1];
   int event_frame [0:MAX_REPORTS-1];
   bit event_clean [0:MAX_REPORTS-1];
+  bit event_learn [0:MAX_REPORTS-1];
   int events = 0;
   bit back_half = 1'b0;
   logic [15:0] irq_enable_setting = 16'h0000;
@@ -1114,7 +1117,18 @@ module klang_tfp_tb;
       event_cycle[events] = event_time;
       event_frame[events] = report[0];
       event_clean[events] = !reset_since_check && !event_held;
+      event_learn[events] = report[1][14];
       events++;
+    end
+
+    // workload runs inject no fault, so record k is drive capture k. The window's first capture must be a normal
+    // capture, that is one that started once the learned baseline was valid.
+    if (window_first != NOT_SET && entry == window_first) begin
+      window_record_read = 1'b1;
+      if (report[1][14] || learn_unchecked(entry))
+        fail($sformatf("drive capture %0d, the first of the power window, %s", entry,
+                       report[1][14] ? "is a learn capture: it started before BASELINE_VALID was set"
+                                     : "has its LEARN bit left uncompared"));
     end
     $display("record %0d read at cycle %0d: REPORT_FRAME %0d, REPORT_INFO 0x%04h", entry, cycle, report[0], report[1]);
     checked_reports++;
@@ -1126,6 +1140,8 @@ module klang_tfp_tb;
   // where the whole report cannot be read before the run ends, and full load reads alternate halves to keep
   // up with the link
   function automatic int report_words_now();
+    if (expect_pointer < 16 && params_mem[SHORT_WORD][expect_pointer])
+      return 2;
     if (expect_pointer == 0 && first_record_words != 0)
       return first_record_words;
     if (expect_pointer == expected_reports - 1 && last_record_words != 0)
@@ -1372,6 +1388,9 @@ module klang_tfp_tb;
   endtask
 
   // workload runs
+  // Only pairs of consecutive normal captures count. A learn report comes about 3,500 cycles sooner after its raw
+  // bank than a normal one, since a learn has no row pass, so a pair whose earlier capture learns holds that
+  // latency step and not the rate.
   task automatic report_capture_cycles();
     longint largest;
     longint interval;
@@ -1379,22 +1398,31 @@ module klang_tfp_tb;
     int intervals;
     largest = 0;
     intervals = 0;
-    for (int i = 1; i < events; i++)
-      if (event_frame[i - 1] >= interval_record && event_frame[i] == event_frame[i - 1] + 1 && event_clean[i] &&
-          event_clean[i - 1]) begin
-        interval = event_cycle[i] - event_cycle[i - 1];
+    for (int i = 1; i < events; i++) begin
+      if (event_frame[i - 1] < interval_record || event_frame[i] != event_frame[i - 1] + 1)
+        continue;
+      interval = event_cycle[i] - event_cycle[i - 1];
+      if (!event_clean[i] || !event_clean[i - 1]) begin
+        $display("FRAME_DONE interval records %0d to %0d: %0d cycles, not counted (an event waited for spi_csn)",
+                 event_frame[i - 1], event_frame[i], interval);
+      end else if (event_learn[i - 1] || event_learn[i]) begin
+        $display("FRAME_DONE interval records %0d to %0d: %0d cycles, not counted (%s)", event_frame[i - 1],
+                 event_frame[i], interval, event_learn[i - 1] ? "after a learn capture" : "to a learn capture");
+      end else begin
+        $display("FRAME_DONE interval records %0d to %0d: %0d cycles", event_frame[i - 1], event_frame[i], interval);
         if (interval > largest)
           largest = interval;
         intervals++;
       end
+    end
     strobe_largest = 0;
     for (int k = interval_record + 1; k < drive_next && k < drive_captures; k++)
       if (capture_start_cycle[k] - capture_start_cycle[k - 1] > strobe_largest)
         strobe_largest = capture_start_cycle[k] - capture_start_cycle[k - 1];
     $display("drive capture starts from capture %0d: largest interval %0d cycles", interval_record, strobe_largest);
-    $display("FRAME_DONE intervals measured: %0d", intervals);
+    $display("FRAME_DONE intervals of consecutive normal captures measured: %0d", intervals);
     if (intervals < 4)
-      fail($sformatf("%0d intervals between FRAME_DONE events of back-to-back captures measured, at least 4 needed",
+      fail($sformatf("%0d intervals between FRAME_DONE events of consecutive normal captures measured, at least 4 needed",
                      intervals));
     else
       $display("FIGURE capture_cycles %0d", largest);
@@ -1410,6 +1438,8 @@ module klang_tfp_tb;
     end_ns = capture_start_ns[window_last % 256];
     cycles = capture_start_cycle[window_last % 256] - capture_start_cycle[window_first % 256];
     $display("power window: drive captures %0d to %0d, %0d cycles", window_first, window_last - 1, cycles);
+    if (!window_record_read)
+      fail($sformatf("the record of drive capture %0d, the first of the power window, was not read", window_first));
     if (window_cycles != 0 && cycles != window_cycles)
       fail($sformatf("drive captures %0d and %0d started %0d cycles apart, CAPTURE_PERIOD gives %0d", window_first,
                      window_last, cycles, window_cycles));
@@ -1813,6 +1843,11 @@ module klang_tfp_tb;
   endtask
 
   task automatic test_bist();
+    longint rise_before;
+    real sck_ns;
+    real refuse_delay_ns;
+    longint report_delay;
+    int first;
     bist_irqs_allowed = 1'b1;
     stop_record = params_mem[18];
     spi_acquire();
@@ -1824,10 +1859,15 @@ module klang_tfp_tb;
       service_until(expected_reports);
     join_none
 
-    // refused while captures are enabled
+    // refused while captures are enabled, which also gives the delay from the write to the rise of irq
     wait (fe_sending && fe_kind == 0 && fe_index == params_mem[16] && fe_symbol == params_mem[17]);
+    rise_before = irq_rise_cycle;
     reg_write(REG_CTRL, ctrl_start | CTRL_BIST_START);
+    sck_ns = sck_rise_ns;
     wait_for_bist_interrupts(1, 0);
+    if (irq_rise_cycle == rise_before)
+      fail("no rise of irq for the refused BIST start");
+    refuse_delay_ns = irq_rise_ns - sck_ns;
     reg_read(REG_STATUS, 1);
     if ((spi_read_words[0] & (STATUS_BIST_BUSY | STATUS_BIST_DONE)) != 16'h0000)
       fail($sformatf("STATUS 0x%04h after a BIST start refused with captures enabled", spi_read_words[0]));
@@ -1857,10 +1897,125 @@ module klang_tfp_tb;
     if (drive_next != stop_record + 1)
       fail($sformatf("%0d drive captures started before BIST, %0d expected", drive_next, stop_record + 1));
 
-    // relearn, then touches
+    // relearn, then touches. The learn report's delay after the last link value places the sweep below.
+    first = drive_next;
+    rise_before = irq_rise_cycle;
     x_start_captures();
     spi_release();
+    wait (capture_end_cycle[first % 256] != 0 && irq_rise_cycle != rise_before);
+    report_delay = irq_rise_cycle - capture_end_cycle[first % 256];
+    note($sformatf("learn report %0d cycles after the last link value, BIST_REFUSED raises irq %0.1f ns after the write",
+                   report_delay, refuse_delay_ns));
+    wait (drive_next > first + 1);
+    reg_write(REG_CTRL, 16'h0000);
+    wait (expect_pointer >= first + 2);
+    bist_sweep(first + 2, report_delay, refuse_delay_ns);
     wait (expect_pointer >= expected_reports);
+  endtask
+
+  // BIST_START around the completion of a learn capture, one learn capture for each offset from the learn report's
+  // rise of irq. Every start before the report must be refused, and the one after it accepted. Only FRAME_DONE
+  // raises irq here, so that the report's rise is seen after a refusal.
+  task automatic bist_sweep(input int first, input longint report_delay, input real refuse_delay_ns);
+    int attempts;
+    int planned;
+    int measured;
+    int capture;
+    real effect_ns;
+    real sck_ns;
+    real start_ns;
+    longint target;
+    bit refused;
+    bit busy;
+    string offsets;
+    bit held;
+    offsets = "";
+    attempts = params_mem[20];
+    if (params_mem[19] != first || attempts == 0)
+      fail($sformatf("params.hex plans the BIST sweep from capture %0d with %0d attempts, the bench is at capture %0d",
+                     params_mem[19], attempts, first));
+    spi_acquire();
+    x_write(REG_IRQ_ENABLE, IRQ_FRAME_DONE | IRQ_LINK_ERROR);
+    x_write(REG_CAPTURE_PERIOD, 16'h0000);
+    spi_release();
+    for (int a = 0; a < attempts; a++) begin
+      capture = first + a;
+      planned = params_mem[21 + a];
+      if (planned >= 32768)
+        planned -= 65536;
+      wait (expect_pointer >= capture && irq !== 1'b1);
+      // LEARN goes ahead of CAPTURE_EN, because a capture that starts in the cycle of the LEARN write would count
+      // as started before it and would not learn
+      action_hold = 1'b1;
+      spi_acquire();
+      x_write(REG_CTRL, CTRL_LEARN);
+      x_write(REG_CTRL, CTRL_CAPTURE_EN);
+      spi_release();
+      wait (drive_next > capture);
+      spi_acquire();
+      x_write(REG_CTRL, 16'h0000);
+      spi_release();
+      wait (capture_end_cycle[capture % 256] != 0);
+
+      // the write's last rising spi_sck edge, placed so that a refusal would raise irq at the planned offset
+      spi_acquire();
+      target = capture_end_cycle[capture % 256] + report_delay + longint'(planned);
+      sck_ns = $realtime + real'(target - cycle) * period_ns - refuse_delay_ns;
+      start_ns = sck_ns - (SPI_MOSI_NS + 23 * 2.0 * SPI_HALF_NS + SPI_HALF_NS - SPI_MOSI_NS);
+      if (verbose)
+        note($sformatf("BIST start of capture %0d planned with its last rising spi_sck edge at %0.1f ns", capture,
+                       sck_ns));
+      if (start_ns < $realtime)
+        fail($sformatf("BIST start %0d cycles from the learn report of capture %0d cannot be placed", planned,
+                       capture));
+      else
+        #(start_ns - $realtime);
+      x_write(REG_CTRL, CTRL_BIST_START);
+      effect_ns = sck_rise_ns + refuse_delay_ns;
+      while (irq_rise_cycle <= capture_end_cycle[capture % 256] && cycle < capture_end_cycle[capture % 256] + 8000)
+        wait_cycles(1);
+      if (irq_rise_cycle <= capture_end_cycle[capture % 256])
+        fail($sformatf("no FRAME_DONE for the learn capture %0d", capture));
+      // A report that completes while the write is open is published when spi_csn rises, so its rise of irq
+      // then shows the chip select and the planned offset stands. Otherwise the offset is measured.
+      held = irq_rise_cycle - csn_rise_cycle >= 0 && irq_rise_cycle - csn_rise_cycle <= 8;
+      measured = held ? planned : int'((effect_ns - irq_rise_ns) / period_ns);
+      x_read(REG_IRQ_STATUS, 1);
+      refused = spi_read_words[0][3];
+      x_read(REG_STATUS, 1);
+      busy = spi_read_words[0][3];
+      note($sformatf("BIST start %0d cycles from the learn report of capture %0d (%s): %s", measured, capture,
+                     held ? "planned, report published at spi_csn" : $sformatf("planned %0d", planned),
+                     refused ? "refused" : busy ? "accepted" : "neither refused nor accepted"));
+      offsets = {offsets, $sformatf(" %0d", measured)};
+      if (measured - planned > 1 || planned - measured > 1)
+        fail($sformatf("BIST start placed %0d cycles from the learn report, %0d planned", measured, planned));
+      if (refused == busy)
+        fail($sformatf("BIST start %0d cycles from the learn report: BIST_REFUSED %0d, BIST_BUSY %0d", measured,
+                       refused, busy));
+      if (measured <= -2 && !refused)
+        fail($sformatf("BIST start %0d cycles before the learn report of capture %0d accepted", -measured, capture));
+      if (measured >= 3 && refused)
+        fail($sformatf("BIST start %0d cycles after the learn report of capture %0d refused", measured, capture));
+      if (refused)
+        x_write(REG_IRQ_STATUS, IRQ_BIST_REFUSED);
+      spi_release();
+      action_hold = 1'b0;
+      if (!refused && a != attempts - 1)
+        fail("BIST start accepted before the last attempt of the sweep");
+    end
+    note($sformatf("BIST starts from the learn reports, in cycles:%s", offsets));
+
+    // the accepted start clears the baseline
+    wait (expect_pointer >= expected_reports);
+    spi_acquire();
+    x_wait_status_clear(STATUS_BIST_BUSY, "BIST after the sweep");
+    x_read(REG_STATUS, 1);
+    if ((spi_read_words[0] & (STATUS_BIST_DONE | STATUS_BIST_PASS | STATUS_BASELINE_VALID)) !=
+        (STATUS_BIST_DONE | STATUS_BIST_PASS))
+      fail($sformatf("STATUS 0x%04h after the BIST of the sweep, BIST_DONE and BIST_PASS expected", spi_read_words[0]));
+    x_write(REG_IRQ_STATUS, 16'h000C);
+    spi_release();
   endtask
 
   // the reports of the bench's own captures are not compared, so their FRAME_DONE is only cleared

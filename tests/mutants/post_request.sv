@@ -3,6 +3,12 @@ module post_request (
   input  logic               rst_n,
   input  logic [1:0]         half_ready,
   input  logic               half_learn,
+  input  logic [1:0]         decode_write,
+  input  logic               decode_learn,
+  input  logic [8:0]         decode_addr,
+  input  logic               decode_odd,
+  input  logic [15:0]        decode_value0,
+  input  logic [15:0]        decode_value1,
   input  logic [31:0]        frame_rdata0,
   input  logic [31:0]        frame_rdata1,
   input  logic [63:0]        base_rdata0,
@@ -17,7 +23,6 @@ module post_request (
   logic               baseline_clock_request;
   logic               row_noise_clock_request;
   logic               row_start;
-  logic               row_learn;
   logic [14:0]        row_noise_threshold;
   logic [14:0]        row_touch_threshold;
   logic [5:0]         row_cm_min_count;
@@ -38,6 +43,12 @@ module post_request (
     .half_ready          (half_ready),
     .half_learn          (half_learn),
     .half_release        (),
+    .decode_write        (decode_write),
+    .decode_learn        (decode_learn),
+    .decode_addr         (decode_addr),
+    .decode_odd          (decode_odd),
+    .decode_value0       (decode_value0),
+    .decode_value1       (decode_value1),
     .frame_en            (),
     .frame_addr0         (),
     .frame_addr1         (),
@@ -58,7 +69,6 @@ module post_request (
     .cfg_cm_min_count    (cfg_cm_min_count),
     .cfg_baseline_shift  (cfg_baseline_shift),
     .row_start           (row_start),
-    .row_learn           (row_learn),
     .row_noise_threshold (row_noise_threshold),
     .row_touch_threshold (row_touch_threshold),
     .row_cm_min_count    (row_cm_min_count),
@@ -88,7 +98,6 @@ module post_request (
     .rst_n               (rst_n),
     .clock_request       (row_noise_clock_request),
     .row_start           (row_start),
-    .row_learn           (row_learn),
     .row_noise_threshold (row_noise_threshold),
     .row_touch_threshold (row_touch_threshold),
     .row_cm_min_count    (row_cm_min_count),

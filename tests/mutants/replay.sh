@@ -13,7 +13,12 @@ change() {
 }
 
 # survivors of the sign-off mutant run, numbered as in its mutants.csv, each with the bench run that must fail
-mutant_6() {
+mutant_4() {
+  run=idle
+  change frame_seq.sv 310 "bank_ready && bank_ready_learn" "!bank_ready && bank_ready_learn"
+}
+
+mutant_7() {
   run=bist
   change mbist.sv 83 "bist_start || bist_busy ||" "1'b1 ||"
 }
@@ -21,6 +26,11 @@ mutant_6() {
 mutant_16() {
   run=full_load
   change tfp_core.sv 138 "baseline_clock_request | row_noise_clock_request" "baseline_clock_request | 1'b0"
+}
+
+mutant_30() {
+  run=idle
+  change baseline.sv 289 "(read_issue || pop) && !row[5]" "(read_issue || pop) && !1'b0"
 }
 
 mutant_98() {
@@ -45,7 +55,7 @@ mutant_110() {
 }
 
 # 16 changes no edge of the post-processing clock (tests/mutants/prove.sh), so it is replayed only on request
-for number in ${*:-6 98 109 110}; do
+for number in ${*:-4 7 30 98 109 110}; do
   rtl=$build/$number/rtl
   rm -rf "$build/$number"
   mkdir -p "$rtl"
