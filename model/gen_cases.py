@@ -85,6 +85,8 @@ def simulate(run):
         for address, value in writes:
             chip.config.write(address, value)
         learn_after = any(address == km.CTRL and value & 0x4 for address, value in writes)
+        if capture.inject and learn_after:
+            chip.learn_request()
         if capture.inject in (1, 2, 3, 6):
             continue
         if capture.inject == 4:
@@ -331,7 +333,7 @@ def extreme_values(rng):
 def link_errors():
     writes = [(km.CAPTURE_PERIOD, 13000), (km.LINK_TIMEOUT, 256), (km.BASELINE_SHIFT, 0),
               (km.IRQ_ENABLE, 0x001F)]
-    run = Run("link_errors", writes, ctrl_start=0x0001, limit=175)
+    run = Run("link_errors", writes, ctrl_start=0x0001, limit=300)
     panel = Panel(606)
     run.captures.append(Capture(panel.link(panel.frame()), note="learn"))
     run.captures.append(Capture(panel.link(panel.frame([(5.0, 5.0, 900, 1.2)])), inject=1, note="early fe_frame"))
@@ -341,7 +343,35 @@ def link_errors():
     run.captures.append(Capture(panel.link(panel.frame([(20.0, 12.0, 900, 1.2)])), inject=6,
                                 note="clk stopped, link FIFO overflow"))
     run.captures.append(Capture(extreme_values(np.random.default_rng(6060)), note="full-range link values"))
-    run.actions = [(2, 30, km.CTRL, 0x0000), (2, 31, PAUSE, 2)]
+
+    # Learn captures abandoned by link errors, back to back from capture 6. Capture 7 learns while capture 8
+    # fills its bank. LEARN is written early in capture 8, which is then abandoned, so capture 7 must not set
+    # BASELINE_VALID: capture 9 learns, and so does capture 10, which starts before capture 9 completes.
+    run.captures.append(Capture(panel.link(panel.frame()), note="against the full-range baseline, LEARN written"))
+    run.captures.append(Capture(panel.link(panel.frame()), note="learn"))
+    run.captures.append(Capture(panel.link(panel.frame()), inject=1, note="learn, LEARN written, early fe_frame"))
+    run.captures.append(Capture(panel.link(panel.frame()), note="learn after the LEARN in capture 8"))
+    run.captures.append(Capture(panel.link(panel.frame()), timing=LEARN, note="learn, starts before 9 ends"))
+    fingers = [(6.5, 44.2, 1100, 1.5), (25.1, 9.6, 900, 1.3)]
+    run.captures.append(Capture(panel.link(panel.frame(fingers)), expect_touches=2, note="touches, LEARN written"))
+
+    # capture 13 learns and is abandoned while capture 12 decodes, which sets BASELINE_VALID
+    run.captures.append(Capture(panel.link(panel.frame()), note="learn"))
+    run.captures.append(Capture(panel.link(panel.frame()), inject=1, note="learn, early fe_frame"))
+    run.captures.append(Capture(panel.link(panel.frame()), timing=LEARN, note="learn, starts before 12 ends"))
+    fingers = [(17.3, 30.4, 1000, 1.4), (3.2, 60.1, 800, 1.1)]
+    run.captures.append(Capture(panel.link(panel.frame(fingers)), expect_touches=2, note="touches"))
+
+    # one learn alone, 13,000 cycles from the captures around it, which validates only with no abandoned
+    # learn capture left in the count
+    run.captures.append(Capture(panel.link(panel.frame(fingers)), expect_touches=2, note="touches, LEARN written"))
+    run.captures.append(Capture(panel.link(panel.frame()), note="learn"))
+    fingers = [(12.4, 22.7, 1200, 1.6)]
+    run.captures.append(Capture(panel.link(panel.frame(fingers)), expect_touches=1, note="touch"))
+    run.short = [3, 4, 5, 6, 7, 8, 9, 11, 12]
+    run.actions = [(2, 30, km.CTRL, 0x0000), (2, 31, PAUSE, 2), (6, 2, km.CAPTURE_PERIOD, 0),
+                   (6, 5, km.CTRL, 0x0005), (8, 2, km.CTRL, 0x0005), (11, 30, km.CTRL, 0x0005),
+                   (16, 2, km.CAPTURE_PERIOD, 13000), (16, 5, km.CTRL, 0x0005)]
     return run
 
 

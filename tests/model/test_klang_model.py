@@ -251,6 +251,16 @@ def test_writes_during_a_capture_follow_the_interface():
     assert records[1][1] & 0xF == 1 and records[3][1] & 0xF == 0
 
 
+def test_learn_written_in_an_abandoned_capture_applies_to_the_next():
+    run = gen_cases.Run("abandoned", [(km.CAPTURE_PERIOD, 13000)], ctrl_start=1, limit=10)
+    panel = Panel(7)
+    for inject in (0, 1, 0, 0):
+        run.captures.append(gen_cases.Capture(panel.link(panel.frame()), inject=inject))
+    run.actions = [(1, 5, km.CTRL, 0x0005)]
+    records, _, _, _, _ = gen_cases.simulate(run)
+    assert [r[1] & 0x4000 for r in records] == [0x4000, 0x4000, 0]
+
+
 def test_settings_write_that_changes_nothing_is_refused():
     run = gen_cases.Run("same", [], ctrl_start=1, limit=10)
     panel = Panel(6)

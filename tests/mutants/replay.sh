@@ -14,7 +14,7 @@ change() {
 
 # survivors of the sign-off mutant run, numbered as in its mutants.csv, each with the bench run that must fail
 mutant_4() {
-  run=idle
+  run=link_errors
   change frame_seq.sv 310 "bank_ready && bank_ready_learn" "!bank_ready && bank_ready_learn"
 }
 
