@@ -285,21 +285,22 @@ raw fill, the report order, and the workload lengths.
        learn's row pass.
      - ``frame_seq`` counts the learn captures in flight and those started since the last LEARN or accepted BIST;
        a completing learn sets BASELINE_VALID only when no LEARN came after it started; a clear wins over a set.
-     - directed runs in a copy of the bench (LEARN during capture 1 and 2, and swept over the completion cycle);
-       no committed run yet
+     - ``noise`` (LEARN written while two learn captures are in flight; the next two captures learn) and
+       ``link_errors`` (learn captures abandoned by link errors while LEARN is pending)
    * - L2
      - medium
      - A learn report comes about 4,180 cycles after its bank is ready and a normal one about 7,640, so the
        interval from a learn report to the next normal report is about 9,050 cycles, over 8,192, while the
        sustained rate is unchanged.
-     - The throughput figure is to be measured on intervals of normal captures.
-     - ``full_load`` (``capture_cycles`` reads 9,046 until the bench measures normal captures only)
+     - The throughput figure counts only intervals between consecutive normal captures, and ``full_load`` has a
+       learn phase ahead of its back-to-back captures.
+     - ``full_load`` (``capture_cycles`` 5,872 over four intervals)
    * - L3
      - medium
      - Back-to-back captures after reset give two learn captures at 32 and 64 columns and three at 16, because
        every capture that starts before BASELINE_VALID is set learns.
      - No change of the rule; the specification and interface state it.
-     - ``full_load`` (capture 1 is a learn)
+     - ``noise`` (back-to-back learn captures)
    * - L4
      - medium
      - The plan did not say which unit forms FRAME_SUM, so a learn with no row pass could publish a stale sum.
@@ -317,7 +318,9 @@ raw fill, the report order, and the workload lengths.
        while a baseline macro is enabled, and the set would leave BASELINE_VALID at 1 over March C- contents.
      - A learn capture keeps ``frame_seq`` busy from its start to its completion, so BIST_START is refused, and
        a BIST clear wins over a learn set. No BIST_START was accepted in that window before the change either.
-     - directed run in a copy of the bench (BIST_START swept over the completion)
+     - ``bist`` (BIST_START placed around nine learn completions, all refused until the learn's report). The
+       sweep also passes without the new busy term, because other units keep the datapath busy across the
+       completion, so it checks the outcome rather than the fix.
    * - L7
      - medium
      - The power derivation assumed the same SRAM energy for every capture, but a learn has no row pass.

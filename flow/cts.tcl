@@ -349,12 +349,13 @@ proc output_of { inst } {
 }
 
 # latest arrival below a load pin, or -1 where clk ends (a test clock mux or a dummy load). a macro clock pin
-# counts 0.28 ns late, so that it is balanced to lead the flops around it by that much. a register behind a
+# counts 0.25 ns late, so that it is balanced to lead the flops around it by that much. a register behind a
 # clock inverter takes its rising clock edge from the source's falling edge, half a period later, so its rise
 # arrival comes after its fall arrival and its insertion delay is the rise arrival less half the period. its
 # fall arrival, through the source's rising edge, read 0.73 ns earlier at the slow corner in r08 and left the
-# fe_clk port registers 0.634 ns apart in sign-off.
-set macro_lead 0.28
+# fe_clk port registers 0.634 ns apart in sign-off. a lead of 0.28 left the memory pins leading by 0.20 to 0.25
+# ns in r11, and the skew over every sink at 0.615 ns against 0.6, so the lead is set to 0.25.
+set macro_lead 0.25
 proc latest_below { iterm } {
   global macro_lead
   set output [output_of [$iterm getInst]]

@@ -63,11 +63,12 @@ repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 -verbose
 # sign-off's extraction read the fast corner's hold 0.03 ns worse than this one in r08 and r10
 repair_timing -hold -hold_margin 0.06 -verbose
 
-# hold endpoints that the repair leaves (RSZ-0064, a scan input in r10) get a delay cell at the pin, where
-# their setup allows it
+# hold endpoints that the repair leaves within its margin (RSZ-0064; a scan input in r10, -0.023 ns at sign-off)
+# get a delay cell at the pin, where their setup allows it. the repair's own margin is used, because r11 had every
+# endpoint at 0.03 ns or more before the eco's routing and a scan input at -0.018 ns at sign-off after it.
 # the path list is read out before any other timing query, which would free it
 set short_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 50 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max 0.06 -group_path_count 100 -endpoint_path_count 1] {
   lappend short_pins [get_full_name [get_property $path endpoint]]
 }
 set delay_cells 0

@@ -89,10 +89,10 @@ folder elsewhere, and every stage reruns when the content of its inputs changes.
 
 ## Mutant survivors
 
-The sign-off mutant run reads the RTL without its assertions, so it still lists 6 and 98 below as survivors,
-while it finds 109 and 110 caught by `link_errors`. `sh tests/mutants/replay.sh [NUMBER ...]` applies each
-survivor that a test catches to a copy of `rtl/` and runs the bench run that must fail; a number given by hand,
-such as 16, replays any listed change.
+The sign-off mutant run of cf9604d catches 26 of 30 in the whole draw and 18 of 20 in control logic, against 26
+and 14. It reads the RTL without its assertions, so it still lists 7, 30 and 98 below as survivors.
+`sh tests/mutants/replay.sh [NUMBER ...]` applies each survivor that a test catches to a copy of `rtl/` and runs
+the bench run that must fail; a number given by hand, such as 16, replays any listed change.
 `sh tests/mutants/prove.sh` proves with SymbiYosys, by k-induction, that survivors 16 and 23 change no output. A
 held clock request shows at no pin, so the units check their own requests with concurrent assertions: every
 control register holds on an edge that its unit did not request, and the `mbist`, `raw_ctrl` and `noise_hop`
@@ -100,9 +100,11 @@ requests fall one cycle after their work ends.
 
 | number | change | seen by |
 |---|---|---|
-| 6 | `mbist` clock request held on | request assertion of `mbist` in every run (`bist` replayed) |
+| 4 | `frame_seq` learn commit with `bank_ready` inverted | `link_errors` at the pins: learn captures abandoned by link errors leave a later capture learning |
+| 7 | `mbist` clock request held on | request assertion of `mbist` in every run (`bist` replayed) |
 | 16 | `row_noise_clock_request` left out of the post-processing gate's enable | none, since `baseline` requests every cycle that `row_noise` requests (`post_request` proof) |
 | 23 | `noise_hop` `final_energy[2]` inverted at the first value of a sweep | none, since the bit is rewritten before any compare reads it (`hop_energy` proof) |
+| 30 | `baseline` reads a baseline memory for half 0 while it works on half 1 | the read-half assertion of `baseline` (`idle` replayed); no output changes |
 | 97 | `frame_seq` `sym_learn` kept through listen strobes | none, see below |
 | 98 | `raw_ctrl` `outputs_active` held on | request assertion of `raw_ctrl` in every run (`idle` replayed) |
 | 109 | `u_fe_reset` never asserted outside test mode | `link_errors`: a symbol sent while `rst_n` is low leaves a FIFO overflow behind |
@@ -111,7 +113,9 @@ requests fall one cycle after their work ends.
 The `hop_energy` proof assumes what `noise_hop` asserts in every bench run: a sweep starts in STATE_IDLE with no
 listen value in the squaring stages. Without that assumption the bit can reach a compare. Survivor 97 leaves the
 learn flag of a drive capture on the listen symbols after it. `raw_ctrl` reads a symbol's learn flag only when
-the symbol completes a drive capture, and every drive strobe loads `sym_learn` afresh, so no output changes.
+the symbol completes a drive capture, and every drive strobe loads `sym_learn` afresh, so no output changes. The
+`link_errors` catch of 4 rests on where the link errors fall: under the mutant the count of receiving learn
+captures changes every cycle, so a timing change of that run can move it.
 
 ## Closed
 
