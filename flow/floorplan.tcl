@@ -60,6 +60,15 @@ set core_width [expr { ceil($core_width / $site_width) * $site_width }]
 set core_height [expr { ceil($core_height / $row_height) * $row_height }]
 set core_x [expr { ceil($ring / $site_width) * $site_width }]
 set core_y [expr { ceil($ring / $track_y) * $track_y }]
+
+# frozen outline
+# the outline was fixed at RTL freeze by the floorplan of run r08, and the specification's limit holds the die
+# area at 7,520,000 um2. the planned core above is reported beside it: after the clock gate change of r11 it
+# came out 3.84 um wider, which made the die 7,527,000 um2.
+set planned_width $core_width
+set planned_height $core_height
+set core_width 2277.12
+set core_height 1780.38
 set die_width [expr { ceil(($core_x + $core_width + $ring) * 10) / 10 }]
 set die_height [expr { ceil(($core_y + $core_height + $ring) * 10) / 10 }]
 
@@ -69,6 +78,8 @@ append summary [format "planned cells %.0f um2 (growth %.3f), macros %.0f um2, c
   $planned_area [expr { $planned_area / $cell_area }] $macro_area $core_area [expr { 100 * $utilization }]]
 append summary [format "core %.2f x %.2f um at (%.2f %.2f), die %.1f x %.1f um, aspect %.3f\n" \
   $core_width $core_height $core_x $core_y $die_width $die_height [expr { $die_width / $die_height }]]
+append summary [format "frozen outline; the planned core would be %.2f x %.2f um, %.1f%% of the frozen one\n" \
+  $planned_width $planned_height [expr { 100.0 * $planned_width * $planned_height / ($core_width * $core_height) }]]
 puts $summary
 set report [open $::env(BUILD)/reports/floorplan.txt w]
 puts -nonewline $report $summary
