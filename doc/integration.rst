@@ -453,11 +453,10 @@ The following misses stand in ``signoff/pending``:
 - Clock slew (r10): 17 of 9,692 clock pins over 150 ps at the typical corner, worst 220 ps.
 - Hold (r10): one scan path from ``u_segment`` to a reset synchronizer's scan input misses by 0.023 ns at the
   fast corner in every mode.
-- Idle standard-cell power is 24.3% of full load against at most 18% (r08).
+- Idle standard-cell power is 19.4% of full load against at most 18% (r11, with the clock gates at the root;
+  24.3% in r08).
 - The memory clock pins lead their read registers by 0.182 to 0.266 ns at the slow corner, the two clock pins of
   ``u_base1`` under the planned 0.2 ns (r10; r08 had four pins of ``u_raw1`` under it).
-- The idle workload ends at cycle 53,553, over the 50,000 cycles of the requirements, because the learn capture
-  sets the baseline valid at cycle 13,108.
 
 Other limits of the delivery:
 

@@ -117,10 +117,30 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna; routing rules and top layer clean
      - 
+   * - r11
+     - 42da1aa
+     - final database; sign-off of slack, clocks, electrical, routing, grid, rtl, placement, antenna, power, IR,
+       macros, corners and parasitics
+     - met (sign-off)
+     - 0
+     - -0.018 fast, one scan input (sign-off)
+     - 0
+     - 0 router, 0 antenna; routing rules clean
+     - 1,101,277 um² cells, 53.39%; die 7,527,000 um² over the frozen outline
+   * - r12 (stopped)
+     - ccbecea
+     - detailed route; stopped to free the cores for the reports of r11
+     - -0.103 at global route after repair
+     - -0.528
+     - -0.074 slow, +0.014 fast (global route)
+     - 0
+     - 
+     - 
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
 first pass through routing). ``r05_first_route_and_signoff.rst`` (the first full route and
 the first sign-off pass), ``r06_rtl_freeze.rst`` (the RTL freeze), ``r07_whole_signoff.rst`` (the whole sign-off run
 and the next flow run), ``r08_pad_exits_and_closure.rst`` (the floorplan at 53%, pad exits, timing closure and
-the whole sign-off run of ``runs/signoff.csv``, with runs r09 and r10).
+the whole sign-off run of ``runs/signoff.csv``, with runs r09 and r10), ``r11_clock_gates_at_root.rst`` (unit and
+memory gates at the clock root, the learn capture without a row pass, and the idle power that they left).

@@ -9,48 +9,48 @@ clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,5
 
 ![routed design, cells coloured by unit](runs/routed.png)
 
-The picture is the routed database of run r08: raw memories at the south edge, frame and baseline memories at
+The picture is the routed database of run r11: raw memories at the south edge, frame and baseline memories at
 the north edge, `segment` (blue) west, the decode array (red) between the memory pairs, `reg_file` (purple) in
-the north-west corner.
+the north-west corner, the clock root with its unit and memory gates in the south-west corner.
 
 ## Status
 
-The design is not signed off. The figures below come from run r08 (runs/r08_pad_exits_and_closure.rst): RTL of
-6785c43 (frozen, runs/r06), the flow of 2509a57, and a whole `signoff run signoff/klang_tfp.toml -j 8 --record`
-with the configuration of that commit, whose figures are in `runs/signoff.csv`. Its verdict was SIGNOFF FAIL:
-setup and hold meet in every mode at every corner, DRC and LVS pass without waivers, and the checks that failed
-were the I/O supply's feed points (grid), the port pins above Metal5 (routing), and pending rows that had nothing
-left under them (slack, routing rules, DRC); rtl, clocks and electrical stayed open. The misses stand in
-`signoff/pending`, which follows run r10.
+The design is not signed off. Since run r08 the RTL changed twice after freeze, for the two targets that the
+frozen RTL could not meet. The unit clock gates, with three new memory gates, moved beside the clock root, so that
+the trunk to a unit stops with the unit (idle power), and a learn capture writes its baseline while the decoder
+writes the frame instead of going through the row pass (the idle run's length). Both changes were reviewed before
+or right after the RTL changed (doc/design_review.rst, G1 to G8 and L1 to L9), and every bench run, the model's
+tests, coverage and the mutant bars pass on the head of the branch.
 
-Run r10 (flow of 4f8be81, the committed flow) holds the fixes for the misses of r08: synthesis maps register
-arrays word by word, the pad stage puts the port pins on Metal5, the clock tree stage buffers far clock gate
-enables, splits every branch root over eight loads and balances the falling-edge link registers by their real
-insertion, and global route repairs slew and load 20% inside the limits. A sign-off run of only slack, clocks,
-electrical, routing, grid and rtl on its database passed rtl, routing, grid, the `fe_clk` port skew and fanout,
-and left 27 slew and 2 capacitance misses at the slow corner, memory input slew at the fast corner, 17 clock pins
-over 150 ps at the typical corner, and one scan path 0.023 ns short of hold at the fast corner. The other checks
-have not been run on r10.
+Run r11 (runs/r11_clock_gates_at_root.rst) is the layout of that RTL at 42da1aa, with the flow of the same commit.
+Later commits changed `frame_seq`'s learn bookkeeping and added assertion blocks (ccbecea, 8032e3f, a891d5c),
+held the floorplan to the frozen outline (e010327) and set the memory lead and the ECO's hold cells (1c44408); no
+layout has been built from them yet. r11 was judged by a sign-off run of slack, clocks, electrical, routing, grid,
+rtl, placement, antenna, power, IR, macros, corners and parasitics: those passed except slack (hold -0.018 ns at
+the fast corner on one scan input), clocks (3 clock pins over 150 ps at the typical corner) and electrical (7 slew
+and 2 load pins at the slow corner). DRC, LVS and the rest were not run on r11; the last whole sign-off run, with
+its record in `runs/signoff.csv`, is that of r08.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles | bench `+test=full_load`, sign-off r08 |
-| setup at the slow corner | met in `func`, `shift` and `bist` at every corner, TNS 0; the lowest item (0 ns) is a scan lockup latch's D, where the latch borrows time | sign-off, r08 |
-| hold at the slow and fast corners | met in every mode at every corner: worst +0.087 ns slow, +0.014 ns fast; memory inputs +0.076 ns, link inputs +0.087 ns at their worst corner | sign-off and `flow/hold_report.tcl`, r08 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.442 / 0.586 ns slow, 2.141 / 0.362 typical, 1.428 / 0.256 fast | `flow/clock_report.tcl`, r08 |
-| idle standard-cell power at most 18% of full load | 24.3% (6.040 of 24.839 mW): miss | `flow/power_report.tcl` on gate-level dumps, r08 |
-| partial-load standard-cell power at most 45% of full load | 41.6% (10.328 of 24.839 mW) | as above, r08 |
-| at least 90% of flip-flops behind clock gates | 98.5% (9,546 of 9,688) | `flow/gating_report.tcl`, r08 |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 0.998 mW) | `flow/power_report.tcl`, r08 |
-| static IR drop at most 2% at 1.25 x full-load power (the specification's limit 1.6% at full load) | own script 0.141% VDD at full load, 0.176% at 1.25 times; sign-off ir passes | r08 |
-| core utilization 53%, die 1.2:1 | 53.18% (cells 1,089,246 um², memories 1,062,245 um², core 4,045,531 um²); die 3,001.6 x 2,504.5 um (1.198) | `flow/utilization_report.tcl`, r08 |
-| DRC and LVS without waivers | LVS passes (26 items); DRC passes: the kit's deck with its recommended rules finds nothing in any part (density, front end, back end, wells, six extra parts) | sign-off, r08 |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load`, a891d5c |
+| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | bench, a891d5c |
+| setup at the slow corner | met in `func`, `shift` and `bist` at every corner, TNS 0 | sign-off, r11 |
+| hold at the slow and fast corners | slow met; fast -0.018 ns on one scan input (`u_decode_array` to `u_row_noise`): miss | sign-off, r11 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.467 / 0.615 ns slow (skew miss), 2.233 / 0.429 typical, 1.527 / 0.304 fast | `flow/clock_report.tcl`, r11 |
+| idle standard-cell power at most 18% of full load | 19.4% (5.042 of 26.020 mW): miss, from 24.3% in r08 | `flow/power_report.tcl` on gate-level dumps, r11 |
+| partial-load standard-cell power at most 45% of full load | 38.3% (9.971 of 26.020 mW) | as above, r11 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,608 of 9,738) | `flow/gating_report.tcl`, r11 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 0.998 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r11 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.185%, VSS 0.116% at 1.25 times; sign-off ir passes | r11 |
+| core utilization 53%, die 1.2:1 | 53.39%; die 3,005.4 x 2,504.5 um, over the frozen outline (fixed in e010327 for the next run) | `flow/utilization_report.tcl`, sign-off figures, r11 |
+| DRC and LVS without waivers | not run on r11; r08 passed both without waivers | sign-off, r08 |
 
 ## Repository
 
 | folder | content |
 |---|---|
-| `doc/` | the specification, the interface (pins, SPI, registers, reports) and the design review |
+| `doc/` | the specification, the interface (pins, SPI, registers, reports), the pin table, the integration notes and the design review |
 | `rtl/` | SystemVerilog, one module per file; `klang_tfp` holds the pads and `tfp_core` |
 | `model/` | the bit-exact reference model and the generator of the testbench cases |
 | `tb/` | the self-checking top-level testbench |
@@ -69,7 +69,8 @@ the tools and installs pytest.
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's tests, the check that the committed cases
-equal the model's output, `signoff run signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants`, the
+equal the model's output, the three workload runs of the bench with `tests/bench/workload_cycles.py` (and once on
+a log pushed to 50,000 cycles, where it must fail), `signoff run signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants`, the
 flow through detailed placement, `flow/check_floorplan.tcl` on the placed database (and once on a database with
 a turned memory, where it must fail), and `signoff run --early` on the placed database.
 
@@ -78,8 +79,9 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with pads, memories and grid, scan swap and placement |
 | `make cts`, `make route`, `make final` | chains and clock tree, routing with the timing ECO, fill and the final database, netlist, SPEF and stream |
 | `make gds` | seal ring and fill: `build/klang_tfp/final.gds` |
+| `make pin_table` | `doc/pin_table.rst` from the final database, with a check of the pad sides |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/klang_tfp/views` |
-| `make own_checks` | clock reports, hold reports, `make reports` (gating, utilization, power and IR), scan shift, four-state run, BIST on the final netlist |
+| `make own_checks` | clock reports, hold reports, `make reports` (gating, utilization, power and IR), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
 | `make signoff` | all of the above from the sources, with `signoff run ... --record` |
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench` |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
@@ -119,58 +121,58 @@ captures changes every cycle, so a timing change of that run can move it.
 
 ## Closed
 
-- Timing: setup, hold, recovery and removal meet in `func`, `shift` and `bist` at the slow, typical and fast
-  corners on extracted parasitics with 5% OCV (sign-off, r08). The flow repairs every stage on sign-off's
-  corner parasitics, repairs hold in test mode with the clock muxes switched, and closes the last misses by an
-  in-session ECO on the routed database (two cells resized in r08).
-- Scan: four chains of 2,422 flip-flops from `scan_in[3:0]` to `scan_out[3:0]` with four lockup latches,
-  stitched after placement by domain, edge and location; none ends on a synchronizer's first stage. The scan
-  shift simulation passes on all four chains of the final netlist (r08).
-- Clock trees as planned, with insertion and skew within 3.5 and 0.6 ns at every corner (r08).
-- Floorplan: 53.18% utilization, memory pairs 8 um apart, pad exit straps of 7 um on Metal2 to TopMetal2.
-- DRC and LVS pass without waivers in sign-off: the kit's deck, recommended rules included, finds nothing in any
-  part (r08).
-- On r10: rtl (31,027 of 31,028 compare points proved, one on random cycles), routing (rules and top layer),
-  grid, the `fe_clk` port skew and the clock fanout pass in sign-off.
-- Crossings, structure, equivalence, gate-level bench from random starts, placement, macros, routing rules,
-  antenna, power and IR pass in sign-off (r08); the grid check passes on the r08 database with the committed
-  configuration (58ceea5), which names the I/O supply's bond pads as its feed points.
-- Power ratios measured on gate-level dumps of the three bench runs (Verilator with `-fno-gate`, 14 minutes for
-  all three): partial load 41.6% and SRAM idle 5.2% meet their targets; the gating share is 98.5%.
-- Coverage 99.49% of lines and 98.65% of branches, in CI; mutants pass.
-- The four-state run and the BIST run on the final netlist pass.
+- Setup meets in `func`, `shift` and `bist` at the slow, typical and fast corners on extracted parasitics with 5%
+  OCV (sign-off, r11), and recovery and removal meet. The flow repairs every stage on sign-off's corner
+  parasitics, repairs hold in test mode with the clock muxes switched, and closes the last misses by an
+  in-session ECO on the routed database (r11: 52 cells, 103 nets routed again).
+- Clock structure: unit and memory gates beside the root with one trunk per gate (r11); the memory inputs meet
+  their slew limits at every corner (r11), and the memory clock pins lead by 0.203 to 0.253 ns at the slow corner.
+- The idle run ends at cycle 49,803, under 50,000, with the learn capture's baseline written during decoding;
+  `tests/bench/workload_cycles.py` checks the three workload runs in CI.
+- Partial load 38.3% of full-load standard-cell power, SRAM idle 5.2%, gating share 98.7%, static drop 0.185% at
+  1.25 times full load (r11).
+- Routing, grid, placement, antenna, power, IR, macros, corners, parasitics and rtl (31,148 compare points, one
+  on 20,000 random cycles) pass in sign-off on r11.
+- Scan: four chains of 2,422 flip-flops with four lockup latches, stitched after placement; the scan shift
+  simulation passed on r08 and r10, not yet run on r11.
+- DRC and LVS passed without waivers in the whole sign-off run of r08; not run on r11.
+- Coverage 99.50% of lines and 98.56% of branches; mutants 26 of 30 and 18 of 20 (cf9604d).
+- The four-state run and the BIST run on the final netlist pass (r08; BIST on r10's netlist too).
 
 ## Open
 
-The pending list `signoff/pending` gives each miss with its figure, as judged on r10 where sign-off has run on
-it and on r08 elsewhere. In short:
+The pending list `signoff/pending` gives each miss with its figure, as judged on r11. In short:
 
-- Electrical (r10): 27 slew misses at the slow corner (worst 3.347 ns at a `u_frame1` gate, limit 2.507), memory
-  inputs over the memories' slew limits at the fast and typical corners (worst 0.416 ns against 0.38), and two
-  capacitance misses; r08 had 43 slew, 9 capacitance and 7 fanout misses.
-- Clocks (r10): 17 clock pins over 150 ps at the typical corner (worst 220 ps) on leaf nets of scattered
-  registers; `repair_clock_nets` would also cut the trunk, so a repair limited to leaf nets is still to be written.
-- Hold (r10): one scan path from `u_segment` to a reset synchronizer's scan input misses by 0.023 ns at the fast
-  corner; r08 met hold everywhere.
-- Idle standard-cell power is 24.3% of full load against 18%. By unit (`flow/unit_power_report.tcl`) the
-  top-level clock tree takes 3.03 mW in idle, 4.08 mW at partial load and 7.71 mW at full load, which puts about
-  2.2 mW of it on branches that run whatever the load; the decode array's 1.16 mW in idle is 14.5% of its
-  full-load figure, in step with its captures.
-- The memory clock lead is 0.194 to 0.279 ns at the slow corner (four pins of `u_raw1` under 0.2 ns) and shrinks
-  with the corner.
-- The `idle` run ends at cycle 53,553, over the requirements' 50,000: post-processing of the learn capture sets
-  the baseline valid at cycle 13,108, so a 40,000-cycle window after it cannot end before 53,108 without an RTL
-  change.
-- Run r10 has not had the whole sign-off run, the power reports or the clock and hold reports.
+- Idle standard-cell power is 19.4% of full load against 18% (r11; 24.3% in r08). About 1.25 mW still runs in
+  every cycle: the free trunk to the synchronizers and the test clock muxes with the tree built below its taps
+  (about 0.6 mW), and the `fe_clk` tree with 112 padding buffers (about 0.37 mW). Full load rose by 1.18 mW with
+  one trunk per gate.
+- Clock skew 0.615 ns at the slow corner against 0.6, with the memory pins balanced 0.28 ns early; the lead is
+  0.25 ns from 1c44408, not yet run. The lead falls below 0.2 ns at the typical and fast corners, and the lead
+  that each corner needs is still to be derived from the memories' setup and hold.
+- Hold: -0.018 ns at the fast corner on one scan input; the ECO's delay cells now cover its whole margin
+  (1c44408), not yet run.
+- Electrical (r11): 7 slew pins at the slow corner (worst 2.736 ns against 2.507) and 2 load pins (332.8 and 320
+  fF against 300) remain after the ECO's repair on the extracted parasitics.
+- Clocks (r11): 3 of 9,742 clock pins over 150 ps at the typical corner (worst 196.57 ps), from 17 in r10.
+- The die of r11 is 7,527,000 um², over the frozen outline's limit of 7,520,000; the floorplan holds the frozen
+  outline from e010327.
+- r11 is one RTL revision behind the head of the branch, and DRC, LVS, views, scan shift and the whole sign-off
+  run have not been run on it; the clean-clone `make signoff` of the head is the next run.
+- `make views` could not write the LEF since the I/O supply's bond pads were joined to their nets; the abstract
+  now names those pins by net (5a4df38), not yet run on a final database. The yosys read of the netlist with
+  supplies does not link its cells, so an unknown cell there passes.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
   the capture ends with a timeout error instead.
+- Writing CAPTURE_EN and LEARN in one CTRL write while captures are stopped starts a normal capture, because the
+  capture starts in the LEARN's cycle and counts as started before it; the interface does not state this, and
+  the bench writes LEARN first.
 - Mutant survivors (see Mutant survivors): the sign-off run reads the RTL without its assertions, so the held
-  clock requests of `mbist` and `raw_ctrl` survive there although the units' assertions catch them. The
-  `row_noise` request term and a `noise_hop` energy bit are proved to change no output, the latter under the
-  unit's own assertion on sweep starts, which the bench checks but no proof covers.
+  clock requests of `mbist` and `raw_ctrl` and the extra baseline read survive there although assertions catch
+  them. The `row_noise` request term and a `noise_hop` energy bit are proved to change no output, the latter
+  under the unit's own assertion on sweep starts, which the bench checks but no proof covers.
 - Cases that the pins cannot reach: a failing memory BIST (the kit's models hold no fault), an SPI access in the
   first core cycle after a soft reset (a request needs at least 8 SPI bits, the reset lasts 4 cycles).
-- No locked limit was found to misstate the requirements. The routing check's count of the port pins, listed
-  before as a matter of the tool, was the layout's.
+- No locked limit was found to misstate the requirements.
