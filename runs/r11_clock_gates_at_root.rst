@@ -122,6 +122,9 @@ The stage now holds the frozen outline (e010327); the ``goals`` check was not pa
 Own reports
 -----------
 
+The power figures come from gate-level dumps of the final netlist under the bench and cases of 42da1aa (learn
+phase 13,000 cycles), each over its run's window, at the typical corner with the extracted parasitics of the run.
+
 .. list-table::
    :header-rows: 1
 
