@@ -21,12 +21,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
   REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects NUM_CORES=$(NUM_CORES)
 OPENROAD := env time -f 'elapsed %e s, peak %M kB' openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final clean
+.PHONY: synth floorplan place cts route slew final clean
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_4_pdn.odb
 place: $(BUILD)/3_3_dpl.odb
 cts: $(BUILD)/4_1_cts.odb
 route: $(BUILD)/5_2_drt.odb
+slew: $(BUILD)/5_4_slew.odb
 final: $(BUILD)/6_1_final.odb
 
 # content hashes of each stage's inputs
@@ -47,6 +48,7 @@ INPUTS_3_4_chains := $(OPEN_FILES) $(FLOW_DIR)/chains.tcl $(SDC_FILES)
 INPUTS_4_1_cts := $(OPEN_FILES) $(FLOW_DIR)/cts.tcl $(SDC_FILES)
 INPUTS_5_1_grt := $(OPEN_FILES) $(FLOW_DIR)/global_route.tcl $(SDC_FILES)
 INPUTS_5_2_drt := $(OPEN_FILES) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES)
+INPUTS_5_4_slew := $(OPEN_FILES) $(FLOW_DIR)/slew_eco.tcl $(FLOW_DIR)/clock_slew_check.tcl $(FLOW_DIR)/extract.tcl $(SDC_FILES)
 INPUTS_6_1_final := $(OPEN_FILES) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl $(SDC_FILES)
 
 .PHONY: FORCE
@@ -81,7 +83,8 @@ $(eval $(call stage,3_4_chains,3_3_dpl,chains))
 $(eval $(call stage,4_1_cts,3_4_chains,cts))
 $(eval $(call stage,5_1_grt,4_1_cts,global_route))
 $(eval $(call stage,5_2_drt,5_1_grt,detail_route))
-$(eval $(call stage,6_1_final,5_2_drt,finish))
+$(eval $(call stage,5_4_slew,5_2_drt,slew_eco))
+$(eval $(call stage,6_1_final,5_4_slew,finish))
 
 clean:
 	rm -rf $(BUILD)
