@@ -438,6 +438,10 @@ Where requests meet
      - the learn capture completes and reports normally but does not set BASELINE_VALID. Only a learn capture
        that starts after the write sets it. A capture that starts in the cycle of the write counts as started
        before it
+   * - CAPTURE_EN and LEARN set in one CTRL write while captures are stopped
+     - the first capture starts in the cycle of the write and counts as started before it, so with
+       BASELINE_VALID at 1 it is a normal capture and the learn capture follows it. To learn first, write LEARN
+       and then CAPTURE_EN
    * - LEARN or an accepted BIST_START in the cycle in which a learn capture completes
      - the clear wins: BASELINE_VALID stays 0
    * - captures enabled after ``rst_n``, a LEARN write or BIST

@@ -72,7 +72,7 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | command | result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with pads, memories and grid, scan swap and placement |
-| `make cts`, `make route`, `make final` | chains and clock tree, routing with the timing ECO, fill and the final database, netlist, SPEF and stream |
+| `make cts`, `make route`, `make slew`, `make final` | chains and clock tree, routing with the timing ECO, the slew ECO on the routed database, fill and the final database, netlist, SPEF and stream |
 | `make gds` | seal ring and fill: `build/klang_tfp/final.gds` |
 | `make pin_table` | `doc/pin_table.rst` from the final database, with a check of the pad sides |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/klang_tfp/views` |
@@ -162,8 +162,8 @@ The pending list `signoff/pending` gives each miss with its figure, as judged on
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
   the capture ends with a timeout error instead.
 - Writing CAPTURE_EN and LEARN in one CTRL write while captures are stopped starts a normal capture, because the
-  capture starts in the LEARN's cycle and counts as started before it; the interface does not state this, and
-  the bench writes LEARN first.
+  capture starts in the LEARN's cycle and counts as started before it. The interface states this and tells the
+  host to write LEARN first, as the bench does; no bench run writes both at once.
 - Mutant survivors (see Mutant survivors): the sign-off run reads the RTL without its assertions, so the held
   clock requests of `mbist` and `raw_ctrl` and the extra baseline read survive there although assertions catch
   them. The `row_noise` request term and a `noise_hop` energy bit are proved to change no output, the latter
