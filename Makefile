@@ -84,7 +84,12 @@ $(eval $(call stage,4_1_cts,3_4_chains,cts))
 $(eval $(call stage,5_1_grt,4_1_cts,global_route))
 $(eval $(call stage,5_2_drt,5_1_grt,detail_route))
 $(eval $(call stage,5_4_slew,5_2_drt,slew_eco))
-$(eval $(call stage,6_1_final,5_4_slew,finish))
+
+# the final stage reads the routed database; FINAL_INPUT=5_4_slew puts the slew ECO ahead of it. the input's
+# name is part of the final stage's hash, so a change of input reruns the stage.
+FINAL_INPUT ?= 5_2_drt
+SETTINGS_6_1_final := $(FINAL_INPUT)
+$(eval $(call stage,6_1_final,$(FINAL_INPUT),finish))
 
 clean:
 	rm -rf $(BUILD)
