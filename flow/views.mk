@@ -73,7 +73,9 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
 
 # readback
 # the abstract against the database, each model through a board netlist, and each corner's netlist, parasitics
-# and one mode's constraints in sta. yosys links the netlist without supplies to the kit's cells.
+# and one mode's constraints in sta. yosys links the netlist without supplies to the kit's cells. the kit's
+# Liberty has no supply pins, so the netlist with supplies is only read, and its cells are compared with the
+# linked netlist's.
 VIEW_YOSYS_LINK = read_liberty -lib $(TYP_LIB_FILES); read_verilog $(VIEWS)/$(DESIGN_NAME).v; \
   hierarchy -check -top $(DESIGN_NAME); tee -o $(VIEWS)/logs/stat.txt stat
 VIEW_YOSYS_READ = read_verilog $(VIEWS)/$(DESIGN_NAME).pwr.v; hierarchy -top $(DESIGN_NAME); \
@@ -93,6 +95,8 @@ views-check: $(VIEW_FILES)
 	done
 	yosys -q -l $(VIEWS)/logs/check_yosys.log -p '$(VIEW_YOSYS_LINK)'
 	yosys -q -l $(VIEWS)/logs/check_yosys_power.log -p '$(VIEW_YOSYS_READ)'
+	python3 $(FLOW_DIR)/view_check_power.py $(VIEWS)/logs/stat.txt $(VIEWS)/logs/stat_power.txt \
+	  $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # pin table
 # doc/pin_table.rst is committed with its generator; the CSV stays with the views
