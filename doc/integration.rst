@@ -7,14 +7,16 @@ give what a chip or package team needs to place, bond, clock, test and power it.
 are specified in the Klang-TFP interface document, and the position and bond pad of every pad in the Klang-TFP
 pin table.
 
-The design is not signed off. Every figure below names the run that produced it. Run r14 (flow of 3d72d47,
-sign-off run from a clone at 1dc3311) is the latest database. Its sign-off run had finished every check but DRC
-when these notes were written, LVS included, which passes, and the following stay open:
+The design is not signed off. Every figure below names the run that produced it. Run r16 is the latest database.
+It was built from an empty build folder with the flow stages of commit 84c6f6a and the final stage of commit
+a74d1a5, and its sign-off run was started in a clone at a74d1a5. That run had finished every check but DRC when
+these notes were written. LVS passes, setup and hold are met in every mode at every corner, and the following
+stay open:
 
-- clock insertion and skew at the slow corner,
+- clock skew at the slow corner, over the limit by 0.023 ns,
 - the slew of 11 clock pins at the typical corner,
-- the slew of one memory input pin,
-- DRC of r14, still running (run r08 passed DRC and LVS without waivers).
+- the slew of two memory input pins,
+- DRC of r16, still running (run r08 passed DRC and LVS without waivers).
 
 Each of these figures will be replaced by that of the run that is signed off.
 
@@ -30,16 +32,16 @@ Die and seal ring
      - run
    * - die outline
      - 3,001.6 x 2,504.5 um, origin at the south-west corner
-     - r14
+     - r16
    * - core area
      - 2,277.12 x 1,780.38 um at (362.40, 362.04) um
-     - r14
+     - r16
    * - seal ring
      - the kit's seal ring, drawn inside the die outline by ``make gds``
-     - r14
+     - r16
    * - fill
      - Activ, GatPoly and Metal1 to TopMetal2, inside the seal ring, none over pads, corners or bond pads
-     - r14
+     - r16
    * - signal layers
      - Metal1 to Metal5
      - 
@@ -48,10 +50,10 @@ Die and seal ring
      - 
 
 The GDS contains every cell of the die, the seal ring and the fill. Sign-off found the GDS of run r08 clean in
-the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off run of r14 LVS passes,
-and DRC was still running when these notes were written.
+the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off run of r16 LVS passes
+(26 of 26 items), and DRC was still running when these notes were written.
 
-Fill densities of the r14 stream, as ``seal_fill.py`` reports them (share of the die):
+Fill densities of the r16 stream, as ``seal_fill.py`` reports them (share of the die):
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +72,10 @@ Fill densities of the r14 stream, as ``seal_fill.py`` reports them (share of the
      - 7.07
      - 4.64
      - 18.41
-     - 21.97
-     - 17.28
-     - 19.44
-     - 28.02
+     - 21.93
+     - 17.25
+     - 19.54
+     - 27.96
      - 16.60
      - 16.94
 
@@ -121,7 +123,7 @@ Each pad has a ``bondpad_70x70`` bond pad outside its pad cell, 70 um square wit
 passivation opening is 2.135 um smaller on every side (65.73 um square). A 7 um gap between bond pad and pad cell
 is bridged by a strap on Metal2 to TopMetal2 for supply pads and on Metal2 to Metal5 for signal pads. The bond
 pads stand between the 70 um seal ring zone and the pad cells, so their centres lie 105 um from the die edge. In
-run r14 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
+run r16 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
 the gap to the next. The Klang-TFP pin table gives each bond pad's centre in die coordinates.
 
 Clocks
@@ -154,7 +156,7 @@ synchronized in the die.
 
 Insertion of ``clk`` counts from the clock pad's input to every flip-flop, latch and memory clock pin of the
 ``clk`` domain, without derates, and skew is the spread of insertion over all of them (``flow/clock_report.tcl``,
-run r14, 9,469 sinks):
+run r16, 9,469 sinks):
 
 .. list-table::
    :header-rows: 1
@@ -164,23 +166,25 @@ run r14, 9,469 sinks):
      - skew (ns)
      - memory clock lead (ns)
    * - slow (1.08 V, 125 C)
-     - 2.758 to 3.629
-     - 0.871
-     - 0.186 to 0.282
+     - 2.769 to 3.392
+     - 0.623
+     - 0.189 to 0.273
    * - typical (1.20 V, 25 C)
-     - 1.743 to 2.287
-     - 0.544
-     - 0.114 to 0.175
+     - 1.751 to 2.173
+     - 0.422
+     - 0.117 to 0.171
    * - fast (1.32 V, -40 C)
-     - 1.178 to 1.529
-     - 0.351
-     - 0.071 to 0.116
+     - 1.184 to 1.490
+     - 0.306
+     - 0.072 to 0.115
 
-The limits are 3.5 ns of insertion and 0.6 ns of skew, so the slow corner of r14 misses both. With the
-constraints' derates the arrival at the slow corner is 3.194 to 4.108 ns from the ``clk`` port. The memory clock
-lead is each memory clock pin's lead on its read registers. The Klang-TFP specification derives from the
-memories' setup and hold the lead that each corner needs (at least 0.044, 0.024 and 0.033 ns at the slow,
-typical and fast corners), and every lead of r14 lies inside its memory's window.
+The limits are 3.5 ns of insertion and 0.6 ns of skew. The slow corner of r16 meets the insertion limit and
+misses skew by 0.023 ns, and the typical and fast corners meet both. With the constraints' derates the arrival
+at the slow corner is 3.205 to 3.859 ns from the ``clk`` port. The memory clock lead is each memory clock pin's
+lead on its read registers. The Klang-TFP specification (section Clocks) derives from each memory's setup and
+hold a window for that lead. In r16 every memory allows a lead from 0.154 ns (slow), 0.092 ns (typical) and
+0.064 ns (fast) up to at least 2.2 ns, and every lead lies inside its own memory's window, by 0.063, 0.035 and
+0.013 ns at the least.
 
 Port timing
 -----------
@@ -234,14 +238,12 @@ hand-off view of each mode holds them as the timer read them.
    * - other outputs
      - not sampled; output delay 0 to 10 ns
 
-In the sign-off run of r14 setup and hold are met in ``func`` and ``bist`` at every corner. In ``shift`` the link
-inputs missed setup by up to 0.124 ns at the fast corner (``fe_data[7]`` into its falling-edge capture register)
-with the held inputs changing 20 to 25 ns after the rising edge. With the window of the table above, sign-off's
-slack, sdc and constrained checks on the same database meet setup and hold in every mode, with a worst hold of
-+0.040 ns (``shift``, fast corner). The ports' worst slacks over the three corners are given below, the ``shift``
-columns with that window. Setup includes recovery and hold includes removal at the resets.
+In the sign-off run of r16 setup and hold are met in every mode at every corner, ``shift`` included with the
+window of the table above. The worst hold slack is +0.013 ns at the fast corner, at an address input of a raw
+memory (``u_raw3`` ``B_ADDR[8]``). The ports' worst slacks over the three corners are given below. Setup includes
+recovery and hold includes removal at the resets.
 
-.. list-table:: Worst slack at the ports, run r14 (ns, corner in brackets)
+.. list-table:: Worst slack at the ports, run r16 (ns, corner in brackets)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -251,45 +253,45 @@ columns with that window. Setup includes recovery and hold includes removal at t
      - ``shift`` setup
      - ``shift`` hold
    * - ``fe_data[7:0]``, ``fe_frame``
-     - 4.452 (slow)
-     - 0.402 (slow)
-     - 4.876 (fast)
-     - 12.912 (slow)
+     - 4.456 (slow)
+     - 0.443 (slow)
+     - 4.879 (fast)
+     - 12.911 (slow)
    * - ``spi_mosi``, ``spi_csn``
-     - 4.547 (slow)
-     - 0.383 (fast)
-     - 29.821 (slow)
-     - 12.467 (slow)
+     - 4.629 (slow)
+     - 0.357 (fast)
+     - 29.881 (slow)
+     - 12.458 (slow)
    * - ``spi_miso``
-     - 2.611 (slow)
-     - 42.907 (fast)
-     - 3.679 (slow)
-     - 28.619 (fast)
+     - 2.536 (slow)
+     - 42.926 (fast)
+     - 3.609 (slow)
+     - 28.637 (fast)
    * - ``fe_sym[5:0]``, ``fe_sym_stb``, ``fe_freq[2:0]``, ``fe_listen``, ``irq``
-     - 1.564 (slow)
-     - 3.097 (fast)
-     - 29.565 (slow)
-     - 3.097 (fast)
+     - 1.557 (slow)
+     - 3.095 (fast)
+     - 29.558 (slow)
+     - 3.095 (fast)
    * - ``rst_n``
-     - 4.358 (slow)
+     - 4.399 (slow)
      - not timed, maximum delay only
      - held
      - held
    * - ``scan_in[3:0]``
-     - 5.363 (slow)
-     - 0.107 (fast)
-     - 0.396 (fast)
-     - 20.107 (fast)
+     - 5.160 (slow)
+     - 0.144 (fast)
+     - 0.367 (fast)
+     - 20.144 (fast)
    * - ``scan_out[3:0]``
      - held low
      - held low
-     - 19.905 (slow)
-     - 3.036 (fast)
+     - 19.908 (slow)
+     - 3.001 (fast)
 
-The timing models of run r10 (functional mode, 10 pF, ideal input slew, no derates) put ``irq`` 8.780 ns after
-the rising edge at the ``clk`` pad at the slow corner and 3.183 ns at the earliest at the fast corner, and
-``spi_miso`` 7.621 ns after the falling edge of ``spi_sck`` at the slow corner. The models of r14 have been
-written but not read back.
+The timing models of run r16 (functional mode, 10 pF, ideal input slew, no derates), as ``make views-check``
+reads them back, put ``irq`` 8.905 ns after the rising edge at the ``clk`` pad at the slow corner and 3.334 ns at
+the earliest at the fast corner, and ``spi_miso`` 8.414 ns after the falling edge of ``spi_sck`` at the slow
+corner.
 
 Reset
 -----
@@ -329,7 +331,7 @@ the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens e
 is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated with
 ``test_mode`` in the die, so it stays low in operation.
 
-.. list-table:: Scan chains, run r14 (``reports/chains.txt``)
+.. list-table:: Scan chains, run r16 (``reports/chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -367,8 +369,8 @@ one ``clk``. The tester proceeds as follows:
    each rising edge and sampling ``scan_out`` in the last 20 ns before the next one.
 #. Capture with ``scan_en`` at 0 for the pattern's capture cycles, then unload while the next pattern loads.
 
-The shift simulation on the final netlist passes all four chains (runs r08, r10 and r14, ``make scan_shift``). No
-pattern set is delivered.
+The shift simulation on the final netlist passes all four chains (runs r08, r10, r14 and r16, ``make
+scan_shift``). No pattern set is delivered.
 
 Memory BIST
 -----------
@@ -386,8 +388,8 @@ The BIST controller runs March C- on every port of the eight SRAM macros at the 
 #. Clear the interrupt by writing 1 to IRQ_STATUS.BIST_DONE. The first capture after BIST is a learn capture.
 
 The bench's ``bist`` test, which follows these steps with refused starts first, passes on the final netlist of
-run r14 (``make bist_netlist``, 207,929 cycles), as it did on r08 and r10. The kit's memory models hold no fault,
-so a failing BIST has not been simulated.
+run r16 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10 and r14. The kit's memory models hold no
+fault, so a failing BIST has not been simulated.
 
 Power and static drop
 ---------------------
@@ -396,9 +398,9 @@ Power is computed at the typical corner on the final database with its extracted
 each workload's gate-level dump over the bench's power window (``flow/power_report.tcl``). The static drop is
 solved with each core rail fed at its six bond pads and the pads' own current left out. The memories' power
 rests on the kit's SRAM Liberty models and is an estimate, and the pads' power is that of the pad cells' Liberty
-models. The dumps come from the bench on the final netlist of r14.
+models. The dumps come from the bench on the final netlist of r16.
 
-.. list-table:: Run r14
+.. list-table:: Run r16
    :header-rows: 1
 
    * - workload
@@ -409,21 +411,21 @@ models. The dumps come from the bench on the final netlist of r14.
      - worst drop VDD
      - worst drop VSS
    * - full load
-     - 25.222
+     - 25.209
      - 1.000
-     - 0.465
-     - 26.686
+     - 0.466
+     - 26.674
      - 1.70 mV (0.142%)
      - 1.08 mV (0.090%)
    * - partial load
-     - 9.317
+     - 9.314
      - 0.149
-     - 0.159
-     - 9.625
+     - 0.160
+     - 9.623
      - 0.60 mV (0.050%)
      - 0.38 mV (0.032%)
    * - idle
-     - 4.510
+     - 4.509
      - 0.052
      - 0.077
      - 4.638
@@ -432,14 +434,15 @@ models. The dumps come from the bench on the final netlist of r14.
 
 At 1.25 times full-load power the worst drop is 2.12 mV on VDD (0.177%) and 1.35 mV on VSS (0.112%), against the
 requirement of 2% per rail. The limit is for the die alone, so a package and board drop must be budgeted on top.
-Sign-off's own power and IR checks pass on r14. ``make reports`` draws each rail's drop map beside the reports
+Sign-off's own power and IR checks pass on r16. ``make reports`` draws each rail's drop map beside the reports
 (``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/klang_tfp/views/`` from the final database and stream, and
-``make views-check`` reads each one back. ``make pin_table`` writes the pin table.
+``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r16 ``make views`` wrote
+every view, the abstract included, and ``make views-check`` passed on them.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +473,8 @@ Hand-off views
      - netlist with supply pins, every cell but the bond pads
      - 
      - ``view_netlist.tcl``
-     - read by ``yosys``
+     - read by ``yosys``; ``view_check_power.py``: every cell of the linked netlist as often, every other cell a
+       physical cell of the kit
    * - ``klang_tfp_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of one extraction with the platform's rules, capacitance scaled by 1.12, 1.0 and 0.88
      - slow, typical, fast
@@ -499,32 +503,37 @@ the reader applies, take setup, hold and clock-to-output at an ideal slew on the
 pins as inputs without arcs. The kit has no Verilog model of the bond pad, so neither netlist contains one.
 ``klang_tfp_bist.sdc`` equals ``klang_tfp_func.sdc``.
 
+On r16 the netlist with supplies holds the 59,763 cells of the linked netlist and 170,631 physical cells, and a
+copy of it with one unknown cell fails its check. The timing of the final netlist with the SPEF and SDC views
+meets setup and hold in the three mode and corner pairs that it reads, with a worst hold of +0.013 ns (``bist``,
+fast corner).
+
 Known limits
 ------------
 
 The following misses stand in ``signoff/pending``:
 
-- Clock insertion and skew (r14): 3.629 ns and 0.871 ns at the slow corner against 3.5 and 0.6 ns. The latest
-  sinks are the raw memory address registers of ``raw_ctrl`` behind one bank gate, whose branch grew from 0.489
-  to 0.666 ns once routed. The typical and fast corners pass.
-- Clock slew (r14): 11 of 9,747 clock pins over 150 ps at the typical corner, worst 206.63 ps.
-- Electrical (r14): one memory input, ``A_BIST_ADDR[8]`` of ``u_frame1``, at 0.851 ns against the memory's own
-  limit of 0.595 ns at the slow corner (0.498 against 0.476 ns at the typical corner). No capacitance limit is
-  missed.
+- Clock skew (r16): 0.623 ns at the slow corner against 0.6 ns, from the memory clock pin ``B_CLK`` of ``u_raw2``
+  at 2.769 ns to the raw memory address register ``raw_a_addr[8]`` of ``raw_ctrl`` at 3.392 ns. Register clock
+  pins span 2.852 to 3.392 ns and memory clock pins 2.769 to 2.859 ns, so the miss is what the memory clock
+  lead adds below the registers. Insertion (3.392 ns against 3.5 ns) and the typical and fast corners pass.
+- Clock slew (r16): 11 of 9,747 clock pins over 150 ps at the typical corner, worst 217.11 ps at
+  ``line_count[3]`` of ``raw_ctrl``.
+- Electrical (r16): two memory inputs of ``u_frame1``, ``A_BIST_ADDR[8]`` at 0.899 ns and ``A_BIST_ADDR[4]`` at
+  0.828 ns, against the memory's own limit of 0.595 ns at the slow corner (0.527 and 0.489 against 0.476 ns at
+  the typical corner). Each is driven by an ``sg13g2_buf_1`` that ``repair_design`` put on a net of about 450 um
+  in the ECO of the routing session. A net made in that session has no extracted parasitics there, so the ECO's
+  check at 90% of the limit read each of them as a wire of no length.
 
 Other limits of the delivery:
 
-- The whole sign-off run of r14 had not finished DRC when these notes were written. It timed ``shift``
-  with the held inputs changing 20 to 25 ns after the rising edge and missed setup at the link inputs, and only
-  its slack, sdc and constrained checks have been repeated with the window of 15 to 20 ns. Its stages up to the
-  scan chains were taken from run r13 with the same input content, not rebuilt from an empty build folder. Its
-  lock check found no locked limits to compare in that clone, and passed when run alone there afterwards.
+- The whole sign-off run of r16 had not finished DRC when these notes were written. Its database was built with
+  the stages of 84c6f6a up to the routing ECO and the final stage of a74d1a5. Between the two commits only the
+  final stage's input, the view checks and documents changed.
+- The slew ECO stage after routing (``make slew``) is not in the delivered chain, and the sign-off database has
+  none. Tried on r16, it cleared every clock pin over 150 ps, but its clock buffers before bank gates delayed
+  whole gated branches and broke hold (-0.258 ns at the slow corner, -0.181 ns at the fast corner).
 - No mode times the capture cycle of a scan test (``test_mode`` at 1, ``scan_en`` at 0). Its hold between the
   functional clock domains is repaired by the flow with the shift constraints, but is not signed off.
-- ``make views`` wrote every view of r14, the abstract included, and ``make views-check`` passed on them. Its
-  timing of the final netlist with the SPEF and SDC views reads -0.079 ns of setup in ``shift`` at the typical
-  corner, the link input miss above, since the SDC views were written with the earlier shift window.
-- The check of the netlist with supplies reads it without linking it to cell models, so a cell that the kit does
-  not have passes it.
 - The timing models cover only the functional mode and carry no supply arcs.
 - A failing memory BIST cannot be simulated with the kit's memory models.

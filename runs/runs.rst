@@ -154,6 +154,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna
      - 1,110,099 um² cells, 53.70%; die 7,517,507 um², the frozen outline
+   * - r16
+     - 84c6f6a (stages), a74d1a5 (final stage and sign-off run)
+     - final database, GDS and views from an empty build folder; whole sign-off run (see the record)
+     - met in every mode (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 router, 0 antenna
+     - 53.69%; die 7,517,507 um², the frozen outline
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -163,4 +172,5 @@ and the next flow run), ``r08_pad_exits_and_closure.rst`` (the floorplan at 53%,
 the whole sign-off run of ``runs/signoff.csv``, with runs r09 and r10), ``r11_clock_gates_at_root.rst`` (unit and
 memory gates at the clock root, the learn capture without a row pass, and the idle power that they left),
 ``r14_always_running_clock.rst`` (the clock that runs every cycle cut, driver buffers in the ECO, the sign-off
-run of the head RTL).
+run of the head RTL), ``r16_root_buffers_and_slew_eco.rst`` (gated tree roots beside their gates, the slew ECO
+tried after routing, the sign-off run from an empty build folder).

@@ -9,37 +9,34 @@ clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,5
 
 ![routed design, cells coloured by unit](runs/routed.png)
 
-The picture is the routed database of run r14: raw memories at the south edge, baseline and frame memories at
+The picture is the routed database of run r16: raw memories at the south edge, baseline and frame memories at
 the north edge, `segment` (blue) west, the decode array (red) east between the memory pairs, `row_noise` (light
 green) and `reg_file` (purple) in the middle, the clock root with its unit and memory gates in the south-west
 corner.
 
 ## Status
 
-The design is not signed off. Run r14 (runs/r14_always_running_clock.rst) is the layout of the head RTL with the
-frozen outline and the flow of 3d72d47. Its sign-off run (`make signoff`, from a clone at 1dc3311, with
-`signoff run ... --record`) had every check but DRC finished when these figures were written, LVS included,
-which passes; DRC is listed below with the state it had. It fails on one memory pin's slew, on
-the shift mode's setup at the link inputs (the test window of the held inputs, fixed in the constraints of
-803ad5c and passing in a sign-off run of slack, sdc and constrained on the same database), and stays open on 11
-clock pins' slew. The own clock report misses insertion and skew at the slow corner. After 1dc3311 the
-shift constraints (803ad5c) and the clock tree stage (e296f84) changed, besides the documents; no layout has been
-built from them yet.
+The design is not signed off. Run r16 (runs/r16_root_buffers_and_slew_eco.rst) rebuilt the layout from an empty
+build folder with the stages of 84c6f6a and the final stage of a74d1a5, and ran the whole sign-off (`make
+signoff` in a clone at a74d1a5, with `signoff run ... --record`). When these figures were written, every check
+but DRC had finished, and LVS passes. Setup and hold pass in every mode, shift included. Sign-off stays open on two
+memory pins' slew and on 11 clock pins' slew, both listed in the pending list, and the own clock report misses
+skew at the slow corner by 0.023 ns.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
 | one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r14 |
 | each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | bench, a891d5c |
-| setup at the slow corner | met in `func` and `bist` at every corner; `shift` -0.032 ns slow (-0.124 fast) at the link inputs, met with 803ad5c | sign-off, r14 |
-| hold at the slow and fast corners | met in every mode and corner | sign-off, r14 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.629 / 0.871 ns slow: miss; 2.287 / 0.544 typical, 1.529 / 0.351 fast | `flow/clock_report.tcl`, r14 |
-| idle standard-cell power at most 18% of full load | 17.9% (4.510 of 25.222 mW) | `flow/power_report.tcl` on gate-level dumps, r14 |
-| partial-load standard-cell power at most 45% of full load | 36.9% (9.317 of 25.222 mW) | as above, r14 |
-| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r14 |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r14 |
-| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r14 |
-| core utilization 53%, die 1.2:1, the frozen outline | 53.70%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r14 |
-| DRC and LVS without waivers | LVS passes (26 of 26 items); DRC: every deck that finished (front, back, wells, density and five of the six rule groups) has no violation, the longest group still running at the end of the session; r08 passed both | sign-off, r14 |
+| setup at the slow corner | met in `func`, `shift` and `bist` at every corner | sign-off, r16 |
+| hold at the slow and fast corners | met in every mode and corner | sign-off, r16 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.392 / 0.623 ns slow: skew misses; 2.173 / 0.422 typical, 1.490 / 0.306 fast | `flow/clock_report.tcl`, r16 |
+| idle standard-cell power at most 18% of full load | 17.9% (4.509 of 25.209 mW) | `flow/power_report.tcl` on gate-level dumps, r16 |
+| partial-load standard-cell power at most 45% of full load | 36.9% (9.314 of 25.209 mW) | as above, r16 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r16 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r16 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r16 |
+| core utilization 53%, die 1.2:1, the frozen outline | 53.69%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r16 |
+| DRC and LVS without waivers | LVS passes (26 of 26 items); DRC still running when these figures were written (r14: every DRC deck that finished was clean; r08 passed both) | sign-off, r16 |
 
 ## Repository
 
@@ -116,47 +113,47 @@ captures changes every cycle, so a timing change of that run can move it.
 
 ## Closed
 
-- Idle standard-cell power 17.9% of full load (r14; 19.4% in r11, 24.3% in r08): the clock network ahead of the
-  unit gates ran 0.795 mW in the idle window, against 1.249 in r11 and 2.702 in r08. Partial load 36.9%, SRAM
-  idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r14).
-- Hold meets in every mode at every corner, and setup in `func` and `bist` (sign-off, r14); the ECO buffers
-  every net still over 90% of a slew or load limit at its driver, and no capacitance limit is missed.
+- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r16).
+- Idle standard-cell power 17.9% of full load (r16, as in r14; 19.4% in r11, 24.3% in r08). Partial load 36.9%,
+  SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r16).
+- Clock insertion at every corner: 3.392 ns at the slow corner (r16; 3.629 in r14), since the clock tree stage
+  moves a bank gate's root buffer beside the gate (e296f84).
 - The memory clock lead lies inside the window that each memory's setup and hold give at every corner; the
-  specification derives the lead that each corner needs (r14: at least 0.044, 0.024 and 0.033 ns at the slow,
-  typical and fast corners, against leads of 0.186, 0.114 and 0.071 ns at the least).
+  specification derives the lead that each corner needs.
 - The idle run ends at cycle 49,803, under 50,000; `tests/bench/workload_cycles.py` checks the three workload
   runs in CI.
-- In r14's sign-off run: design, size, structure, placement, antenna, bench, equiv, crossings, parasitics,
-  corners, coverage, grid, constrained, exceptions, sdc, gatesim, macros, routing, power, mutants (26 of 30 and
-  18 of 20 as in cf9604d), ir and rtl (31,163 compare points, one on 20,000 random cycles) pass.
-- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r14).
-- Own checks on r14: hold reports, gating, utilization, power targets, the scan shift simulation through all four
+- In r16's sign-off run: lock, design, size, structure, bench, antenna, placement, coverage, parasitics, slack,
+  corners, crossings, equiv, grid, exceptions, constrained, sdc, gatesim, macros, routing, power, mutants, ir,
+  rtl and LVS pass.
+- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r16).
+- Own checks on r16: hold reports, gating, utilization, power targets, the scan shift simulation through all four
   chains, the four-state run, BIST on the final netlist (all eight memories, 207,929 cycles) and the workload run
-  lengths pass; `make views` wrote every hand-off view and `make views-check` passed.
-- DRC and LVS passed without waivers in the whole sign-off run of r08.
+  lengths pass; `make views` wrote every hand-off view and `make views-check` passed, with the netlist with
+  supplies now checked cell by cell against the linked netlist.
+- DRC and LVS passed without waivers in the whole sign-off run of r08; LVS passes on r16.
 - Coverage 99.50% of lines and 98.56% of branches (cf9604d).
 
 ## Open
 
-The pending list `signoff/pending` gives each miss with its figure, as judged on r14. In short:
+The pending list `signoff/pending` gives each miss with its figure, as judged on r16. In short:
 
-- Clock insertion 3.629 ns and skew 0.871 ns at the slow corner against 3.5 and 0.6 (r14; r11 3.467 and 0.615).
-  The latest sinks are `raw_ctrl`'s memory address registers behind a bank gate whose weak `sg13g2_slgcp_1`
-  drives its branch 0.666 ns once routed against 0.489 at the tree, because the tree builder put the gated
-  net's root buffer 272 um away. The clock tree stage of e296f84 moves such root buffers beside their gates,
-  which brings that branch 0.343 ns earlier on a global-route estimate; it is not yet in a routed run.
-- Clock slew: 11 of 9,747 clock pins over 150 ps at the typical corner, worst 206.63 ps (r14; 3 in r11).
-- Electrical: one memory pin, `u_frame1` `A_BIST_ADDR[8]`, at 0.851 ns against the memory's own 0.595 at the slow
-  corner (r14).
-- Shift setup at the link inputs missed in r14's sign-off run (-0.124 ns fast) with the held inputs' window at
-  20 to 25 ns; with 15 to 20 ns (803ad5c) sign-off's slack, sdc and constrained checks pass on r14's database,
-  but the whole run has not been repeated with it.
-- The whole sign-off run of r14 was started from a clone at 1dc3311 whose stages up to the scan chains were
-  copied from run r13 (same input content), not from an empty build folder, and `runs/signoff.csv` still holds
-  r08's figures. DRC, and with it the record and the goals, was still running when these figures were written; the lock
-  check found no `../shared/lock` in that clone, and `signoff lock` passed there afterwards.
+- Skew 0.623 ns at the slow corner against 0.6 (r16; 0.871 in r14). The latest sink is `raw_ctrl`'s raw memory
+  address register at 3.392 ns and the earliest is `u_raw2`'s clock pin at 2.769 ns; registers alone span 0.540
+  ns, and the memory clock lead adds the rest. That lead is 0.092 ns above what the memory's setup and hold need
+  at its least.
+- Clock slew: 11 of 9,747 clock pins over 150 ps at the typical corner, worst 217.11 ps (r16), at the far ends of
+  tree nets 290 to 670 um long.
+- Electrical: two memory pins, `u_frame1` `A_BIST_ADDR[8]` and `A_BIST_ADDR[4]`, at 0.899 and 0.828 ns against the
+  memory's own 0.595 at the slow corner (r16). Both are driven by an `sg13g2_buf_1` that `repair_design` put on a
+  net of about 450 um in the routing session's ECO, whose check reads a net made in that session without
+  parasitics.
+- The slew ECO stage (`make slew`) cleared every clock pin over 150 ps on r16 but broke hold (-0.258 ns slow,
+  -0.181 ns fast), because its buffers before bank gates delayed whole gated branches, so the final stage does
+  not read it. A second form, which widens and upsizes the clock nets instead and repairs hold on a second
+  extraction, is being tried (see the r16 record).
+- DRC of r16 was still running when these figures were written, and `runs/signoff.csv` still holds r08's
+  figures, since the record is written when the run ends.
 - Release 1.0 is not made.
-- The yosys read of the netlist with supplies does not link its cells, so an unknown cell there passes.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
