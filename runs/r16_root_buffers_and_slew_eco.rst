@@ -125,6 +125,36 @@ ns), now 0.237 ns earlier than in r14. The earliest is ``u_raw2``'s clock pin ``
 0.223 ns lies 0.092 ns above the least that its setup and hold need (window from 0.131 ns). Register clock pins
 span 0.540 ns (2.852 to 3.392), so the skew over all sinks misses by what the memory clock lead adds below them.
 
+Second form of the slew ECO
+---------------------------
+
+The stage was rewritten after that result and run on r16's routed database in a build folder of its own
+(``make slew NUM_CORES=8``, 1 h 25 min). It gives each clock net with a sink over 135 ps at the typical corner an
+``sg13g2_buf_16`` driver and the trunk's double-width rule instead of new buffers, and repairs again on a second
+extraction in the same session. Its summary:
+
+::
+
+   pass 1: 41 signal nets over 90% of a slew or load limit, 20 clock sinks over 0.135 ns at the typical
+     corner, worst hold -0.013 ns
+   pass 1: 41 signal nets buffered at their driver, 6 clock nets widened, 6 clock drivers resized to
+     sg13g2_buf_16; 98 cells new, resized or moved, 196 nets routed again; 0 routing, 0 antenna violations
+   pass 2: 33 signal nets over 90%, 8 clock sinks over 0.135 ns, worst hold -0.062 ns
+   pass 2: 33 signal nets buffered at their driver, 3 clock nets widened; 37 cells, 77 nets routed again;
+     0 routing, 0 antenna violations
+   after the slew eco, slow: setup met, hold +0.121 ns; fast: setup met, hold +0.024 ns
+   after the slew eco: 6 clock sinks over 0.150 ns at the typical corner
+   after the slew eco: 27 signal nets over 90% of a slew or load limit
+
+The second pass repaired the hold that the first pass's edits had left (-0.062 ns) on a real extraction. Four of
+the six clock sinks left are ``raw_ctrl``'s ``line_count`` registers at 210 ps, and two are bank gates of
+``baseline`` at 252 and 264 ps, worse than before although their net was widened and its driver resized. The
+own clock report on the stage's database read insertion 3.247 ns and skew 0.727 ns at the slow corner. The
+earliest sink became ``u_base1``'s memory clock pin at 2.519 ns (2.769 ns for the earliest without the stage), as
+it did with the first form, and why the stage moves that pin 0.25 ns earlier has not been read. A signal net
+buffered twice at its driver gains nothing the second time, so the 27 nets still over 90% need a buffer near
+their far loads. The stage stays out of the chain. Sign-off did not judge its database.
+
 Open after r16
 --------------
 

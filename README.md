@@ -147,10 +147,11 @@ The pending list `signoff/pending` gives each miss with its figure, as judged on
   memory's own 0.595 at the slow corner (r16). Both are driven by an `sg13g2_buf_1` that `repair_design` put on a
   net of about 450 um in the routing session's ECO, whose check reads a net made in that session without
   parasitics.
-- The slew ECO stage (`make slew`) cleared every clock pin over 150 ps on r16 but broke hold (-0.258 ns slow,
-  -0.181 ns fast), because its buffers before bank gates delayed whole gated branches, so the final stage does
-  not read it. A second form, which widens and upsizes the clock nets instead and repairs hold on a second
-  extraction, is being tried (see the r16 record).
+- The slew ECO stage (`make slew`) is not in the default chain. Its first form cleared every clock pin over 150
+  ps on r16 but broke hold (-0.258 ns slow, -0.181 ns fast), because its buffers before bank gates delayed whole
+  gated branches. Its present form (upsized and widened clock nets, a second repair pass on a new extraction)
+  left hold at +0.024 ns and 6 clock pins over 150 ps by its own count, but skew at the slow corner rose to 0.727
+  ns, with `u_base1`'s memory clock 0.25 ns earlier for a reason not yet read (r16 record).
 - DRC of r16 was still running when these figures were written, and `runs/signoff.csv` still holds r08's
   figures, since the record is written when the run ends.
 - Release 1.0 is not made.
