@@ -82,6 +82,9 @@ was written:
                       0.5952) slow, 0.5272 and 0.489 (at most 0.476) typical, in every mode
    OPEN  clocks       24 of 27: slew at the typical corner, 11 of 9,747 pins over 150 ps, worst 217.11 ps at
                       u_raw_ctrl line_count[3]/CLK
+   PASS  lvs          26 of 26 items, 3386 s
+   drc                front, back, wells, density and the rule groups extra1 to extra5 finished with no
+                      violation; the rule group extra0 was still running
 
 Setup and hold pass in every mode at every corner that sign-off times, shift included: the window of 803ad5c clears r14's link input
 miss. Sign-off reads hold as met at the fast corner where the flow's own extraction after the ECO read -0.013
@@ -129,7 +132,7 @@ Second form of the slew ECO
 ---------------------------
 
 The stage was rewritten after that result and run on r16's routed database in a build folder of its own
-(``make slew NUM_CORES=8``, 1 h 25 min). It gives each clock net with a sink over 135 ps at the typical corner an
+(``make slew NUM_CORES=8``, 5,844 s while the sign-off run shared the machine). It gives each clock net with a sink over 135 ps at the typical corner an
 ``sg13g2_buf_16`` driver and the trunk's double-width rule instead of new buffers, and repairs again on a second
 extraction in the same session. Its summary:
 

@@ -36,7 +36,7 @@ skew at the slow corner by 0.023 ns.
 | SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r16 |
 | static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r16 |
 | core utilization 53%, die 1.2:1, the frozen outline | 53.69%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r16 |
-| DRC and LVS without waivers | LVS passes (26 of 26 items); DRC still running when these figures were written (r14: every DRC deck that finished was clean; r08 passed both) | sign-off, r16 |
+| DRC and LVS without waivers | LVS passes (26 of 26 items); DRC: front, back, wells, density and the rule groups extra1 to extra5 finished with no violation, and the rule group extra0 (2.3 h in r08) was still running when these figures were written; r08 passed both | sign-off, r16 |
 
 ## Repository
 
@@ -152,7 +152,7 @@ The pending list `signoff/pending` gives each miss with its figure, as judged on
   gated branches. Its present form (upsized and widened clock nets, a second repair pass on a new extraction)
   left hold at +0.024 ns and 6 clock pins over 150 ps by its own count, but skew at the slow corner rose to 0.727
   ns, with `u_base1`'s memory clock 0.25 ns earlier for a reason not yet read (r16 record).
-- DRC of r16 was still running when these figures were written, and `runs/signoff.csv` still holds r08's
+- DRC of r16 (the rule group extra0) was still running when these figures were written, and `runs/signoff.csv` still holds r08's
   figures, since the record is written when the run ends.
 - Release 1.0 is not made.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
