@@ -605,9 +605,13 @@ foreach net [$block getNets] {
   if { $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
     continue
   }
+  # a dummy load of the tree builder (clkload*, an inverter or buffer whose output is left open) does not make a
+  # net a branch: in r16 three leaves that held one beside their driver were passed over here, and their
+  # registers, 280 to 390 um away, were the 11 clock pins over 150 ps at the typical corner in sign-off.
   set leaf 1
   foreach load [loads_of $net] {
-    if { [output_of [$load getInst]] ne "sink" } {
+    set output [output_of [$load getInst]]
+    if { $output ne "sink" && ($output eq "" || [$output getNet] ne "NULL") } {
       set leaf 0
     }
   }
@@ -656,15 +660,41 @@ dict for {source nets} $leaves {
   }
 }
 
-# a sink more than 200 um from its driver with no leaf to join gets a buf_4 of its own beside it. the moves above
-# went round the timer's parasitics, which are estimated again first (EST-0104 otherwise).
+# sinks more than 200 um from their driver with no leaf to join get an sg13g2_buf_4 beside them: the stranded
+# sinks of one leaf net that lie within 60 um of the first of them share one, at their centre (r16's far
+# registers came in groups of three and four). the moves above went round the timer's parasitics, which are
+# estimated again first (EST-0104 otherwise).
 estimate_parasitics -placement
-set buffered 0
+set groups {}
 foreach load $stranded {
   lassign [pin_center $load] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [pin_name $load]] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name clk_straggler_$buffered -net_name clk_straggler_$buffered
+  set net [$load getNet]
+  set joined 0
+  for { set index 0 } { $index < [llength $groups] } { incr index } {
+    lassign [lindex $groups $index] group_net group_x group_y members
+    if { $group_net eq $net && abs($x - $group_x) + abs($y - $group_y) <= 60 * $dbu && [llength $members] < 8 } {
+      lset groups $index [list $group_net $group_x $group_y [linsert $members end $load]]
+      set joined 1
+      break
+    }
+  }
+  if { !$joined } {
+    lappend groups [list $net $x $y [list $load]]
+  }
+}
+set buffered 0
+foreach group $groups {
+  set members [lindex $group 3]
+  set x 0
+  set y 0
+  foreach load $members {
+    lassign [pin_center $load] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set location [list [expr { double($x) / [llength $members] / $dbu }] [expr { double($y) / [llength $members] / $dbu }]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $members { sta::find_pin [pin_name $load] }] \
+    -location $location -buffer_name clk_straggler_$buffered -net_name clk_straggler_$buffered
   incr buffered
 }
 foreach net [$block getNets] {
@@ -672,7 +702,7 @@ foreach net [$block getNets] {
     $net setSigType CLOCK
   }
 }
-puts "clock leaf stragglers: $moved moved to a nearer leaf, $buffered buffered alone"
+puts "clock leaf stragglers: $moved moved to a nearer leaf, [llength $stranded] stranded behind $buffered buffers"
 
 # fanout of the branch roots
 # the tree builder leaves some branch roots driving 16 or 32 buffers, over the kit's fanout limit of 8, so

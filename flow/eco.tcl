@@ -60,6 +60,42 @@ global_route -start_incremental
 # nets that detailed routing lengthened (r10: 3.35 ns of slew on a frame memory enable against 2.51)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# the nets that repair_design makes have no extracted parasitics in this session, so it sizes a buffer that it
+# puts on a long wire, and every later check here reads that net, as a wire of no length (r16: two
+# sg13g2_buf_1 on nets of about 450 um to u_frame1's A_BIST_ADDR pins, 0.899 ns against the memory's 0.595 at
+# the slow corner in sign-off). each new buffer whose output net spans more than 100 um, as half the perimeter
+# of its pins, becomes an sg13g2_buf_8.
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [center_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+set upsized {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $before [$inst getName]] || ![string match sg13g2_buf_* $master]
+       || $master in {sg13g2_buf_8 sg13g2_buf_16} } {
+    continue
+  }
+  set output [$inst findITerm X]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [net_span [$output getNet]] <= 100 } {
+    continue
+  }
+  lappend upsized [$inst getName]
+}
+foreach name $upsized {
+  replace_cell $name sg13g2_buf_8
+}
+puts "eco: [llength $upsized] new buffers on nets over 100 um made sg13g2_buf_8"
+
 # repair_design on the extraction reports nets as repaired without changing them (r11: 7 slew and 20 load
 # violations found, 9 buffers in 33 nets, and an sg13g2_xor2_1 still drove a register 290 um away at 2.736 ns
 # against 2.507 in sign-off). every signal net still over 90% of a slew or load limit at any corner gets an
@@ -220,6 +256,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/objects/5_3_eco_after_$corner.spef
 }
 timing_summary $reports/5_3_eco_summary.txt "after the eco"
+set summary [open $reports/5_3_eco_summary.txt a]
+puts $summary "after the eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+  capacitance violations against the limits of this session (90% of the constraints' and each pin's own)"
+close $summary
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 \
   > $reports/5_3_eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
