@@ -662,8 +662,11 @@ dict for {source nets} $leaves {
 
 # sinks more than 200 um from their driver with no leaf to join get an sg13g2_buf_4 beside them: the stranded
 # sinks of one leaf net that lie within 60 um of the first of them share one, at their centre (r16's far
-# registers came in groups of three and four). the moves above went round the timer's parasitics, which are
-# estimated again first (EST-0104 otherwise).
+# registers came in groups of three and four). the buffer is driven from the net ahead of the leaf's driver, so
+# that it is a leaf of its own, with as many stages as its former siblings and the long wire ahead of it: hung on
+# the leaf net, four such buffers made a raw_ctrl leaf net of 0.229 pF in r16, and their registers the six
+# latest clock pins at the slow corner (3.355 to 3.392 ns, against 3.216 for the next), which set the skew.
+# the moves above went round the timer's parasitics, which are estimated again first (EST-0104 otherwise).
 estimate_parasitics -placement
 set groups {}
 foreach load $stranded {
@@ -693,10 +696,16 @@ foreach group $groups {
     incr y $load_y
   }
   set location [list [expr { double($x) / [llength $members] / $dbu }] [expr { double($y) / [llength $members] / $dbu }]]
+  set leaf_input [[[driver_of [lindex $group 0]] getInst] findITerm A]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $members { sta::find_pin [pin_name $load] }] \
     -location $location -buffer_name clk_straggler_$buffered -net_name clk_straggler_$buffered
+  set input [[[driver_of [[lindex $members 0] getNet]] getInst] findITerm A]
+  set parent [$leaf_input getNet]
+  $input disconnect
+  $input connect $parent
   incr buffered
 }
+estimate_parasitics -placement
 foreach net [$block getNets] {
   if { [string match clk_straggler_* [$net getName]] } {
     $net setSigType CLOCK
