@@ -148,6 +148,124 @@ dict for {name nets} $isolated_nets {
 }
 puts "eco: $isolation_buffers nets over 90% of a slew or load limit buffered at their driver,\
   [llength $unbuffered] left as they were"
+
+# clock skew at the slow corner, on the extraction
+# the tree stage balances on placement parasitics, and the routed tree differs: r17 read 0.674 ns of skew at
+# the slow corner against 0.6, from the raw memories' clock pins at 2.560 ns, 0.24 to 0.32 ns ahead of their
+# own registers, to two raw_ctrl registers that came last at 3.233 ns behind their own padding buffers, 0.09 ns
+# after the next sink. the sinks are read here as the clock report reads them. each sink later than the
+# earliest by more than the span, that has a padding buffer of its own (one whose net drives that sink alone),
+# loses it. then each memory clock pin earlier than the latest unchanged sink by more than the span gets an
+# sg13g2_buf_2 ahead of it, beside its leaf driver, where its lead on its own wrapper's registers stays at
+# 0.15 ns or more (every memory's window at the slow corner began at 0.099 ns or less in r17). the span is
+# 0.53 ns, 0.07 inside the limit, since the new nets have no parasitics here; the constraints' late derate of
+# 1.05 scales every arrival, so arrivals are read without it. timing is repaired after this step. on r17's
+# routed database this step removed 6 padding buffers and delayed 8 memory clock pins of u_raw1 and u_raw2,
+# for 0.534 ns as read in the same session with the changed nets at no wire.
+source $::env(FLOW_DIR)/clock_sinks.tcl
+set skew_span 0.53
+set skew_derate 1.05
+set skew_pins [sinks [clock_root $block]]
+proc skew_arrivals { pins } {
+  global skew_derate
+  set result [dict create]
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if { $arrival eq "" } {
+      error "no clock arrival at $pin"
+    }
+    dict set result $pin [expr { $arrival / $skew_derate }]
+  }
+  return $result
+}
+set skew_before [skew_arrivals $skew_pins]
+set skew_low [tcl::mathfunc::min {*}[dict values $skew_before]]
+set skew_high [tcl::mathfunc::max {*}[dict values $skew_before]]
+set skew_summary [open $reports/5_3_eco_summary.txt a]
+puts $skew_summary [format "clock skew before the eco, slow corner, extracted, without derates: %.3f ns (%.3f to %.3f)" \
+  [expr { $skew_high - $skew_low }] $skew_low $skew_high]
+close $skew_summary
+set removed_padding {}
+set rewired_nets {}
+set delayed_pins {}
+if { $skew_high - $skew_low > $skew_span } {
+  dict for {pin arrival} $skew_before {
+    if { $arrival <= $skew_low + $skew_span } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" || ![string match clk_pad_* [$driver getName]] || [llength [$net getITerms]] != 2 } {
+      continue
+    }
+    lappend removed_padding [$driver getName]
+    lappend rewired_nets [[[$driver findITerm A] getNet] getName] [$net getName]
+  }
+  if { [llength $removed_padding] > 0 } {
+    remove_buffers {*}$removed_padding
+  }
+  # the latest sink that this step leaves as it was
+  set kept_high 0.0
+  set changed_pins {}
+  dict for {pin arrival} $skew_before {
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+    if { [lsearch -exact $rewired_nets [$net getName]] >= 0 } {
+      continue
+    }
+    set kept_high [expr { max($kept_high, $arrival) }]
+  }
+  foreach pin $skew_pins {
+    set inst [$block findInst [file dirname $pin]]
+    set arrival [dict get $skew_before $pin]
+    if { ![[$inst getMaster] isBlock] || $arrival >= $kept_high - $skew_span } {
+      continue
+    }
+    set wrapper [file dirname [file dirname $pin]]
+    set registers {}
+    dict for {other other_arrival} $skew_before {
+      set other_inst [file dirname $other]
+      if { $other_inst ne [file dirname $pin] && [string match $wrapper/* $other_inst] } {
+        lappend registers $other_arrival
+      }
+    }
+    set lead [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] - $arrival }]
+    # an sg13g2_buf_2 on a short leaf adds about 0.1 ns at the slow corner
+    if { $lead - 0.1 < 0.15 } {
+      puts "eco: $pin stays, its lead of [format %.3f $lead] ns leaves no room"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    lassign [center_of $driver] x y
+    set count [llength $delayed_pins]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta::find_pin $pin] -location [list $x $y] \
+      -buffer_name clk_skew_$count -net_name clk_skew_$count
+    lappend delayed_pins $pin
+  }
+  foreach net [$block getNets] {
+    if { [string match clk_skew_* [$net getName]] } {
+      $net setSigType CLOCK
+    }
+  }
+}
+puts "eco: clock skew [format %.3f [expr { $skew_high - $skew_low }]] ns at the slow corner,\
+  [llength $removed_padding] padding buffers removed, [llength $delayed_pins] memory clock pins delayed"
+set skew_summary [open $reports/5_3_eco_summary.txt a]
+puts $skew_summary "clock skew step: [llength $removed_padding] padding buffers removed ([join $removed_padding {, }]),\
+  [llength $delayed_pins] memory clock pins delayed ([join $delayed_pins {, }])"
+close $skew_summary
+
 repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 -verbose
 # sign-off's extraction read the fast corner's hold 0.03 ns worse than this one in r08 and r10
 repair_timing -hold -hold_margin 0.06 -verbose
@@ -213,6 +331,17 @@ foreach net [dict values $nets] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
+  }
+}
+# the net that is left where a padding buffer was removed is routed again too
+foreach name $rewired_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && ![dict exists $nets $name] } {
+    dict set nets $name $net
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 puts "eco: $changed_cells cells new, resized or moved, [dict size $nets] nets routed again"
