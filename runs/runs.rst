@@ -163,6 +163,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna
      - 53.69%; die 7,517,507 um², the frozen outline
+   * - r17
+     - 495e689 (stages), f8707fa (sign-off run)
+     - final database, GDS and views from an empty build folder; whole sign-off run (see the record)
+     - met in every mode (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS in the record
+     - 53.63%; die 7,517,507 um², the frozen outline
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -173,4 +182,6 @@ the whole sign-off run of ``runs/signoff.csv``, with runs r09 and r10), ``r11_cl
 memory gates at the clock root, the learn capture without a row pass, and the idle power that they left),
 ``r14_always_running_clock.rst`` (the clock that runs every cycle cut, driver buffers in the ECO, the sign-off
 run of the head RTL), ``r16_root_buffers_and_slew_eco.rst`` (gated tree roots beside their gates, the slew ECO
-tried after routing, the sign-off run from an empty build folder).
+tried after routing, the sign-off run from an empty build folder), ``r17_clock_leaves_and_eco_buffers.rst`` (far
+clock sinks on leaves of their own, the routing ECO's wire buffers sized up, the sign-off run of the electrical
+and clock slew fixes, the skew step that follows).

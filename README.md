@@ -9,34 +9,34 @@ clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,5
 
 ![routed design, cells coloured by unit](runs/routed.png)
 
-The picture is the routed database of run r16: raw memories at the south edge, baseline and frame memories at
+The picture is the routed database of run r17: raw memories at the south edge, baseline and frame memories at
 the north edge, `segment` (blue) west, the decode array (red) east between the memory pairs, `row_noise` (light
 green) and `reg_file` (purple) in the middle, the clock root with its unit and memory gates in the south-west
 corner.
 
 ## Status
 
-The design is not signed off. Run r16 (runs/r16_root_buffers_and_slew_eco.rst) rebuilt the layout from an empty
-build folder with the stages of 84c6f6a and the final stage of a74d1a5, and ran the whole sign-off (`make
-signoff` in a clone at a74d1a5, with `signoff run ... --record`). When these figures were written, every check
-but DRC had finished, and LVS passes. Setup and hold pass in every mode, shift included. Sign-off stays open on two
-memory pins' slew and on 11 clock pins' slew, both listed in the pending list, and the own clock report misses
-skew at the slow corner by 0.023 ns.
+Run r17 (runs/r17_clock_leaves_and_eco_buffers.rst) rebuilt the layout from an empty build folder in a clean
+clone of 495e689 (`make signoff`), and the whole sign-off run (`signoff run signoff/klang_tfp.toml --record`) ran
+in that clone at f8707fa, which changed only the pending list. Every sign-off check but DRC passed, LVS included; when these figures were written, the DRC rule group extra0 was still running, every other DRC deck had finished with no violation, and the run had not written its verdict or its record. The design is not signed off at
+the requirements' targets: the own clock report misses skew at the slow corner (0.674 ns against 0.6), which
+stays in the pending list after three runs that changed the tree, and release 1.0 is not made. Every other own
+check passes on r17.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r14 |
-| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | bench, a891d5c |
-| setup at the slow corner | met in `func`, `shift` and `bist` at every corner | sign-off, r16 |
-| hold at the slow and fast corners | met in every mode and corner | sign-off, r16 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.392 / 0.623 ns slow: skew misses; 2.173 / 0.422 typical, 1.490 / 0.306 fast | `flow/clock_report.tcl`, r16 |
-| idle standard-cell power at most 18% of full load | 17.9% (4.509 of 25.209 mW) | `flow/power_report.tcl` on gate-level dumps, r16 |
-| partial-load standard-cell power at most 45% of full load | 36.9% (9.314 of 25.209 mW) | as above, r16 |
-| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r16 |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r16 |
-| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r16 |
-| core utilization 53%, die 1.2:1, the frozen outline | 53.69%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r16 |
-| DRC and LVS without waivers | LVS passes (26 of 26 items); DRC: front, back, wells, density and the rule groups extra1 to extra5 finished with no violation, and the rule group extra0 (2.3 h in r08) was still running when these figures were written; r08 passed both | sign-off, r16 |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r17 |
+| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r17 |
+| setup at the slow corner | met in `func`, `shift` and `bist` at every corner; worst +0.475 ns (slow, `func`) outside the scan lockup latches | sign-off, r17 |
+| hold at the slow and fast corners | met in every mode and corner; worst +0.025 ns (fast, `shift`) | sign-off, r17 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.233 / 0.674 ns slow: skew misses; 2.067 / 0.445 typical, 1.413 / 0.316 fast | `flow/clock_report.tcl`, r17 |
+| idle standard-cell power at most 18% of full load | 17.8% (4.453 of 25.051 mW) | `flow/power_report.tcl` on gate-level dumps, r17 |
+| partial-load standard-cell power at most 45% of full load | 36.9% (9.238 of 25.051 mW) | as above, r17 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r17 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r17 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r17 |
+| core utilization 53%, die 1.2:1, the frozen outline | 53.63%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r17 |
+| DRC and LVS without waivers | LVS passes (26 of 26 items); DRC: front, wells, density and the rule groups extra1 to extra5 with no violation, and the rule group extra0 still running when these figures were written | sign-off, r17 |
 
 ## Repository
 
@@ -113,47 +113,34 @@ captures changes every cycle, so a timing change of that run can move it.
 
 ## Closed
 
-- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r16).
-- Idle standard-cell power 17.9% of full load (r16, as in r14; 19.4% in r11, 24.3% in r08). Partial load 36.9%,
-  SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r16).
-- Clock insertion at every corner: 3.392 ns at the slow corner (r16; 3.629 in r14), since the clock tree stage
-  moves a bank gate's root buffer beside the gate (e296f84).
+- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r17).
+- Electrical and clock slew: every memory input within its own slew limit at every corner, and no clock pin over
+  150 ps at the typical corner (sign-off, r17; 2 and 11 misses in r16). Far clock sinks get leaves of their own
+  (a035454, 495e689) and the routing ECO's new wire buffers are sized up (a035454).
+- Idle standard-cell power 17.8% of full load (r17; 17.9% in r16, 19.4% in r11, 24.3% in r08). Partial load
+  36.9%, SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r17).
+- Clock insertion at every corner: 3.233 ns at the slow corner (r17; 3.392 in r16, 3.629 in r14).
 - The memory clock lead lies inside the window that each memory's setup and hold give at every corner; the
   specification derives the lead that each corner needs.
 - The idle run ends at cycle 49,803, under 50,000; `tests/bench/workload_cycles.py` checks the three workload
   runs in CI.
-- In r16's sign-off run: lock, design, size, structure, bench, antenna, placement, coverage, parasitics, slack,
-  corners, crossings, equiv, grid, exceptions, constrained, sdc, gatesim, macros, routing, power, mutants, ir,
-  rtl and LVS pass.
-- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r16).
-- Own checks on r16: hold reports, gating, utilization, power targets, the scan shift simulation through all four
+- In r17's sign-off run: lock, design, size, structure, bench, antenna, placement, coverage, parasitics, electrical, slack, corners, crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros, routing, power, mutants, ir, rtl and LVS pass.
+- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r17).
+- Own checks on r17: hold reports, gating, utilization, power targets, the scan shift simulation through all four
   chains, the four-state run, BIST on the final netlist (all eight memories, 207,929 cycles) and the workload run
-  lengths pass; `make views` wrote every hand-off view and `make views-check` passed, with the netlist with
-  supplies now checked cell by cell against the linked netlist.
-- DRC and LVS passed without waivers in the whole sign-off run of r08; LVS passes on r16.
+  lengths pass; `make views` wrote every hand-off view and `make views-check` passed on them.
 - Coverage 99.50% of lines and 98.56% of branches (cf9604d).
 
 ## Open
 
-The pending list `signoff/pending` gives each miss with its figure, as judged on r16. In short:
+The pending list `signoff/pending` gives each miss with its figure. In short:
 
-- Skew 0.623 ns at the slow corner against 0.6 (r16; 0.871 in r14). The latest sink is `raw_ctrl`'s raw memory
-  address register at 3.392 ns and the earliest is `u_raw2`'s clock pin at 2.769 ns; registers alone span 0.540
-  ns, and the memory clock lead adds the rest. That lead is 0.092 ns above what the memory's setup and hold need
-  at its least.
-- Clock slew: 11 of 9,747 clock pins over 150 ps at the typical corner, worst 217.11 ps (r16), at the far ends of
-  tree nets 290 to 670 um long.
-- Electrical: two memory pins, `u_frame1` `A_BIST_ADDR[8]` and `A_BIST_ADDR[4]`, at 0.899 and 0.828 ns against the
-  memory's own 0.595 at the slow corner (r16). Both are driven by an `sg13g2_buf_1` that `repair_design` put on a
-  net of about 450 um in the routing session's ECO, whose check reads a net made in that session without
-  parasitics.
-- The slew ECO stage (`make slew`) is not in the default chain. Its first form cleared every clock pin over 150
-  ps on r16 but broke hold (-0.258 ns slow, -0.181 ns fast), because its buffers before bank gates delayed whole
-  gated branches. Its present form (upsized and widened clock nets, a second repair pass on a new extraction)
-  left hold at +0.024 ns and 6 clock pins over 150 ps by its own count, but skew at the slow corner rose to 0.727
-  ns, with `u_base1`'s memory clock 0.25 ns earlier for a reason not yet read (r16 record).
-- DRC of r16 (the rule group extra0) was still running when these figures were written, and `runs/signoff.csv` still holds r08's
-  figures, since the record is written when the run ends.
+- Skew 0.674 ns at the slow corner against 0.6 (r17; 0.623 in r16, 0.871 in r14). The latest sinks are
+  `raw_ctrl`'s `raw_a_addr[0]` and `[1]` at 3.233 ns, each behind a padding buffer of its own, and the earliest
+  are the raw memories' clock pins from 2.560 ns, which lead their own registers by 0.24 to 0.32 ns. The tree
+  stage balanced to 0.496 ns on placement parasitics. The routing ECO's clock skew step (426f671) read 0.533 ns
+  on r17's routed database in a session of its own and has not run in a whole flow.
+- The slew ECO stage (`make slew`) stays out of the default chain; r17 passed sign-off's slew checks without it.
 - Release 1.0 is not made.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
