@@ -9,7 +9,7 @@ pin table.
 
 The design is not signed off at the requirements' targets. Every figure below names the run that produced it.
 Run r17 is the latest database. It was built from an empty build folder in a clean clone of commit 495e689, and
-its whole sign-off run ran in that clone at commit f8707fa, which changed only the pending list. Every sign-off check but DRC passed in it, LVS included, and DRC was still running when these notes were written.
+its whole sign-off run ran in that clone at commit f8707fa, which changed only the pending list. That run gave SIGNOFF PASS, DRC and LVS included.
 The following stays open:
 
 - clock skew at the slow corner, 0.674 ns against the limit of 0.6 ns (own clock report).
@@ -46,7 +46,7 @@ Die and seal ring
      - 
 
 The GDS contains every cell of the die, the seal ring and the fill. Sign-off found the GDS of run r08 clean in
-the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off run of r17 LVS passes (26 of 26 items), and DRC was still running when these notes were written.
+the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off run of r17 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers.
 
 Fill densities of the r17 stream, as ``seal_fill.py`` reports them (share of the die):
 

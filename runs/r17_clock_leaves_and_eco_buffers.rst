@@ -79,7 +79,7 @@ The first sign-off run, in the clone at 495e689, found electrical and clocks wit
 pending rows, and so failed them on those rows (``nothing fails under the pending row ...: remove the row``).
 It was stopped after 14 minutes, f8707fa removed both rows, the clone was moved to f8707fa (only the pending list
 changed, and no stage was rebuilt), and ``signoff run signoff/klang_tfp.toml -j 10 --record`` was started again
-by hand in the clone, as ``make signoff`` starts it. Its result:
+by hand in the clone, as ``make signoff`` starts it (18:43 to 21:15). Its result:
 
 ::
 
@@ -87,8 +87,10 @@ by hand in the clone, as ``make signoff`` starts it. Its result:
          electrical (28 of 28), grid, slack (57 of 57), coverage, corners, exceptions, constrained, clocks (27 of
          27), sdc, gatesim (22 of 22), macros, routing, power, mutants, ir, rtl
    PASS  lvs          26 of 26 items, 2810 s
-   drc                front, wells, density and the rule groups extra1 to extra5 finished with no violation;
-                      the rule group extra0 and the back-end deck were still running
+   PASS  drc          3 of 3 items, 9054 s
+   PASS  goals        2 of 2 items
+   N/A   frozen, rebuilt, levels, faults, record (18 figures written to runs/signoff.csv)
+   SIGNOFF PASS klang_tfp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Setup and hold are met in every mode at every corner. Over all endpoints but the scan lockup latches (which
 borrow time and read 0), the worst setup slack is +0.475 ns at the slow corner in ``func`` and ``bist``

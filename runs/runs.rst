@@ -170,7 +170,7 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - met (sign-off)
      - 0
-     - 0 router, 0 antenna; DRC and LVS in the record
+     - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS)
      - 53.63%; die 7,517,507 um², the frozen outline
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``

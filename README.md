@@ -18,7 +18,7 @@ corner.
 
 Run r17 (runs/r17_clock_leaves_and_eco_buffers.rst) rebuilt the layout from an empty build folder in a clean
 clone of 495e689 (`make signoff`), and the whole sign-off run (`signoff run signoff/klang_tfp.toml --record`) ran
-in that clone at f8707fa, which changed only the pending list. Every sign-off check but DRC passed, LVS included; when these figures were written, the DRC rule group extra0 was still running, every other DRC deck had finished with no violation, and the run had not written its verdict or its record. The design is not signed off at
+in that clone at f8707fa, which changed only the pending list. It gave SIGNOFF PASS (29 checks passed, DRC and LVS included; `runs/signoff.csv` holds its record). The design is not signed off at
 the requirements' targets: the own clock report misses skew at the slow corner (0.674 ns against 0.6), which
 stays in the pending list after three runs that changed the tree, and release 1.0 is not made. Every other own
 check passes on r17.
@@ -36,7 +36,7 @@ check passes on r17.
 | SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r17 |
 | static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r17 |
 | core utilization 53%, die 1.2:1, the frozen outline | 53.63%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r17 |
-| DRC and LVS without waivers | LVS passes (26 of 26 items); DRC: front, wells, density and the rule groups extra1 to extra5 with no violation, and the rule group extra0 still running when these figures were written | sign-off, r17 |
+| DRC and LVS without waivers | DRC passes (3 of 3 items) and LVS passes (26 of 26 items), no waivers | sign-off, r17 |
 
 ## Repository
 
@@ -124,7 +124,9 @@ captures changes every cycle, so a timing change of that run can move it.
   specification derives the lead that each corner needs.
 - The idle run ends at cycle 49,803, under 50,000; `tests/bench/workload_cycles.py` checks the three workload
   runs in CI.
-- In r17's sign-off run: lock, design, size, structure, bench, antenna, placement, coverage, parasitics, electrical, slack, corners, crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros, routing, power, mutants, ir, rtl and LVS pass.
+- In r17's sign-off run: SIGNOFF PASS: lock, design, size, structure, bench, antenna, placement, coverage, parasitics, electrical, slack,
+  corners, crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros, routing, power,
+  mutants, ir, rtl, LVS, DRC and goals pass, with no pending row under any sign-off check.
 - The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r17).
 - Own checks on r17: hold reports, gating, utilization, power targets, the scan shift simulation through all four
   chains, the four-state run, BIST on the final netlist (all eight memories, 207,929 cycles) and the workload run
