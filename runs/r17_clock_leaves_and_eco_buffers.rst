@@ -173,3 +173,9 @@ at 0.15 ns or more. Run in a session of its own on r17's routed database with it
 padding buffers and delayed 12 memory clock pins of ``u_raw0``, ``u_raw1`` and ``u_raw2``, and read 0.533 ns with
 the changed nets at no wire; hold then read -0.079 ns at the fast corner on raw memory data inputs, which the
 ECO's hold repair that follows it takes on. It has not run in a whole flow.
+
+A routing session of 426f671 on r17's global-route database (a clone with r17's stage files copied up to global
+route, ``make route NUM_CORES=4``) routed to the same violation counts and slacks as r17 before its ECO, and the
+skew step there made the same changes (6 padding buffers removed, 12 memory clock pins delayed), followed by 34
+hold buffers and 132 cells new, resized or moved. Its ECO routing had not finished when this record was
+written, so no routed skew or sign-off figure comes from it.
