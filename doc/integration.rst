@@ -7,14 +7,11 @@ give what a chip or package team needs to place, bond, clock, test and power it.
 are specified in the Klang-TFP interface document, and the position and bond pad of every pad in the Klang-TFP
 pin table.
 
-The design is not signed off at the requirements' targets. Every figure below names the run that produced it.
-Run r17 is the latest database. It was built from an empty build folder in a clean clone of commit 495e689, and
-its whole sign-off run ran in that clone at commit f8707fa, which changed only the pending list. That run gave SIGNOFF PASS, DRC and LVS included.
-The following stays open:
-
-- clock skew at the slow corner, 0.674 ns against the limit of 0.6 ns (own clock report).
-
-Each of these figures will be replaced by that of the run that is signed off.
+Release 1.0 is signed off at the requirements' targets. Every figure below names the run that produced it. Run
+r18 is the release's database. It was made in a clean clone of commit 32d4e68 from run r17's stage files up to
+global route (which r17 built from an empty build folder at 495e689, with the same stage inputs); detailed route
+with its ECO, the final database, the GDS and the views were rebuilt there. Its whole sign-off run at commit
+b7263a6 with ``--release`` gave SIGNOFF PASS, DRC and LVS included, and nothing is pending.
 
 Die and seal ring
 -----------------
@@ -28,16 +25,16 @@ Die and seal ring
      - run
    * - die outline
      - 3,001.6 x 2,504.5 um, origin at the south-west corner
-     - r17
+     - r18
    * - core area
      - 2,277.12 x 1,780.38 um at (362.40, 362.04) um
-     - r17
+     - r18
    * - seal ring
      - the kit's seal ring, drawn inside the die outline by ``make gds``
-     - r17
+     - r18
    * - fill
      - Activ, GatPoly and Metal1 to TopMetal2, inside the seal ring, none over pads, corners or bond pads
-     - r17
+     - r18
    * - signal layers
      - Metal1 to Metal5
      - 
@@ -46,9 +43,10 @@ Die and seal ring
      - 
 
 The GDS contains every cell of the die, the seal ring and the fill. Sign-off found the GDS of run r08 clean in
-the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off run of r17 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers.
+the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off runs of r17 and r18 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers. A release
+run leaves the kit's extra DRC rules out at this size; r17's recorded run ran them.
 
-Fill densities of the r17 stream, as ``seal_fill.py`` reports them (share of the die):
+Fill densities of the r18 stream, as ``seal_fill.py`` reports them (share of the die):
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +66,9 @@ Fill densities of the r17 stream, as ``seal_fill.py`` reports them (share of the
      - 4.64
      - 18.43
      - 21.91
-     - 17.27
+     - 17.26
      - 19.55
-     - 28.11
+     - 28.10
      - 16.60
      - 16.94
 
@@ -118,7 +116,7 @@ Each pad has a ``bondpad_70x70`` bond pad outside its pad cell, 70 um square wit
 passivation opening is 2.135 um smaller on every side (65.73 um square). A 7 um gap between bond pad and pad cell
 is bridged by a strap on Metal2 to TopMetal2 for supply pads and on Metal2 to Metal5 for signal pads. The bond
 pads stand between the 70 um seal ring zone and the pad cells, so their centres lie 105 um from the die edge. In
-run r17 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
+run r18 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
 the gap to the next. The Klang-TFP pin table gives each bond pad's centre in die coordinates.
 
 Clocks
@@ -151,7 +149,7 @@ synchronized in the die.
 
 Insertion of ``clk`` counts from the clock pad's input to every flip-flop, latch and memory clock pin of the
 ``clk`` domain, without derates, and skew is the spread of insertion over all of them (``flow/clock_report.tcl``,
-run r17, 9,469 sinks):
+run r18, 9,469 sinks):
 
 .. list-table::
    :header-rows: 1
@@ -161,25 +159,25 @@ run r17, 9,469 sinks):
      - skew (ns)
      - memory clock lead (ns)
    * - slow (1.08 V, 125 C)
-     - 2.560 to 3.233
-     - 0.674
-     - 0.172 to 0.323
+     - 2.589 to 3.135
+     - 0.545
+     - 0.136 to 0.269
    * - typical (1.20 V, 25 C)
-     - 1.622 to 2.067
-     - 0.445
-     - 0.107 to 0.199
+     - 1.650 to 2.014
+     - 0.364
+     - 0.086 to 0.169
    * - fast (1.32 V, -40 C)
-     - 1.098 to 1.413
-     - 0.316
-     - 0.069 to 0.129
+     - 1.123 to 1.387
+     - 0.264
+     - 0.054 to 0.113
 
-The limits are 3.5 ns of insertion and 0.6 ns of skew. The slow corner of r17 meets the insertion limit and
-misses skew by 0.074 ns, and the typical and fast corners meet both. With the constraints' derates the arrival
-at the slow corner is 2.985 to 3.692 ns from the ``clk`` port. The memory clock lead is each memory clock pin's
+The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r18 meets both. With the constraints'
+derates the arrival at the slow corner is 3.016 to 3.589 ns from the ``clk`` port. The memory clock lead is each memory clock pin's
 lead on its read registers. The Klang-TFP specification (section Clocks) derives from each memory's setup and
-hold a window for that lead. In r17 every memory allows a lead from 0.099 ns (slow), 0.045 ns (typical) and
-0.036 ns (fast) up to at least 2.2 ns, and every lead lies inside its own memory's window, by 0.190, 0.121 and
-0.073 ns at the least.
+hold a window for that lead. In r18 every memory allows a lead from 0.166 ns (slow), 0.093 ns (typical) and
+0.062 ns (fast) up to at least 2.2 ns, and every lead lies inside its own memory's window, by 0.044, 0.036 and
+0.015 ns at the least (``u_raw0``, ``u_raw0`` and ``u_raw1``, whose clock pins the routing ECO delayed to meet
+skew; r17: 0.190, 0.121 and 0.073 ns).
 
 Port timing
 -----------
@@ -233,13 +231,13 @@ hand-off view of each mode holds them as the timer read them.
    * - other outputs
      - not sampled; output delay 0 to 10 ns
 
-In the sign-off run of r17 setup and hold are met in every mode at every corner, ``shift`` included with the
-window of the table above. The worst hold slack is +0.025 ns at the fast corner in ``shift``, at a
-synchronizer input of the SPI target (``u_ack_sync`` ``stage1[6]``), and +0.037 ns at the fast corner in
-``func`` and ``bist``. The ports' worst slacks over the three corners are given below. Setup includes
+In the sign-off runs of r18 setup and hold are met in every mode at every corner, ``shift`` included
+with the window of the table above. The worst hold slack is +0.015 ns at the fast corner in every mode, at the
+address input ``B_ADDR[8]`` of the raw memory ``u_raw1``, whose clock pin the routing ECO delayed to meet skew
+(r17: +0.025 ns at a synchronizer input of the SPI target). The ports' worst slacks over the three corners are given below. Setup includes
 recovery and hold includes removal at the resets.
 
-.. list-table:: Worst slack at the ports, run r17 (ns, corner in brackets)
+.. list-table:: Worst slack at the ports, run r18 (ns, corner in brackets)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -250,41 +248,41 @@ recovery and hold includes removal at the resets.
      - ``shift`` hold
    * - ``fe_data[7:0]``, ``fe_frame``
      - 4.414 (slow)
-     - 0.375 (slow)
+     - 0.378 (slow)
      - 4.821 (fast)
-     - 13.034 (slow)
+     - 13.035 (slow)
    * - ``spi_mosi``, ``spi_csn``
-     - 4.430 (slow)
-     - 0.419 (fast)
-     - 29.853 (slow)
-     - 12.561 (slow)
+     - 4.437 (slow)
+     - 0.417 (fast)
+     - 29.852 (slow)
+     - 12.562 (slow)
    * - ``spi_miso``
      - 2.649 (slow)
      - 42.898 (fast)
-     - 3.833 (slow)
+     - 3.834 (slow)
      - 28.569 (fast)
    * - ``fe_sym[5:0]``, ``fe_sym_stb``, ``fe_freq[2:0]``, ``fe_listen``, ``irq``
-     - 1.795 (slow)
-     - 3.027 (fast)
-     - 29.796 (slow)
-     - 3.027 (fast)
+     - 1.780 (slow)
+     - 3.033 (fast)
+     - 29.781 (slow)
+     - 3.033 (fast)
    * - ``rst_n``
-     - 4.357 (slow)
+     - 4.361 (slow)
      - not timed, maximum delay only
      - held
      - held
    * - ``scan_in[3:0]``
-     - 4.986 (slow)
-     - 0.169 (fast)
-     - 0.309 (fast)
-     - 20.169 (fast)
+     - 4.981 (slow)
+     - 0.155 (fast)
+     - 0.311 (fast)
+     - 20.155 (fast)
    * - ``scan_out[3:0]``
      - held low
      - held low
-     - 20.419 (slow)
+     - 20.420 (slow)
      - 2.916 (fast)
 
-The timing models of run r17 (functional mode, 10 pF, ideal input slew, no derates), as ``make views-check``
+The timing models of run r18 (functional mode, 10 pF, ideal input slew, no derates), as ``make views-check``
 reads them back, put ``irq`` 8.839 ns after the rising edge at the ``clk`` pad at the slow corner and 3.295 ns at
 the earliest at the fast corner, and ``spi_miso`` 8.307 ns after the falling edge of ``spi_sck`` at the slow
 corner.
@@ -327,7 +325,7 @@ the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens e
 is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated with
 ``test_mode`` in the die, so it stays low in operation.
 
-.. list-table:: Scan chains, run r17 (``reports/chains.txt``)
+.. list-table:: Scan chains, run r18 (``reports/chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -365,7 +363,7 @@ one ``clk``. The tester proceeds as follows:
    each rising edge and sampling ``scan_out`` in the last 20 ns before the next one.
 #. Capture with ``scan_en`` at 0 for the pattern's capture cycles, then unload while the next pattern loads.
 
-The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16 and r17, ``make
+The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16, r17 and r18, ``make
 scan_shift``). No pattern set is delivered.
 
 Memory BIST
@@ -384,7 +382,7 @@ The BIST controller runs March C- on every port of the eight SRAM macros at the 
 #. Clear the interrupt by writing 1 to IRQ_STATUS.BIST_DONE. The first capture after BIST is a learn capture.
 
 The bench's ``bist`` test, which follows these steps with refused starts first, passes on the final netlist of
-run r17 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10, r14 and r16. The kit's memory models hold no
+run r18 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10, r14, r16 and r17. The kit's memory models hold no
 fault, so a failing BIST has not been simulated.
 
 Power and static drop
@@ -394,9 +392,9 @@ Power is computed at the typical corner on the final database with its extracted
 each workload's gate-level dump over the bench's power window (``flow/power_report.tcl``). The static drop is
 solved with each core rail fed at its six bond pads and the pads' own current left out. The memories' power
 rests on the kit's SRAM Liberty models and is an estimate, and the pads' power is that of the pad cells' Liberty
-models. The dumps come from the bench on the final netlist of r17.
+models. The dumps come from the bench on the final netlist of r18.
 
-.. list-table:: Run r17
+.. list-table:: Run r18
    :header-rows: 1
 
    * - workload
@@ -407,37 +405,37 @@ models. The dumps come from the bench on the final netlist of r17.
      - worst drop VDD
      - worst drop VSS
    * - full load
-     - 25.051
+     - 25.062
      - 1.000
      - 0.465
-     - 26.515
+     - 26.527
      - 1.70 mV (0.142%)
      - 1.08 mV (0.090%)
    * - partial load
-     - 9.238
+     - 9.241
      - 0.149
      - 0.159
-     - 9.546
+     - 9.549
      - 0.60 mV (0.050%)
      - 0.38 mV (0.032%)
    * - idle
-     - 4.453
+     - 4.455
      - 0.052
      - 0.077
-     - 4.582
+     - 4.583
      - 0.33 mV (0.028%)
      - 0.21 mV (0.018%)
 
 At 1.25 times full-load power the worst drop is 2.12 mV on VDD (0.177%) and 1.35 mV on VSS (0.112%), against the
 requirement of 2% per rail. The limit is for the die alone, so a package and board drop must be budgeted on top.
-Sign-off's own power and IR checks pass on r17. ``make reports`` draws each rail's drop map beside the reports
+Sign-off's own power and IR checks pass on r18. ``make reports`` draws each rail's drop map beside the reports
 (``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/klang_tfp/views/`` from the final database and stream, and
-``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r17 ``make views`` wrote
+``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r18 ``make views`` wrote
 every view, the abstract included, and ``make views-check`` passed on them.
 
 .. list-table::
@@ -499,29 +497,23 @@ the reader applies, take setup, hold and clock-to-output at an ideal slew on the
 pins as inputs without arcs. The kit has no Verilog model of the bond pad, so neither netlist contains one.
 ``klang_tfp_bist.sdc`` equals ``klang_tfp_func.sdc``.
 
-On r17 the netlist with supplies holds the 59,476 cells of the linked netlist and 170,586 physical cells (on r16
+On r18 the netlist with supplies holds the 59,498 cells of the linked netlist and 170,581 physical cells (on r16
 a copy of it with one unknown cell failed its check). The timing of the final netlist with the SPEF and SDC
-views meets setup and hold in the three mode and corner pairs that it reads, with a worst hold of +0.037 ns
+views meets setup and hold in the three mode and corner pairs that it reads, with a worst hold of +0.015 ns
 (``bist``, fast corner).
 
 Known limits
 ------------
 
-The following misses stand in ``signoff/pending``:
+Nothing stands in a pending list. Limits of the delivery:
 
-- Clock skew (r17): 0.674 ns at the slow corner against 0.6 ns, from the memory clock pin ``B_CLK`` of ``u_raw2``
-  at 2.560 ns to the raw memory address register ``raw_a_addr[0]`` of ``raw_ctrl`` at 3.233 ns. Register clock
-  pins span 2.703 to 3.233 ns and memory clock pins 2.560 to 2.763 ns; the raw memories' clock pins lead their
-  own registers by 0.24 to 0.32 ns, and the two latest registers sit behind padding buffers of their own.
-  Insertion (3.233 ns against 3.5 ns) and the typical and fast corners pass. Runs r14 and r16 missed it too
-  (0.871 and 0.623 ns).
-
-Other limits of the delivery:
-
-- The whole sign-off run of r17 judged the database built in the clone at 495e689; the clone was then moved to
-  f8707fa, which changed only the pending list, and no stage was rebuilt.
+- Hold margin at the raw memories is thin: +0.015 ns at the fast corner at ``u_raw1`` ``B_ADDR[8]`` (r18). The
+  routing ECO delayed the clock pins of ``u_raw0``, ``u_raw1`` and ``u_raw2`` to meet skew, and their leads lie
+  0.015 to 0.044 ns above the floor that the memories' hold sets.
+- Run r18 made its stages up to global route from run r17's files (built from an empty build folder, with the
+  same stage inputs); its whole sign-off runs judged the database rebuilt from detailed route on.
 - The slew ECO stage after routing (``make slew``) is not in the delivered chain, and the sign-off database has
-  none; r17 passes sign-off's slew checks without it.
+  none; r17 and r18 pass sign-off's slew checks without it.
 - No mode times the capture cycle of a scan test (``test_mode`` at 1, ``scan_en`` at 0). Its hold between the
   functional clock domains is repaired by the flow with the shift constraints, but is not signed off.
 - The timing models cover only the functional mode and carry no supply arcs.

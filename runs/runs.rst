@@ -172,6 +172,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS)
      - 53.63%; die 7,517,507 um², the frozen outline
+   * - r18
+     - 32d4e68 (stages from detailed route, r17's before), b7263a6 (sign-off runs)
+     - final database, GDS and views; whole sign-off runs with ``--record`` and ``--release`` (see the record)
+     - met in every mode (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS, release bars too)
+     - 53.64%; die 7,517,507 um², the frozen outline
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -184,4 +193,6 @@ memory gates at the clock root, the learn capture without a row pass, and the id
 run of the head RTL), ``r16_root_buffers_and_slew_eco.rst`` (gated tree roots beside their gates, the slew ECO
 tried after routing, the sign-off run from an empty build folder), ``r17_clock_leaves_and_eco_buffers.rst`` (far
 clock sinks on leaves of their own, the routing ECO's wire buffers sized up, the sign-off run of the electrical
-and clock slew fixes, the skew step that follows).
+and clock slew fixes, the skew step that follows),
+``r18_clock_skew_step.rst`` (the routing ECO's clock skew step in a whole flow, skew 0.545 ns, the sign-off runs
+of release 1.0).

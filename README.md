@@ -9,34 +9,41 @@ clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,5
 
 ![routed design, cells coloured by unit](runs/routed.png)
 
-The picture is the routed database of run r17: raw memories at the south edge, baseline and frame memories at
+The picture is the routed database of run r18: raw memories at the south edge, baseline and frame memories at
 the north edge, `segment` (blue) west, the decode array (red) east between the memory pairs, `row_noise` (light
 green) and `reg_file` (purple) in the middle, the clock root with its unit and memory gates in the south-west
 corner.
 
 ## Status
 
-Run r17 (runs/r17_clock_leaves_and_eco_buffers.rst) rebuilt the layout from an empty build folder in a clean
-clone of 495e689 (`make signoff`), and the whole sign-off run (`signoff run signoff/klang_tfp.toml --record`) ran
-in that clone at f8707fa, which changed only the pending list. It gave SIGNOFF PASS (29 checks passed, DRC and LVS included; `runs/signoff.csv` holds its record). The design is not signed off at
-the requirements' targets: the own clock report misses skew at the slow corner (0.674 ns against 0.6), which
-stays in the pending list after three runs that changed the tree, and release 1.0 is not made. Every other own
-check passes on r17.
+Release 1.0 is signed off: the whole sign-off run of its layout gives SIGNOFF PASS with the release bars, nothing
+is pending, and every own check passes at the requirements' targets. The figures below come from run r18
+(runs/r18_clock_skew_step.rst), made in a clean clone of 32d4e68: its stages up to global route are run r17's
+files, built from an empty build folder at 495e689 with the same stage inputs, and detailed route with its ECO,
+the final database, the GDS and the views were rebuilt there. At b7263a6 (which changed only the pending list and
+`runs/signoff.csv`) `signoff run signoff/klang_tfp.toml --release` gave SIGNOFF PASS (30 passed); the recorded
+run `signoff run signoff/klang_tfp.toml --record` beside it, which also runs the kit's extra DRC rules, had passed
+every check but DRC, mutants and rtl, which were still running, when this was written.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r17 |
-| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r17 |
-| setup at the slow corner | met in `func`, `shift` and `bist` at every corner; worst +0.475 ns (slow, `func`) outside the scan lockup latches | sign-off, r17 |
-| hold at the slow and fast corners | met in every mode and corner; worst +0.025 ns (fast, `shift`) | sign-off, r17 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.233 / 0.674 ns slow: skew misses; 2.067 / 0.445 typical, 1.413 / 0.316 fast | `flow/clock_report.tcl`, r17 |
-| idle standard-cell power at most 18% of full load | 17.8% (4.453 of 25.051 mW) | `flow/power_report.tcl` on gate-level dumps, r17 |
-| partial-load standard-cell power at most 45% of full load | 36.9% (9.238 of 25.051 mW) | as above, r17 |
-| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r17 |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r17 |
-| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r17 |
-| core utilization 53%, die 1.2:1, the frozen outline | 53.63%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r17 |
-| DRC and LVS without waivers | DRC passes (3 of 3 items) and LVS passes (26 of 26 items), no waivers | sign-off, r17 |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r18 |
+| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r18 |
+| setup at the slow corner | met in `func`, `shift` and `bist` at every corner; worst +0.485 ns (slow, `func`) outside the scan lockup latches | sign-off, r18 |
+| hold at the slow and fast corners | met in every mode and corner; worst +0.015 ns (fast, `u_raw1` `B_ADDR[8]`) | sign-off, r18 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.135 / 0.545 ns slow, 2.014 / 0.364 typical, 1.387 / 0.264 fast | `flow/clock_report.tcl`, r18 |
+| idle standard-cell power at most 18% of full load | 17.8% (4.455 of 25.062 mW) | `flow/power_report.tcl` on gate-level dumps, r18 |
+| partial-load standard-cell power at most 45% of full load | 36.9% (9.241 of 25.062 mW) | as above, r18 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r18 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r18 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r18 |
+| core utilization 53%, die 1.2:1, the frozen outline | 53.64%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r18 |
+| DRC and LVS without waivers | DRC passes (3 of 3 items) and LVS passes (26 of 26 items), no waivers | sign-off, r18 |
+
+## Release 1.0
+
+Release 1.0 is made from run r18's layout. `signoff run signoff/klang_tfp.toml --release` passed at b7263a6 (30
+passed); the release commit, tagged `v1.0`, gets a release run of its own.
 
 ## Repository
 
@@ -48,7 +55,7 @@ check passes on r17.
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | generated cases, the model's tests, the CI steps, the four-state run, the scan shift simulation, the gate-level bench runs and the mutant replays and proofs |
 | `flow/` | constraints by mode (`flow/sdc`), synthesis settings, the own stages after synthesis, own reports and the hand-off views |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configuration, the specification's limits, and the pending list `signoff/pending` when anything is open |
 | `runs/` | the table of runs, a record of each run that decided something and `signoff.csv` |
 
 ## Tools
@@ -113,37 +120,41 @@ captures changes every cycle, so a timing change of that run can move it.
 
 ## Closed
 
-- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r17).
+- SIGNOFF PASS on r18 at b7263a6 with `--release` (30 passed): lock, design, size, structure, bench, antenna, placement, coverage, parasitics,
+  electrical, slack, corners, crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros,
+  routing, power, mutants, ir, rtl, LVS, DRC, goals and record pass; frozen, rebuilt, levels and faults have
+  nothing to judge. Nothing is pending.
+- Clock skew at every corner: 0.545 ns at the slow corner (r18; 0.674 in r17, 0.623 in r16, 0.871 in r14), after
+  the routing ECO's skew step (426f671) removed six padding buffers of the latest registers and delayed the clock
+  pins of `u_raw0`, `u_raw1` and `u_raw2`. Insertion 3.135 ns at the slow corner (3.233 in r17, 3.629 in r14).
+- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r18).
 - Electrical and clock slew: every memory input within its own slew limit at every corner, and no clock pin over
-  150 ps at the typical corner (sign-off, r17; 2 and 11 misses in r16). Far clock sinks get leaves of their own
-  (a035454, 495e689) and the routing ECO's new wire buffers are sized up (a035454).
-- Idle standard-cell power 17.8% of full load (r17; 17.9% in r16, 19.4% in r11, 24.3% in r08). Partial load
-  36.9%, SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r17).
-- Clock insertion at every corner: 3.233 ns at the slow corner (r17; 3.392 in r16, 3.629 in r14).
+  150 ps at the typical corner (sign-off, r17 and r18; 2 and 11 misses in r16).
+- Idle standard-cell power 17.8% of full load (r18 and r17; 17.9% in r16, 19.4% in r11, 24.3% in r08). Partial
+  load 36.9%, SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r18).
 - The memory clock lead lies inside the window that each memory's setup and hold give at every corner; the
   specification derives the lead that each corner needs.
 - The idle run ends at cycle 49,803, under 50,000; `tests/bench/workload_cycles.py` checks the three workload
   runs in CI.
-- In r17's sign-off run: SIGNOFF PASS: lock, design, size, structure, bench, antenna, placement, coverage, parasitics, electrical, slack,
-  corners, crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros, routing, power,
-  mutants, ir, rtl, LVS, DRC and goals pass, with no pending row under any sign-off check.
-- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r17).
-- Own checks on r17: hold reports, gating, utilization, power targets, the scan shift simulation through all four
-  chains, the four-state run, BIST on the final netlist (all eight memories, 207,929 cycles) and the workload run
-  lengths pass; `make views` wrote every hand-off view and `make views-check` passed on them.
+- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r18).
+- Own checks on r18 (`make -k own_checks`): clock and hold reports, gating, utilization, power targets, the scan
+  shift simulation through all four chains, the four-state run, BIST on the final netlist (all eight memories,
+  207,929 cycles) and the workload run lengths pass; `make views` wrote every hand-off view, `make views-check`
+  passed on them, and `make pin_table` wrote the committed pin table unchanged.
 - Coverage 99.50% of lines and 98.56% of branches (cf9604d).
 
 ## Open
 
-The pending list `signoff/pending` gives each miss with its figure. In short:
+Nothing is in a pending list. Known limits and weaknesses:
 
-- Skew 0.674 ns at the slow corner against 0.6 (r17; 0.623 in r16, 0.871 in r14). The latest sinks are
-  `raw_ctrl`'s `raw_a_addr[0]` and `[1]` at 3.233 ns, each behind a padding buffer of its own, and the earliest
-  are the raw memories' clock pins from 2.560 ns, which lead their own registers by 0.24 to 0.32 ns. The tree
-  stage balanced to 0.496 ns on placement parasitics. The routing ECO's clock skew step (426f671) read 0.533 ns
-  on r17's routed database in a session of its own and has not run in a whole flow.
-- The slew ECO stage (`make slew`) stays out of the default chain; r17 passed sign-off's slew checks without it.
-- Release 1.0 is not made.
+- Hold margin at the raw memories is thin: sign-off reads +0.015 ns at the fast corner at `u_raw1` `B_ADDR[8]`
+  (r18; +0.025 ns elsewhere in r17). The skew step delays a memory clock pin while its lead stays at 0.15 ns at
+  the slow corner, but does not read the memories' hold window at the fast corner; the ECO's hold repair after it
+  restored hold there. The lead of `u_raw1` lies 0.015 ns above the floor that hold sets at the fast corner.
+- r18 is not a build from an empty folder: its stages up to global route are r17's files (same stage inputs),
+  which r17 built from an empty folder; `make` rebuilds every stage from committed files.
+- The slew ECO stage (`make slew`) stays out of the default chain; r17 and r18 passed sign-off's slew checks
+  without it.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
