@@ -140,8 +140,10 @@ own_checks: clock_reports hold_reports reports scan_shift four_state bist_netlis
 # the whole sign-off from the sources: every stage to the sealed GDS, the hand-off views, the signoff command
 # with its record, and the project's own checks. every part runs even when an earlier one misses, and the
 # target fails if any did. the signoff command, whose layout checks take about three hours, runs beside the own
-# checks, with SIGNOFF_JOBS of the cores; its output goes to $(BUILD)/logs/signoff_run.log.
+# checks, with SIGNOFF_JOBS of the cores, and the own checks with OWN_CORES threads; its output goes to
+# $(BUILD)/logs/signoff_run.log.
 SIGNOFF_JOBS ?= $(NUM_CORES)
+OWN_CORES ?= $(NUM_CORES)
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -149,7 +151,7 @@ signoff:
 	mkdir -p $(BUILD)/logs; \
 	signoff run signoff/klang_tfp.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_run.log 2>&1 & \
 	run=$$!; \
-	$(MAKE) -k own_checks || status=1; \
+	$(MAKE) -k own_checks NUM_CORES=$(OWN_CORES) || status=1; \
 	wait $$run || status=1; \
 	tail -n 40 $(BUILD)/logs/signoff_run.log; \
 	exit $$status

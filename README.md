@@ -81,7 +81,7 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make pin_table` | `doc/pin_table.rst` from the final database, with a check of the pad sides |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/klang_tfp/views` |
 | `make own_checks` | clock reports, hold reports, `make reports` (gating, utilization, power and IR), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
-| `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores, log in `build/klang_tfp/logs/signoff_run.log`) |
+| `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores for the signoff command, `OWN_CORES` threads for the own checks, log in `build/klang_tfp/logs/signoff_run.log`) |
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench` |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
 
