@@ -8,10 +8,10 @@ are specified in the Klang-TFP interface document, and the position and bond pad
 pin table.
 
 Release 1.0 is signed off at the requirements' targets. Every figure below names the run that produced it. Run
-r18 is the release's database. It was made in a clean clone of commit 32d4e68 from run r17's stage files up to
-global route (which r17 built from an empty build folder at 495e689, with the same stage inputs); detailed route
-with its ECO, the final database, the GDS and the views were rebuilt there. Its whole sign-off run at commit
-b7263a6 with ``--release`` gave SIGNOFF PASS, DRC and LVS included, and nothing is pending.
+r19 is the release's database: ``make signoff`` built it from an empty build folder in a clean clone of commit
+f0e0eb4, and its recorded whole sign-off run and the release run at f0e0eb4 both gave SIGNOFF PASS, DRC and LVS
+included; nothing is pending. r19 made the same database as run r18, which had rebuilt it from detailed route on
+over run r17's earlier stages, and every figure that both give is equal.
 
 Die and seal ring
 -----------------
@@ -25,16 +25,16 @@ Die and seal ring
      - run
    * - die outline
      - 3,001.6 x 2,504.5 um, origin at the south-west corner
-     - r18
+     - r19
    * - core area
      - 2,277.12 x 1,780.38 um at (362.40, 362.04) um
-     - r18
+     - r19
    * - seal ring
      - the kit's seal ring, drawn inside the die outline by ``make gds``
-     - r18
+     - r19
    * - fill
      - Activ, GatPoly and Metal1 to TopMetal2, inside the seal ring, none over pads, corners or bond pads
-     - r18
+     - r19
    * - signal layers
      - Metal1 to Metal5
      - 
@@ -43,10 +43,10 @@ Die and seal ring
      - 
 
 The GDS contains every cell of the die, the seal ring and the fill. Sign-off found the GDS of run r08 clean in
-the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off runs of r17 and r18 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers. A release
-run leaves the kit's extra DRC rules out at this size; r17's recorded run ran them.
+the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off runs of r17, r18 and r19 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers. A
+release run leaves the kit's extra DRC rules out at this size; the recorded runs of r17 and r19 ran them.
 
-Fill densities of the r18 stream, as ``seal_fill.py`` reports them (share of the die):
+Fill densities of the r19 stream, as ``seal_fill.py`` reports them (share of the die):
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ Each pad has a ``bondpad_70x70`` bond pad outside its pad cell, 70 um square wit
 passivation opening is 2.135 um smaller on every side (65.73 um square). A 7 um gap between bond pad and pad cell
 is bridged by a strap on Metal2 to TopMetal2 for supply pads and on Metal2 to Metal5 for signal pads. The bond
 pads stand between the 70 um seal ring zone and the pad cells, so their centres lie 105 um from the die edge. In
-run r18 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
+run r19 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
 the gap to the next. The Klang-TFP pin table gives each bond pad's centre in die coordinates.
 
 Clocks
@@ -149,7 +149,7 @@ synchronized in the die.
 
 Insertion of ``clk`` counts from the clock pad's input to every flip-flop, latch and memory clock pin of the
 ``clk`` domain, without derates, and skew is the spread of insertion over all of them (``flow/clock_report.tcl``,
-run r18, 9,469 sinks):
+run r19, 9,469 sinks):
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +171,10 @@ run r18, 9,469 sinks):
      - 0.264
      - 0.054 to 0.113
 
-The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r18 meets both. With the constraints'
+The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r19 meets both. With the constraints'
 derates the arrival at the slow corner is 3.016 to 3.589 ns from the ``clk`` port. The memory clock lead is each memory clock pin's
 lead on its read registers. The Klang-TFP specification (section Clocks) derives from each memory's setup and
-hold a window for that lead. In r18 every memory allows a lead from 0.166 ns (slow), 0.093 ns (typical) and
+hold a window for that lead. In r19 every memory allows a lead from 0.166 ns (slow), 0.093 ns (typical) and
 0.062 ns (fast) up to at least 2.2 ns, and every lead lies inside its own memory's window, by 0.044, 0.036 and
 0.015 ns at the least (``u_raw0``, ``u_raw0`` and ``u_raw1``, whose clock pins the routing ECO delayed to meet
 skew; r17: 0.190, 0.121 and 0.073 ns).
@@ -231,13 +231,13 @@ hand-off view of each mode holds them as the timer read them.
    * - other outputs
      - not sampled; output delay 0 to 10 ns
 
-In the sign-off runs of r18 setup and hold are met in every mode at every corner, ``shift`` included
+In the sign-off runs of r19 setup and hold are met in every mode at every corner, ``shift`` included
 with the window of the table above. The worst hold slack is +0.015 ns at the fast corner in every mode, at the
 address input ``B_ADDR[8]`` of the raw memory ``u_raw1``, whose clock pin the routing ECO delayed to meet skew
 (r17: +0.025 ns at a synchronizer input of the SPI target). The ports' worst slacks over the three corners are given below. Setup includes
 recovery and hold includes removal at the resets.
 
-.. list-table:: Worst slack at the ports, run r18 (ns, corner in brackets)
+.. list-table:: Worst slack at the ports, run r19 (ns, corner in brackets)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -282,7 +282,7 @@ recovery and hold includes removal at the resets.
      - 20.420 (slow)
      - 2.916 (fast)
 
-The timing models of run r18 (functional mode, 10 pF, ideal input slew, no derates), as ``make views-check``
+The timing models of run r19 (functional mode, 10 pF, ideal input slew, no derates), as ``make views-check``
 reads them back, put ``irq`` 8.839 ns after the rising edge at the ``clk`` pad at the slow corner and 3.295 ns at
 the earliest at the fast corner, and ``spi_miso`` 8.307 ns after the falling edge of ``spi_sck`` at the slow
 corner.
@@ -325,7 +325,7 @@ the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens e
 is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated with
 ``test_mode`` in the die, so it stays low in operation.
 
-.. list-table:: Scan chains, run r18 (``reports/chains.txt``)
+.. list-table:: Scan chains, run r19 (``reports/chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -363,8 +363,8 @@ one ``clk``. The tester proceeds as follows:
    each rising edge and sampling ``scan_out`` in the last 20 ns before the next one.
 #. Capture with ``scan_en`` at 0 for the pattern's capture cycles, then unload while the next pattern loads.
 
-The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16, r17 and r18, ``make
-scan_shift``). No pattern set is delivered.
+The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16, r17, r18 and r19,
+``make scan_shift``). No pattern set is delivered.
 
 Memory BIST
 -----------
@@ -382,7 +382,7 @@ The BIST controller runs March C- on every port of the eight SRAM macros at the 
 #. Clear the interrupt by writing 1 to IRQ_STATUS.BIST_DONE. The first capture after BIST is a learn capture.
 
 The bench's ``bist`` test, which follows these steps with refused starts first, passes on the final netlist of
-run r18 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10, r14, r16 and r17. The kit's memory models hold no
+run r19 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10, r14, r16, r17 and r18. The kit's memory models hold no
 fault, so a failing BIST has not been simulated.
 
 Power and static drop
@@ -392,9 +392,9 @@ Power is computed at the typical corner on the final database with its extracted
 each workload's gate-level dump over the bench's power window (``flow/power_report.tcl``). The static drop is
 solved with each core rail fed at its six bond pads and the pads' own current left out. The memories' power
 rests on the kit's SRAM Liberty models and is an estimate, and the pads' power is that of the pad cells' Liberty
-models. The dumps come from the bench on the final netlist of r18.
+models. The dumps come from the bench on the final netlist of r19.
 
-.. list-table:: Run r18
+.. list-table:: Run r19
    :header-rows: 1
 
    * - workload
@@ -428,14 +428,16 @@ models. The dumps come from the bench on the final netlist of r18.
 
 At 1.25 times full-load power the worst drop is 2.12 mV on VDD (0.177%) and 1.35 mV on VSS (0.112%), against the
 requirement of 2% per rail. The limit is for the die alone, so a package and board drop must be budgeted on top.
-Sign-off's own power and IR checks pass on r18. ``make reports`` draws each rail's drop map beside the reports
-(``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``).
+Sign-off's own power and IR checks pass on r19. ``make reports`` draws each rail's drop map beside the reports
+(``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``); r19's map of VDD at full load is
+``runs/r19_ir_full_load_vdd.png``, its worst point is the VDD pin of
+``clk_pad_67124120`` at (1821.7, 1493.4) um.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/klang_tfp/views/`` from the final database and stream, and
-``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r18 ``make views`` wrote
+``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r19 ``make views`` wrote
 every view, the abstract included, and ``make views-check`` passed on them.
 
 .. list-table::
@@ -497,7 +499,7 @@ the reader applies, take setup, hold and clock-to-output at an ideal slew on the
 pins as inputs without arcs. The kit has no Verilog model of the bond pad, so neither netlist contains one.
 ``klang_tfp_bist.sdc`` equals ``klang_tfp_func.sdc``.
 
-On r18 the netlist with supplies holds the 59,498 cells of the linked netlist and 170,581 physical cells (on r16
+On r19 the netlist with supplies holds the 59,498 cells of the linked netlist and 170,581 physical cells (on r16
 a copy of it with one unknown cell failed its check). The timing of the final netlist with the SPEF and SDC
 views meets setup and hold in the three mode and corner pairs that it reads, with a worst hold of +0.015 ns
 (``bist``, fast corner).
@@ -507,13 +509,11 @@ Known limits
 
 Nothing stands in a pending list. Limits of the delivery:
 
-- Hold margin at the raw memories is thin: +0.015 ns at the fast corner at ``u_raw1`` ``B_ADDR[8]`` (r18). The
+- Hold margin at the raw memories is thin: +0.015 ns at the fast corner at ``u_raw1`` ``B_ADDR[8]`` (r19, as in r18). The
   routing ECO delayed the clock pins of ``u_raw0``, ``u_raw1`` and ``u_raw2`` to meet skew, and their leads lie
   0.015 to 0.044 ns above the floor that the memories' hold sets.
-- Run r18 made its stages up to global route from run r17's files (built from an empty build folder, with the
-  same stage inputs); its whole sign-off runs judged the database rebuilt from detailed route on.
 - The slew ECO stage after routing (``make slew``) is not in the delivered chain, and the sign-off database has
-  none; r17 and r18 pass sign-off's slew checks without it.
+  none; r17, r18 and r19 pass sign-off's slew checks without it.
 - No mode times the capture cycle of a scan test (``test_mode`` at 1, ``scan_en`` at 0). Its hold between the
   functional clock domains is repaired by the flow with the shift constraints, but is not signed off.
 - The timing models cover only the functional mode and carry no supply arcs.

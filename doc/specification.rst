@@ -395,9 +395,10 @@ DOUT to the read registers L more time and the memory's inputs L less, and moves
 way. With the worst setup and hold slacks S and H on a memory's input pins (in) and output pins (out), read with
 the SDC's derates as sign-off reads them, every lead from max(L - H_in, L - S_out) to min(L + S_in, L + H_out)
 meets all four at that corner. ``flow/clock_report.tcl`` prints this window for every memory clock pin and
-fails when a pin's lead lies outside it. On run r18's final database, the release's:
+fails when a pin's lead lies outside it. On run r19's final database, the release's (r18's
+is the same):
 
-.. list-table:: Memory clock lead and the window that every memory allows, run r18
+.. list-table:: Memory clock lead and the window that every memory allows, run r19
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -418,13 +419,13 @@ fails when a pin's lead lies outside it. On run r18's final database, the releas
      - 0.062 to 2.221
      - 0.015 (``u_raw1``)
 
-Each memory's own window starts lower than the window that every memory holds: in r18 the leads of ``u_raw0``
+Each memory's own window starts lower than the window that every memory holds: in r19 the leads of ``u_raw0``
 (0.136 ns at the slow corner) lie below 0.166 ns, yet inside their own memory's window. The window's lower edge
 moves with the hold slack at the memory's inputs, so it is a figure of the layout, not of the memory alone; run
 r14 read a lower edge of 0.044 ns (slow), 0.024 ns (typical) and 0.033 ns (fast), and every window allows up to
 2.2 ns. The planned 0.2 to 0.3 ns is the slow corner's figure. The routing ECO's clock skew step delays the raw
 memories' clock pins to meet the skew limit, which brings their leads to 0.015 ns above their lower edge at the
-fast corner in r18 (0.062 ns in r14).
+fast corner in r19 and r18 (0.062 ns in r14).
 
 ``fe_clk`` runs whenever the front end forwards it. Its tree from the test clock mux, with the inverter of the
 falling-edge registers driven from the mux's output and 9 padding buffers, took 0.24 mW of the idle window in run
@@ -530,14 +531,14 @@ net every 30 um) are laid only over the memories, where they cross every ``VDD!`
 and join TopMetal1 above. They take 13% of Metal5 there, because Metal5 is the only signal layer over the
 macros.
 
-Full-load core power was first estimated at 40 mW, 31 mW in standard cells and 9 mW in the SRAMs. Run r18, the
+Full-load core power was first estimated at 40 mW, 31 mW in standard cells and 9 mW in the SRAMs. Run r19, the
 release's, measured 25.062 mW in standard cells and 1.000 mW in the SRAMs over the full-load window, from
 gate-level activity at the typical corner (the SRAM figure rests on the kit's Liberty model and is an estimate);
 partial load took 9.241 mW and idle 4.455 mW of standard-cell power, 36.9% and 17.8% of full load (r14: 25.222,
 9.317 and 4.510 mW). Of the estimate's 14 mW
 surplus, 8 mW lie in the SRAMs, whose Liberty model gives 1.0 mW against the 9 mW estimated. The requirement of 2% static drop at 1.25 times full-load power
 is 1.6% at full-load power, which is the specification's limit, with the pads as the only sources. The budget
-below was made for the 40 mW estimate, and runs r14 and r18 measured 0.142% on VDD and 0.090% on VSS at full-load
+below was made for the 40 mW estimate, and runs r14, r18 and r19 measured 0.142% on VDD and 0.090% on VSS at full-load
 power.
 
 .. list-table:: Static drop budget at full-load power

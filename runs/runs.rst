@@ -181,6 +181,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS, release bars too)
      - 53.64%; die 7,517,507 um², the frozen outline
+   * - r19
+     - f0e0eb4 (every stage from an empty build folder, the sign-off runs)
+     - release 1.0: ``make signoff``, final database, GDS and views; whole sign-off runs with ``--record`` and ``--release`` (see the record)
+     - met in every mode (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS from an empty build folder, release bars too)
+     - 53.64%; die 7,517,507 um², the frozen outline
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -195,4 +204,5 @@ tried after routing, the sign-off run from an empty build folder), ``r17_clock_l
 clock sinks on leaves of their own, the routing ECO's wire buffers sized up, the sign-off run of the electrical
 and clock slew fixes, the skew step that follows),
 ``r18_clock_skew_step.rst`` (the routing ECO's clock skew step in a whole flow, skew 0.545 ns, the sign-off runs
-of release 1.0).
+on r18), ``r19_release_from_empty_build.rst`` (release 1.0 from an empty build folder, its recorded whole
+sign-off run and its release run).

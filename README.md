@@ -9,41 +9,48 @@ clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,5
 
 ![routed design, cells coloured by unit](runs/routed.png)
 
-The picture is the routed database of run r18: raw memories at the south edge, baseline and frame memories at
-the north edge, `segment` (blue) west, the decode array (red) east between the memory pairs, `row_noise` (light
-green) and `reg_file` (purple) in the middle, the clock root with its unit and memory gates in the south-west
-corner.
+The picture is the routed database of run r19, release 1.0: raw memories at the south edge, baseline and frame
+memories at the north edge, `segment` (blue) west, the decode array (red) east between the memory pairs,
+`row_noise` (light green) and `reg_file` (purple) in the middle, the clock root with its unit and memory gates in
+the south-west corner.
 
 ## Status
 
-Release 1.0 is signed off: the whole sign-off run of its layout gives SIGNOFF PASS with the release bars, nothing
-is pending, and every own check passes at the requirements' targets. The figures below come from run r18
-(runs/r18_clock_skew_step.rst), made in a clean clone of 32d4e68: its stages up to global route are run r17's
-files, built from an empty build folder at 495e689 with the same stage inputs, and detailed route with its ECO,
-the final database, the GDS and the views were rebuilt there. At b7263a6 (which changed only the pending list and
-`runs/signoff.csv`) `signoff run signoff/klang_tfp.toml --release` gave SIGNOFF PASS (30 passed); the recorded
-run `signoff run signoff/klang_tfp.toml --record` beside it, which also runs the kit's extra DRC rules, had passed
-every check but DRC, mutants and rtl, which were still running, when this was written.
+Release 1.0 is signed off. Run r19 (runs/r19_release_from_empty_build.rst) built it from an empty build folder
+with `make signoff` in a clean clone of f0e0eb4: every stage, the sealed and filled GDS, the views, the recorded
+whole sign-off run and the own checks. The recorded run `signoff run signoff/klang_tfp.toml --record`, with the
+kit's extra DRC rules, gives SIGNOFF PASS (29 passed; its record item writes `runs/signoff.csv` and so is not
+applicable), and the release run `signoff run signoff/klang_tfp.toml --release` at f0e0eb4 gives SIGNOFF PASS
+(30 passed). Nothing is pending, and every own check passes at the requirements' targets. The figures below are
+r19's. Each equals run r18's, which made the same database from run r17's stage files.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r18 |
-| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r18 |
-| setup at the slow corner | met in `func`, `shift` and `bist` at every corner; worst +0.485 ns (slow, `func`) outside the scan lockup latches | sign-off, r18 |
-| hold at the slow and fast corners | met in every mode and corner; worst +0.015 ns (fast, `u_raw1` `B_ADDR[8]`) | sign-off, r18 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.135 / 0.545 ns slow, 2.014 / 0.364 typical, 1.387 / 0.264 fast | `flow/clock_report.tcl`, r18 |
-| idle standard-cell power at most 18% of full load | 17.8% (4.455 of 25.062 mW) | `flow/power_report.tcl` on gate-level dumps, r18 |
-| partial-load standard-cell power at most 45% of full load | 36.9% (9.241 of 25.062 mW) | as above, r18 |
-| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r18 |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r18 |
-| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r18 |
-| core utilization 53%, die 1.2:1, the frozen outline | 53.64%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r18 |
-| DRC and LVS without waivers | DRC passes (3 of 3 items) and LVS passes (26 of 26 items), no waivers | sign-off, r18 |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r19 |
+| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r19 |
+| setup at the slow corner | met in `func`, `shift` and `bist` at every corner; worst +0.485 ns (slow, `func`) outside the scan lockup latches | sign-off, r19 |
+| hold at the slow and fast corners | met in every mode and corner; worst +0.015 ns (fast, `u_raw1` `B_ADDR[8]`) | sign-off, r19 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.135 / 0.545 ns slow, 2.014 / 0.364 typical, 1.387 / 0.264 fast | `flow/clock_report.tcl`, r19 |
+| idle standard-cell power at most 18% of full load | 17.8% (4.455 of 25.062 mW) | `flow/power_report.tcl` on gate-level dumps, r19 |
+| partial-load standard-cell power at most 45% of full load | 36.9% (9.241 of 25.062 mW) | as above, r19 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r19 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r19 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r19 |
+| core utilization 53%, die 1.2:1, the frozen outline | 53.64%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r19 |
+| DRC and LVS without waivers | DRC passes (3 of 3 items) and LVS passes (26 of 26 items), no waivers | sign-off, r19 |
 
 ## Release 1.0
 
-Release 1.0 is made from run r18's layout. `signoff run signoff/klang_tfp.toml --release` passed at b7263a6 (30
-passed); the release commit, tagged `v1.0`, gets a release run of its own.
+Release 1.0 is run r19's layout, made by the design and flow of commit f0e0eb4. The commit tagged `v1.0` differs
+from f0e0eb4 only in this README, `doc/` and `runs/`, which carry r19's figures; the views are built, not
+committed, and `make signoff` rebuilds them with the GDS from a clean checkout (r19: 56 minutes to the filled GDS
+on 14 threads, 2 hours 23 minutes with the sign-off run and the own checks).
+
+| run at f0e0eb4, r19's build folder | result |
+|---|---|
+| `signoff run signoff/klang_tfp.toml --release` | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells; LVS 26 of 26; record 20 of 20 |
+| `signoff run signoff/klang_tfp.toml --record` (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (5,099 s); LVS 26 of 26; record not applicable (it wrote `runs/signoff.csv`, equal to the committed file) |
+| `make -k own_checks`, `make views-check`, `make pin_table` | every own check passes; the views pass their checks; the pin table is unchanged |
 
 ## Repository
 
@@ -120,40 +127,45 @@ captures changes every cycle, so a timing change of that run can move it.
 
 ## Closed
 
-- SIGNOFF PASS on r18 at b7263a6 with `--release` (30 passed): lock, design, size, structure, bench, antenna, placement, coverage, parasitics,
+- Release 1.0 from an empty build folder: `make signoff` in a clean clone of f0e0eb4 (r19) built every stage,
+  the GDS and the views, and its recorded whole sign-off run gave SIGNOFF PASS (29 passed,
+  DRC with the kit's extra rules included). The release run at f0e0eb4 gave SIGNOFF PASS (30 passed): lock, design, size, structure, bench, antenna, placement, coverage, parasitics,
   electrical, slack, corners, crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros,
   routing, power, mutants, ir, rtl, LVS, DRC, goals and record pass; frozen, rebuilt, levels and faults have
   nothing to judge. Nothing is pending.
-- Clock skew at every corner: 0.545 ns at the slow corner (r18; 0.674 in r17, 0.623 in r16, 0.871 in r14), after
+- Clock skew at every corner: 0.545 ns at the slow corner (r19 and r18; 0.674 in r17, 0.623 in r16, 0.871 in r14), after
   the routing ECO's skew step (426f671) removed six padding buffers of the latest registers and delayed the clock
   pins of `u_raw0`, `u_raw1` and `u_raw2`. Insertion 3.135 ns at the slow corner (3.233 in r17, 3.629 in r14).
-- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r18).
+- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r19).
 - Electrical and clock slew: every memory input within its own slew limit at every corner, and no clock pin over
-  150 ps at the typical corner (sign-off, r17 and r18; 2 and 11 misses in r16).
-- Idle standard-cell power 17.8% of full load (r18 and r17; 17.9% in r16, 19.4% in r11, 24.3% in r08). Partial
-  load 36.9%, SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r18).
+  150 ps at the typical corner (sign-off, r17, r18 and r19; 2 and 11 misses in r16).
+- Idle standard-cell power 17.8% of full load (r19, r18 and r17; 17.9% in r16, 19.4% in r11, 24.3% in r08). Partial
+  load 36.9%, SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r19).
 - The memory clock lead lies inside the window that each memory's setup and hold give at every corner; the
   specification derives the lead that each corner needs.
 - The idle run ends at cycle 49,803, under 50,000; `tests/bench/workload_cycles.py` checks the three workload
   runs in CI.
-- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r18).
-- Own checks on r18 (`make -k own_checks`): clock and hold reports, gating, utilization, power targets, the scan
+- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r19).
+- Own checks on r19 (`make -k own_checks`, started by `make signoff`): clock and hold reports, gating, utilization, power targets, the scan
   shift simulation through all four chains, the four-state run, BIST on the final netlist (all eight memories,
   207,929 cycles) and the workload run lengths pass; `make views` wrote every hand-off view, `make views-check`
   passed on them, and `make pin_table` wrote the committed pin table unchanged.
-- Coverage 99.50% of lines and 98.56% of branches (cf9604d).
+- Coverage 99.50% of lines and 98.68% of branches (sign-off coverage check, r19 release run).
 
 ## Open
 
 Nothing is in a pending list. Known limits and weaknesses:
 
 - Hold margin at the raw memories is thin: sign-off reads +0.015 ns at the fast corner at `u_raw1` `B_ADDR[8]`
-  (r18; +0.025 ns elsewhere in r17). The skew step delays a memory clock pin while its lead stays at 0.15 ns at
-  the slow corner, but does not read the memories' hold window at the fast corner; the ECO's hold repair after it
-  restored hold there. The lead of `u_raw1` lies 0.015 ns above the floor that hold sets at the fast corner.
-- r18 is not a build from an empty folder: its stages up to global route are r17's files (same stage inputs),
-  which r17 built from an empty folder; `make` rebuilds every stage from committed files.
-- The slew ECO stage (`make slew`) stays out of the default chain; r17 and r18 passed sign-off's slew checks
+  (r19 and r18; +0.025 ns elsewhere in r17). The skew step delays a memory clock pin while its lead stays at 0.15
+  ns at the slow corner, but does not read the memories' hold window at the fast corner. The ECO's hold repair
+  after it runs before the new nets are routed, and those nets (the delaying buffer's net to the memory clock pin,
+  the isolating buffers at drivers) have no extracted parasitics in that session; on the extraction after the
+  ECO's routing the session reads -0.009 ns on that path (`reports/5_3_eco_hold.txt`, r19: capture clock 1.330 ns
+  through `clk_skew_1125068`, data 0.361 ns through an isolating `sg13g2_buf_8`, memory hold time 0.292 ns).
+  Sign-off's extraction reads +0.015 ns there. A hold round on the extraction after the ECO's routing is the next
+  step; it is not in the flow and has not been tried.
+- The slew ECO stage (`make slew`) stays out of the default chain; r17, r18 and r19 passed sign-off's slew checks
   without it.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
