@@ -394,3 +394,102 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
   > $reports/5_3_eco_hold.txt
 report_design_area
+
+# a second hold round, with ECO_HOLD_ROUNDS = 2. The first repair runs before the nets that the ECO makes are
+# routed, and reads them as wires of no length: the delaying buffers' nets to the memory clock pins and the
+# isolating buffers' nets (r19: -0.009 ns at the fast corner at u_raw1 B_ADDR[8] on the extraction after the ECO,
+# +0.015 ns at sign-off). This round repairs hold on that extraction, where every net has its wires, and routes
+# the changed nets again. If its routing fails, the first round's database stands.
+proc eco_hold_round { block reports build } {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
+  set_dont_touch $input_pads
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.06 -verbose
+  unset_dont_touch $input_pads
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  set changed_cells 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco hold round: $changed_cells cells new, resized or moved, [dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_hold_round_congestion.rpt
+  detailed_route -output_drc $reports/5_3_eco_hold_round_drc.rpt -verbose 1
+  set antennas [check_antennas]
+  for { set round 0 } { $antennas > 0 && $round < 3 } { incr round } {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/5_3_eco_hold_round_drc.rpt -verbose 1
+    set antennas [check_antennas]
+  }
+  set violations 0
+  if { [file exists $reports/5_3_eco_hold_round_drc.rpt] } {
+    set drc [open $reports/5_3_eco_hold_round_drc.rpt]
+    foreach line [split [read $drc] \n] {
+      if { [string match "violation type*" $line] } {
+        incr violations
+      }
+    }
+    close $drc
+  }
+  puts "eco hold round: routing violations $violations, antenna violations $antennas"
+  if { ![design_is_routed] || $violations > 0 || $antennas > 0 } {
+    error "$violations routing and $antennas antenna violations after the hold round"
+  }
+  return $changed_cells
+}
+
+set hold_rounds [expr { [info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 1 }]
+if { $hold_rounds > 1 && [sta::worst_slack -corner fast -min] < 0.06 } {
+  if { [catch { eco_hold_round $block $reports $build } message] } {
+    puts "eco hold round failed, the first round's database stands: $message"
+    set summary [open $reports/5_3_eco_summary.txt a]
+    puts $summary "hold round failed, the first round's database stands: $message"
+    close $summary
+  } else {
+    write_db $::env(STAGE_OUTPUT)
+    set ::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    set ::env(EXTRACT_PREFIX) $build/objects/5_3_eco_round2
+    exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl \
+      > $build/logs/5_3_eco_extract_round2.log 2>@1
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/objects/5_3_eco_round2_$corner.spef
+    }
+    timing_summary $reports/5_3_eco_summary.txt "after the hold round ($message cells)"
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+      > $reports/5_3_eco_hold_round.txt
+  }
+}

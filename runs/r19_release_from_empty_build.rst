@@ -94,6 +94,10 @@ The recorded run by ``make signoff`` at f0e0eb4 (02:22 to 03:47, ten cores), wit
 
 The recorded run wrote ``runs/signoff.csv`` equal to the committed file, so the clone's checkout stayed clean.
 
+After the release commit was tagged ``v1.0`` (4647c51), ``signoff run signoff/klang_tfp.toml -j 6 --release`` ran
+in a clone of the tag with r19's build folder (04:18 to 04:52): SIGNOFF PASS, 30 passed, with the same items as
+the release run at f0e0eb4.
+
 Every figure that both runs give equals r18's: ``runs/signoff.csv`` (hold 0.015225 ns, power 26.591 mW, wire
 length 3.6514e6 um, cell area 1.1076e6 um²), the worst hold slacks (+0.044 ns slow, +0.037 typical, +0.015
 fast, at the raw memories' ``B_ADDR[8]``), coverage (99.50% of lines, 98.68% of branches) and the mutant

@@ -190,6 +190,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS from an empty build folder, release bars too)
      - 53.64%; die 7,517,507 um², the frozen outline
+   * - r20 (trial)
+     - f0e0eb4 with the hold round (r19's stages before detailed route)
+     - final database and GDS with ``ECO_HOLD_ROUNDS=2``; sign-off slack, electrical, corners and clocks (see the record)
+     - met in every mode (sign-off)
+     - 0
+     - +0.026 (sign-off, ``shift``); +0.063 in ``func``
+     - 0
+     - 0 router, 0 antenna
+     - 
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -205,4 +214,5 @@ clock sinks on leaves of their own, the routing ECO's wire buffers sized up, the
 and clock slew fixes, the skew step that follows),
 ``r18_clock_skew_step.rst`` (the routing ECO's clock skew step in a whole flow, skew 0.545 ns, the sign-off runs
 on r18), ``r19_release_from_empty_build.rst`` (release 1.0 from an empty build folder, its recorded whole
-sign-off run and its release run).
+sign-off run and its release run), ``r20_trial_eco_hold_round.rst`` (trial after release 1.0: a hold round on
+the extraction after the routing ECO).

@@ -46,11 +46,17 @@ from f0e0eb4 only in this README, `doc/` and `runs/`, which carry r19's figures;
 committed, and `make signoff` rebuilds them with the GDS from a clean checkout (r19: 56 minutes to the filled GDS
 on 14 threads, 2 hours 23 minutes with the sign-off run and the own checks).
 
-| run at f0e0eb4, r19's build folder | result |
+| run on r19's build folder | result |
 |---|---|
-| `signoff run signoff/klang_tfp.toml --release` | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells; LVS 26 of 26; record 20 of 20 |
-| `signoff run signoff/klang_tfp.toml --record` (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (5,099 s); LVS 26 of 26; record not applicable (it wrote `runs/signoff.csv`, equal to the committed file) |
+| `signoff run signoff/klang_tfp.toml --release` at f0e0eb4 | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells; LVS 26 of 26; record 20 of 20 |
+| `signoff run signoff/klang_tfp.toml --record` at f0e0eb4 (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (5,099 s); LVS 26 of 26; record not applicable (it wrote `runs/signoff.csv`, equal to the committed file) |
+| `signoff run signoff/klang_tfp.toml --release` in a clone of `v1.0` (4647c51), after the tag | SIGNOFF PASS, 30 passed, as at f0e0eb4 |
 | `make -k own_checks`, `make views-check`, `make pin_table` | every own check passes; the views pass their checks; the pin table is unchanged |
+
+After `v1.0`, main adds the routing ECO's hold round as an option that is off by default (`ECO_HOLD_ROUNDS=1`,
+the setting that built release 1.0) and the record of trial r20; the added code runs only with `ECO_HOLD_ROUNDS`
+above 1 (read in the script; no build with the default was made after the change), and the routing stage's
+changed content makes a build folder of `v1.0` route again.
 
 ## Repository
 
@@ -92,7 +98,8 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench` |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
 
-`DECODE_COLUMNS` (default 32) and `NUM_CORES` (default 8) are make variables. `build/` may be a link to a
+`DECODE_COLUMNS` (default 32), `NUM_CORES` (default 8) and `ECO_HOLD_ROUNDS` (default 1; 2 adds the routing ECO's
+hold round of trial r20) are make variables. `build/` may be a link to a
 folder elsewhere, and every stage reruns when the content of its inputs changes.
 
 ## Mutant survivors
@@ -163,8 +170,10 @@ Nothing is in a pending list. Known limits and weaknesses:
   the isolating buffers at drivers) have no extracted parasitics in that session; on the extraction after the
   ECO's routing the session reads -0.009 ns on that path (`reports/5_3_eco_hold.txt`, r19: capture clock 1.330 ns
   through `clk_skew_1125068`, data 0.361 ns through an isolating `sg13g2_buf_8`, memory hold time 0.292 ns).
-  Sign-off's extraction reads +0.015 ns there. A hold round on the extraction after the ECO's routing is the next
-  step; it is not in the flow and has not been tried.
+  Sign-off's extraction reads +0.015 ns there. `ECO_HOLD_ROUNDS=2` adds a hold round on the extraction after
+  the ECO's routing; trial run r20 (runs/r20_trial_eco_hold_round.rst, after release 1.0) took the fast
+  corner's hold to +0.063 ns in `func` and `bist` (+0.026 ns in `shift`, on a path that r19 already had at that
+  slack) with 10 buffers. Its default stays 1 until a whole sign-off run from an empty build folder judges it.
 - The slew ECO stage (`make slew`) stays out of the default chain; r17, r18 and r19 passed sign-off's slew checks
   without it.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
