@@ -75,8 +75,17 @@ SIGNOFF PARTIAL with slack (57 of 57), electrical (28 of 28), corners and clocks
      - 3.135 / 0.545, 2.014 / 0.364, 1.387 / 0.264 ns
      - 3.134 / 0.545, 2.013 / 0.363, 1.386 / 0.263 ns
 
-A whole sign-off run of r20 (``signoff run signoff/klang_tfp.toml -j 8`` with an output folder of its own,
-without ``--record``) was still running when this was written.
+A whole sign-off run of r20 in the trial clone, ``signoff run signoff/klang_tfp.toml -j 8`` with an output folder
+of its own and without ``--record`` (04:23 to 05:52, the kit's extra DRC rules included): SIGNOFF PASS, 30
+passed (DRC 3 of 3 items in 5,134 s, LVS 26 of 26, record 20 of 20 against r19's ``runs/signoff.csv``), with
+hold 0.025893 ns, power 26.592 mW, cell area 1.1078e6 um² and wire length 3.6522e6 um against r19's 0.015225,
+26.591, 1.1076e6 and 3.6514e6.
+
+``make -k reports scan_shift bist_netlist NUM_CORES=4 ECO_HOLD_ROUNDS=2`` in the trial clone: gating 98.7%,
+utilization 53.64%, standard-cell power 25.063 mW at full load, 9.242 (36.9%) partial, 4.455 (17.8%) idle, SRAM
+idle 5.2%, static drop at 1.25 times full load 0.177% VDD and 0.112% VSS, scan shift through 4 chains and BIST
+on the final netlist (207,929 cycles) pass. The four-state run and the workload run lengths read only the RTL
+and were not run again. The views and the pin table were not built for r20.
 
 Result
 ------
@@ -86,6 +95,6 @@ and 20 rerouted nets, with setup, insertion and skew unchanged. The ``shift`` mo
 ``u_reg_file`` ``ack_rdata[6]`` to the SPI target's synchronizer at +0.026 ns at the fast corner, which was
 r19's second-worst in that mode with the same slack; the round runs with the functional constraints and leaves
 it as it was. The
-round is not in release 1.0, and its default stays off until a whole sign-off run from an empty build folder
-judges a build with it; the own checks other than the clock and hold reports (power, gating, scan shift, BIST
-on the netlist) were not run on r20.
+round is not in release 1.0. r20 passes the whole sign-off run and the own checks that read the layout, but it
+was built from r19's stage files in a development clone, not from an empty build folder at a commit of main, so
+its default stays off until such a run judges a build with it.

@@ -192,13 +192,13 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 53.64%; die 7,517,507 um², the frozen outline
    * - r20 (trial)
      - f0e0eb4 with the hold round (r19's stages before detailed route)
-     - final database and GDS with ``ECO_HOLD_ROUNDS=2``; sign-off slack, electrical, corners and clocks (see the record)
+     - final database and GDS with ``ECO_HOLD_ROUNDS=2``; whole sign-off run without ``--record`` (see the record)
      - met in every mode (sign-off)
      - 0
      - +0.026 (sign-off, ``shift``); +0.063 in ``func``
      - 0
-     - 0 router, 0 antenna
-     - 
+     - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS)
+     - 53.64%
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the

@@ -173,7 +173,8 @@ Nothing is in a pending list. Known limits and weaknesses:
   Sign-off's extraction reads +0.015 ns there. `ECO_HOLD_ROUNDS=2` adds a hold round on the extraction after
   the ECO's routing; trial run r20 (runs/r20_trial_eco_hold_round.rst, after release 1.0) took the fast
   corner's hold to +0.063 ns in `func` and `bist` (+0.026 ns in `shift`, on a path that r19 already had at that
-  slack) with 10 buffers. Its default stays 1 until a whole sign-off run from an empty build folder judges it.
+  slack) with 10 buffers, and its whole sign-off run gave SIGNOFF PASS (30 passed). It was built from r19's stage
+  files, not from an empty build folder at a commit of main, so its default stays 1 until such a run judges it.
 - The slew ECO stage (`make slew`) stays out of the default chain; r17, r18 and r19 passed sign-off's slew checks
   without it.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
