@@ -175,6 +175,9 @@ Nothing is in a pending list. Known limits and weaknesses:
   corner's hold to +0.063 ns in `func` and `bist` (+0.026 ns in `shift`, on a path that r19 already had at that
   slack) with 10 buffers, and its whole sign-off run gave SIGNOFF PASS (30 passed). It was built from r19's stage
   files, not from an empty build folder at a commit of main, so its default stays 1 until such a run judges it.
+- The hold round in `flow/eco.tcl` repeats the first round's legalize, unroute and route lines, which
+  `flow/slew_eco.tcl` repeats too (the `duplicates` tool lists the pairs). One shared procedure is the clean-up;
+  it was left so that the code path that built release 1.0 stays as it was built.
 - The slew ECO stage (`make slew`) stays out of the default chain; r17, r18 and r19 passed sign-off's slew checks
   without it.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
