@@ -43,17 +43,16 @@ INPUTS_2_3_macros := $(OPEN_FILES) $(FLOW_DIR)/macros.tcl $(SDC_FILES)
 INPUTS_2_4_pdn := $(OPEN_FILES) $(FLOW_DIR)/pdn.tcl $(SDC_FILES)
 INPUTS_3_1_scan := $(OPEN_FILES) $(FLOW_DIR)/scan.tcl $(SDC_FILES)
 INPUTS_3_2_gpl := $(OPEN_FILES) $(FLOW_DIR)/global_place.tcl $(SDC_FILES)
-INPUTS_3_3_dpl := $(OPEN_FILES) $(FLOW_DIR)/detail_place.tcl $(SDC_FILES)
+INPUTS_3_3_dpl := $(OPEN_FILES) $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(SDC_FILES)
 INPUTS_3_4_chains := $(OPEN_FILES) $(FLOW_DIR)/chains.tcl $(SDC_FILES)
 INPUTS_4_1_cts := $(OPEN_FILES) $(FLOW_DIR)/cts.tcl $(SDC_FILES)
 INPUTS_5_1_grt := $(OPEN_FILES) $(FLOW_DIR)/global_route.tcl $(SDC_FILES)
+# the routed ECOs time every mode of sign-off
+MODE_SDC_FILES := $(foreach mode,func shift capture bist,$(FLOW_DIR)/sdc/$(mode).sdc)
 INPUTS_5_2_drt := $(OPEN_FILES) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
-  $(FLOW_DIR)/clock_sinks.tcl $(SDC_FILES)
-# ECO_HOLD_ROUNDS = 2 adds a hold round on the extraction after the routing ECO
-ECO_HOLD_ROUNDS ?= 1
-export ECO_HOLD_ROUNDS
-SETTINGS_5_2_drt := ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)
-INPUTS_5_4_slew := $(OPEN_FILES) $(FLOW_DIR)/slew_eco.tcl $(FLOW_DIR)/clock_slew_check.tcl $(FLOW_DIR)/extract.tcl $(SDC_FILES)
+  $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_sinks.tcl $(SDC_FILES) $(MODE_SDC_FILES)
+INPUTS_5_4_slew := $(OPEN_FILES) $(FLOW_DIR)/slew_eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_slew_check.tcl \
+  $(FLOW_DIR)/extract.tcl $(SDC_FILES) $(MODE_SDC_FILES)
 INPUTS_6_1_final := $(OPEN_FILES) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl $(SDC_FILES)
 
 .PHONY: FORCE

@@ -182,7 +182,7 @@ skew; r17: 0.190, 0.121 and 0.073 ns).
 Port timing
 -----------
 
-Sign-off times every port in the three modes at the slow, typical and fast corners, with 5% on-chip variation
+Sign-off times every port in the four modes at the slow, typical and fast corners, with 5% on-chip variation
 on cells and wires, 0.25 ns setup and 0.05 ns hold uncertainty. Every input is driven by an ``sg13g2_buf_4``
 model and every output loaded by 10 pF. The constraints are those of ``flow/sdc``, one file a mode, and the
 hand-off view of each mode holds them as the timer read them.
@@ -230,6 +230,41 @@ hand-off view of each mode holds them as the timer read them.
      - output delay 0 to 20 ns, so each bit is valid from 30 ns after the rising edge to the next rising edge
    * - other outputs
      - not sampled; output delay 0 to 10 ns
+
+.. list-table:: Capture mode
+   :header-rows: 1
+   :widths: 28 72
+
+   * - ports
+     - constraint
+   * - ``clk``
+     - 50 ns (20 MHz), every register on ``clk`` as in shift
+   * - ``test_mode``
+     - held at 1
+   * - ``spi_csn``
+     - held at 0
+   * - ``scan_en``
+     - falls 5 to 10 ns after the last shift edge and rises 5 to 10 ns after the last capture edge; timed from the
+       port to every scan flip-flop and clock gate
+   * - ``scan_in[3:0]``
+     - driven 20 to 25 ns after the rising edge of ``clk``
+   * - ``rst_n``
+     - may change 15 to 20 ns after the rising edge of ``clk``; it reaches every register's reset through the
+       synchronizer bypass, with recovery and removal timed
+   * - every other input
+     - as in shift, 15 to 20 ns after the rising edge of ``clk``
+   * - ``scan_out[3:0]``
+     - output delay 0 to 20 ns
+   * - other outputs
+     - output delay 0 to 10 ns, so each is valid in the last 10 ns before the next rising edge
+
+In capture every path between the functional clock domains is a path of ``clk``. The ``fe_clk`` and ``spi_sck``
+registers take ``clk`` through their test clock multiplexers and their own local trees, so their insertion
+differs from the ``clk`` registers', and hold between the domains is timed and signed off in this mode only.
+``scan_en`` carries no case analysis in capture. Its input delay of 5 to 10 ns keeps it clear of the falling edge
+at 25 ns, which the link and SPI falling-edge registers take in this mode, and of the rising edge's insertion.
+The settle time that the tester must give ``scan_en`` is therefore one ``clk`` cycle: the capture edge is the
+first rising edge after ``scan_en`` falls, and the first shift edge the first rising edge after it rises.
 
 In the sign-off runs of r19 setup and hold are met in every mode at every corner, ``shift`` included
 with the window of the table above. The worst hold slack is +0.015 ns at the fast corner in every mode, at the
@@ -357,11 +392,14 @@ is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``
 Each chain is ordered by clock domain and edge, with a lockup latch at every change, so it shifts correctly on
 one ``clk``. The tester proceeds as follows:
 
-#. Hold ``test_mode`` at 1, ``rst_n`` at 1 and ``spi_csn`` at 0 for the whole test. ``spi_csn`` high would hold
-   the SPI target's bit counter and command state in reset and with them their scan flip-flops.
+#. Hold ``test_mode`` at 1 and ``spi_csn`` at 0 for the whole test, and ``rst_n`` at 1 while the chains shift.
+   ``spi_csn`` high would hold the SPI target's bit counter and command state in reset and with them their scan
+   flip-flops.
 #. Shift with ``scan_en`` at 1 and ``clk`` at 20 MHz, 2,436 cycles a load, driving ``scan_in`` 20 to 25 ns after
    each rising edge and sampling ``scan_out`` in the last 20 ns before the next one.
-#. Capture with ``scan_en`` at 0 for the pattern's capture cycles, then unload while the next pattern loads.
+#. Lower ``scan_en`` 5 to 10 ns after the last shift edge. The next rising edge of ``clk`` is the first capture
+   edge. Give the pattern's capture cycles at 20 MHz, with inputs and ``rst_n`` as in the capture table.
+#. Raise ``scan_en`` 5 to 10 ns after the last capture edge, and unload while the next pattern loads.
 
 The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16, r17, r18 and r19,
 ``make scan_shift``). No pattern set is delivered.

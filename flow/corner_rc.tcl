@@ -9,7 +9,8 @@ proc set_corner_rc { corners } {
   set lines [split [read $rc] \n]
   close $rc
   foreach corner $corners {
-    set scale [dict get $corner_rc_scale $corner]
+    # a scene of a mode other than the functional one is named MODE_CORNER
+    set scale [dict get $corner_rc_scale [lindex [split $corner _] end]]
     foreach line $lines {
       if { ![regexp {^set_(layer|wire)_rc } $line] } {
         continue

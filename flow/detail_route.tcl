@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/eco_common.tcl
 source $::env(FLOW_DIR)/open.tcl
-set_propagated_clock [all_clocks]
 set reports $::env(BUILD)/reports
 
 if { ![grt::have_routes] } {

@@ -1,24 +1,6 @@
 # timing ECO on the routed database, sourced at the end of the routing session
+# every mode of sign-off is timed in this session, at the slow and fast corners (eco_common.tcl)
 set build $::env(BUILD)
-
-# scan_en is left free, so that hold is also repaired on the scan paths
-unset_case_analysis [get_ports scan_en]
-
-proc timing_summary { file heading } {
-  set summary [open $file a]
-  foreach corner {slow fast} {
-    puts $summary [format "%s, %s: setup worst slack %.3f tns %.3f, hold worst slack %.3f tns %.3f" \
-      $heading $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-  close $summary
-}
-
-proc center_of { inst } {
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }] [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]]
-}
 
 # extracted parasitics of the routed database
 set ::env(STAGE_INPUT) $build/objects/5_2_drt_routed.odb
@@ -26,9 +8,7 @@ set ::env(EXTRACT_PREFIX) $build/objects/5_3_eco_before
 set ::env(EXTRACT_CORNERS) {slow fast}
 exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl \
   > $build/logs/5_3_eco_extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/objects/5_3_eco_before_$corner.spef
-}
+read_extraction $build/objects/5_3_eco_before
 file delete $reports/5_3_eco_summary.txt
 timing_summary $reports/5_3_eco_summary.txt "routed"
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 \
@@ -45,17 +25,8 @@ if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0.06 && $slew_mi
   return
 }
 
-# cells and places before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # repair on the extracted parasitics
-# only new and resized cells may move: every other cell is locked through the legalisation.
-set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
-set_dont_touch $input_pads
-global_route -start_incremental
+set before [eco_begin]
 # slew and load are repaired on the extraction, 10% inside their limits, since the global-route estimate missed
 # nets that detailed routing lengthened (r10: 3.35 ns of slew on a frame memory enable against 2.51)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -291,103 +262,28 @@ foreach name [lsort -unique $short_pins] {
   incr delay_cells
 }
 puts "eco: $delay_cells delay cells at hold endpoints"
-unset_dont_touch $input_pads
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# the routed neighbours keep their places, so a new cell may abut them
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# the wires of every net on a new, resized or moved cell are taken out and routed again
-set changed_cells 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
 # the net that is left where a padding buffer was removed is routed again too
+set rewired {}
 foreach name $rewired_nets {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && ![dict exists $nets $name] } {
-    dict set nets $name $net
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
+  lappend rewired [$block findNet $name]
 }
-puts "eco: $changed_cells cells new, resized or moved, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-set antennas [check_antennas]
-for { set round 0 } { $antennas > 0 && $round < 3 } { incr round } {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-  set antennas [check_antennas]
-}
-
-set violations 0
-if { [file exists $reports/5_3_eco_drc.rpt] } {
-  set drc [open $reports/5_3_eco_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if { [string match "violation type*" $line] } {
-      incr violations
-    }
-  }
-  close $drc
-}
-puts "routing violations $violations, antenna violations $antennas"
-if { ![design_is_routed] } {
-  error "nets are left unrouted"
-}
-if { $violations > 0 || $antennas > 0 } {
-  write_db $build/5_3_eco_failed.odb
-  error "$violations routing and $antennas antenna violations remain after the eco, see reports/5_3_eco_drc.rpt"
-}
-
+lassign [eco_route $before $reports/5_3_eco_drc.rpt $rewired] changed_cells changed_nets
 write_db $::env(STAGE_OUTPUT)
 
 # timing after the eco, on a fresh extraction of the database just written
-set ::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-set ::env(EXTRACT_PREFIX) $build/objects/5_3_eco_after
-exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl \
-  > $build/logs/5_3_eco_extract_after.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/objects/5_3_eco_after_$corner.spef
+proc extract_after { odb prefix log } {
+  set ::env(STAGE_INPUT) $odb
+  set ::env(EXTRACT_PREFIX) $prefix
+  set ::env(EXTRACT_CORNERS) {slow fast}
+  exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl > $log 2>@1
+  read_extraction $prefix
 }
+extract_after $::env(STAGE_OUTPUT) $build/objects/5_3_eco_after $build/logs/5_3_eco_extract_after.log
 timing_summary $reports/5_3_eco_summary.txt "after the eco"
 set summary [open $reports/5_3_eco_summary.txt a]
 puts $summary "after the eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
-  capacitance violations against the limits of this session (90% of the constraints' and each pin's own)"
+  capacitance violations against the constraints' and each pin's own limits"
 close $summary
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 \
   > $reports/5_3_eco_setup.txt
@@ -395,100 +291,26 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
   > $reports/5_3_eco_hold.txt
 report_design_area
 
-# a second hold round, with ECO_HOLD_ROUNDS = 2. The first repair runs before the nets that the ECO makes are
-# routed, and reads them as wires of no length: the delaying buffers' nets to the memory clock pins and the
-# isolating buffers' nets (r19: -0.009 ns at the fast corner at u_raw1 B_ADDR[8] on the extraction after the ECO,
-# +0.015 ns at sign-off). This round repairs hold on that extraction, where every net has its wires, and routes
-# the changed nets again. If its routing fails, the first round's database stands.
-proc eco_hold_round { block reports build } {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
-  set_dont_touch $input_pads
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 0.06 -verbose
-  unset_dont_touch $input_pads
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-         && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  set changed_cells 0
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco hold round: $changed_cells cells new, resized or moved, [dict size $nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/5_3_eco_hold_round_congestion.rpt
-  detailed_route -output_drc $reports/5_3_eco_hold_round_drc.rpt -verbose 1
-  set antennas [check_antennas]
-  for { set round 0 } { $antennas > 0 && $round < 3 } { incr round } {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route -output_drc $reports/5_3_eco_hold_round_drc.rpt -verbose 1
-    set antennas [check_antennas]
-  }
-  set violations 0
-  if { [file exists $reports/5_3_eco_hold_round_drc.rpt] } {
-    set drc [open $reports/5_3_eco_hold_round_drc.rpt]
-    foreach line [split [read $drc] \n] {
-      if { [string match "violation type*" $line] } {
-        incr violations
-      }
-    }
-    close $drc
-  }
-  puts "eco hold round: routing violations $violations, antenna violations $antennas"
-  if { ![design_is_routed] || $violations > 0 || $antennas > 0 } {
-    error "$violations routing and $antennas antenna violations after the hold round"
-  }
-  return $changed_cells
-}
-
-set hold_rounds [expr { [info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 1 }]
-if { $hold_rounds > 1 && [sta::worst_slack -corner fast -min] < 0.06 } {
-  if { [catch { eco_hold_round $block $reports $build } message] } {
-    puts "eco hold round failed, the first round's database stands: $message"
+# hold round
+# the first repair runs before the nets that the ECO makes are routed, and reads them as wires of no length: the
+# delaying buffers' nets to the memory clock pins and the isolating buffers' nets (r19: -0.009 ns at the fast
+# corner at u_raw1 B_ADDR[8] on the extraction after the ECO, +0.015 ns at sign-off). this round repairs hold on
+# that extraction, where every net has its wires, and routes the changed nets again. if its routing fails, the
+# first round's database stands.
+if { [sta::worst_slack -min] < 0.06 } {
+  if { [catch {
+    set before [eco_begin]
+    repair_timing -hold -hold_margin 0.06 -verbose
+    eco_route $before $reports/5_3_eco_hold_round_drc.rpt {}
+  } result] } {
+    puts "eco hold round failed, the first round's database stands: $result"
     set summary [open $reports/5_3_eco_summary.txt a]
-    puts $summary "hold round failed, the first round's database stands: $message"
+    puts $summary "hold round failed, the first round's database stands: $result"
     close $summary
   } else {
     write_db $::env(STAGE_OUTPUT)
-    set ::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    set ::env(EXTRACT_PREFIX) $build/objects/5_3_eco_round2
-    exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl \
-      > $build/logs/5_3_eco_extract_round2.log 2>@1
-    foreach corner {slow fast} {
-      read_spef -corner $corner $build/objects/5_3_eco_round2_$corner.spef
-    }
-    timing_summary $reports/5_3_eco_summary.txt "after the hold round ($message cells)"
+    extract_after $::env(STAGE_OUTPUT) $build/objects/5_3_eco_round2 $build/logs/5_3_eco_extract_round2.log
+    timing_summary $reports/5_3_eco_summary.txt "after the hold round ([lindex $result 0] cells)"
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
       > $reports/5_3_eco_hold_round.txt
   }

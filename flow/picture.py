@@ -28,15 +28,26 @@ def layer_for(key):
     return layers[key]
 
 
+# spare cells and their ties are drawn last, on top, as squares 6 pixels wide, so that a cluster shows
+spares = []
 with open(boxes_path) as boxes:
     for line in boxes:
         kind, unit, x1, y1, x2, y2 = line.split()
         box = db.DBox(float(x1), float(y1), float(x2), float(y2))
+        if kind == "die":
+            die = box
+        if kind == "spare":
+            spares.append(box)
+            continue
         if kind == "cell":
             key = unit if unit in colours else "other"
         else:
             key = kind
         top.shapes(layer_for(key)).insert(box)
+half = 3 * die.width() / width
+for box in spares:
+    centre = box.center()
+    top.shapes(layer_for("spare")).insert(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -45,7 +56,7 @@ view.set_config("cell-box-visible", "false")
 view.show_layout(layout, False)
 view.add_missing_layers()
 style = {"die": (0xffffff, 0x000000, 1), "core": (0xffffff, 0x000000, 1), "macro": (0x555555, 0x000000, 0),
-         "pad": (0xcccc66, 0x666600, 0)}
+         "pad": (0xcccc66, 0x666600, 0), "spare": (0x000000, 0x000000, 0)}
 by_number = {layout.get_info(layer).layer: key for key, layer in layers.items()}
 iterator = view.begin_layers()
 while not iterator.at_end():

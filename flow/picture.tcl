@@ -13,7 +13,9 @@ foreach inst [$block getInsts] {
   if { [string match sg13g2_Filler* $name] || [string match sg13g2_fill* $name] || [string match sg13g2_decap* $name] } {
     continue
   }
-  if { [$master isBlock] } {
+  if { [string match spare_* [$inst getName]] } {
+    set kind spare
+  } elseif { [$master isBlock] } {
     set kind macro
   } elseif { [$master isPad] || [string match sg13g2_IOPad* $name] || [string match sg13g2_Corner $name] || [string match bondpad* $name] } {
     set kind pad

@@ -13,7 +13,7 @@ INPUTS_reports_targets := $(FLOW_DIR)/power_targets.py
 INPUTS_reports_gate := $(ROOT)/tb/klang_tfp_tb.sv $(wildcard $(ROOT)/tests/gate/*)
 
 .PHONY: reports
-reports: $(REPORTS)/gating.ok $(REPORTS)/utilization.ok $(REPORTS)/power_targets.ok
+reports: $(REPORTS)/gating.ok $(REPORTS)/utilization.ok $(REPORTS)/power_targets.ok spare_table
 
 $(REPORTS)/gating.ok: $(BUILD)/6_1_final.odb $(BUILD)/inputs/reports_gating.hash
 	rm -f $@
@@ -29,6 +29,14 @@ $(REPORTS)/utilization.ok: $(BUILD)/6_1_final.odb $(BUILD)/2_1_floorplan.odb $(B
 	STAGE_INPUT=$< REPORT_DIR=$(REPORTS) FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt \
 	  $(REPORT_OPENROAD) $(FLOW_DIR)/utilization_report.tcl 2>&1 | tee $(BUILD)/logs/reports_utilization.log
 	touch $@
+
+# the spare cell table goes into the documents. it runs on every call and fails on a missing, untied or used
+# spare.
+.PHONY: spare_table
+spare_table: $(BUILD)/6_1_final.odb
+	mkdir -p $(BUILD)/logs
+	STAGE_INPUT=$(BUILD)/final.odb SPARE_TABLE=$(ROOT)/doc/spare_cells.rst $(REPORT_OPENROAD) \
+	  $(FLOW_DIR)/spare_table.tcl 2>&1 | tee $(BUILD)/logs/reports_spare_table.log
 
 # gate-level run of each workload on the final netlist, dumped over the bench's power window
 .SECONDARY: $(foreach workload,$(WORKLOADS),$(GATE_DIR)/$(workload).vcd)

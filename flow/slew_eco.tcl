@@ -14,8 +14,8 @@
 # from disk, which the detailed router takes whole; the second runs in the same session, where only the changed
 # nets are routed.
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/eco_common.tcl
 source $::env(FLOW_DIR)/open.tcl
-set_propagated_clock [all_clocks]
 set build $::env(BUILD)
 set reports $build/reports
 set summary_file $reports/5_4_slew_summary.txt
@@ -25,28 +25,11 @@ set clock_slew_target [expr { 0.9 * $clock_slew_limit }]
 set hold_margin 0.03
 set passes 2
 
-# scan_en is left free, so that hold is also repaired on the scan paths
-unset_case_analysis [get_ports scan_en]
-
 proc note { text } {
   puts "slew eco: $text"
   set summary [open $::summary_file a]
   puts $summary $text
   close $summary
-}
-
-proc timing_summary { heading } {
-  foreach corner {slow fast} {
-    note [format "%s, %s: setup worst slack %.3f tns %.3f, hold worst slack %.3f tns %.3f" \
-      $heading $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-}
-
-proc center_of { inst } {
-  set box [$inst getBBox]
-  return [list [expr { double([$box xMin] + [$box xMax]) / 2 / $::dbu }] \
-    [expr { double([$box yMin] + [$box yMax]) / 2 / $::dbu }]]
 }
 
 # extraction at every corner, in a session of its own, then the slow and fast corners read here
@@ -56,9 +39,7 @@ proc extract { odb prefix } {
   set ::env(EXTRACT_CORNERS) {typ slow fast}
   exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl \
     > $::env(BUILD)/logs/5_4_slew_extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner ${prefix}_$corner.spef
-  }
+  read_extraction $prefix
 }
 
 # clock sinks over a limit at the typical corner, in a session of its own
@@ -110,11 +91,6 @@ proc nets_over_limits {} {
   return $found
 }
 
-proc worst_hold {} {
-  return [expr { min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) }]
-}
-
-set input_pads [get_cells -filter "ref_name == sg13g2_IOPadIn"]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -124,11 +100,11 @@ set current $::env(STAGE_INPUT)
 for { set pass 1 } { $pass <= $passes } { incr pass } {
   set prefix $build/objects/5_4_slew_pass$pass
   extract $current $prefix
-  timing_summary "pass $pass, before"
+  timing_summary $summary_file "pass $pass, before"
   set clock_over [clock_slew_pins $current ${prefix}_typ.spef $clock_slew_target \
     $reports/5_4_slew_clock_pass$pass.txt]
   set isolated_nets [nets_over_limits]
-  set hold [worst_hold]
+  set hold [sta::worst_slack -min]
   note [format "pass %d: %d signal nets over 90%% of a slew or load limit, %d clock sinks over %.3f ns at the\
     typical corner, worst hold %.3f ns" $pass [dict size $isolated_nets] [llength $clock_over] $clock_slew_target $hold]
   if { [dict size $isolated_nets] == 0 && [llength $clock_over] == 0 && $hold >= $hold_margin } {
@@ -136,16 +112,10 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
     break
   }
 
-  # cells and places before the edits
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set_dont_touch $input_pads
   # the global router counts a routed database's wires on top of its guides and then reports the whole die as
   # congested (GRT-0232 on r14's routed database), so congestion is allowed here: only the changed nets are
   # routed again, and the detailed router judges them
-  global_route -start_incremental -allow_congestion
+  set before [eco_begin -allow_congestion]
 
   # a signal net's driver gets an sg13g2_buf_8 beside it, which then drives the whole net
   set isolation_buffers 0
@@ -193,85 +163,14 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
     widened, $upsized clock drivers resized to sg13g2_buf_16"
 
   repair_timing -hold -hold_margin $hold_margin -verbose
-  unset_dont_touch $input_pads
 
-  # only new and resized cells may move: every other cell is locked through the legalisation
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-         && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-
-  # the wires of every widened net and of every net on a new, resized or moved cell are taken out
-  set changed_cells 0
-  set nets [dict create]
-  foreach net $wide_nets {
-    dict set nets [$net getName] $net
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  note "pass $pass: $changed_cells cells new, resized or moved, [dict size $nets] nets routed again"
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_slew_congestion.rpt
-
-  if { [catch {
-    detailed_route -output_drc $reports/5_4_slew_drc.rpt -verbose 1
-    set antennas [check_antennas]
-    for { set round 0 } { $antennas > 0 && $round < 3 } { incr round } {
-      repair_antennas sg13g2_antennanp -iterations 1
-      detailed_route -output_drc $reports/5_4_slew_drc.rpt -verbose 1
-      set antennas [check_antennas]
-    }
-    set violations 0
-    if { [file exists $reports/5_4_slew_drc.rpt] } {
-      set drc [open $reports/5_4_slew_drc.rpt]
-      foreach line [split [read $drc] \n] {
-        if { [string match "violation type*" $line] } {
-          incr violations
-        }
-      }
-      close $drc
-    }
-    note "pass $pass: routing violations $violations, antenna violations $antennas"
-    if { ![design_is_routed] } {
-      error "nets are left unrouted"
-    }
-    if { $violations > 0 || $antennas > 0 } {
-      error "$violations routing and $antennas antenna violations remain, see reports/5_4_slew_drc.rpt"
-    }
-  } message] } {
-    # the last routed database without violations goes on, and sign-off judges it
-    note "pass $pass failed, the database of the pass before goes on: $message"
+  # the last routed database without violations goes on, and sign-off judges it
+  if { [catch { eco_route $before $reports/5_4_slew_drc.rpt $wide_nets -allow_congestion } result] } {
+    note "pass $pass failed, the database of the pass before goes on: $result"
     write_db $build/5_4_slew_failed.odb
     break
   }
+  note "pass $pass: [lindex $result 0] cells new, resized or moved, [lindex $result 1] nets routed again"
   set current $build/objects/5_4_slew_pass$pass.odb
   write_db $current
 }
@@ -280,7 +179,7 @@ file copy -force $current $::env(STAGE_OUTPUT)
 # timing, clock slew and limits of the database that goes on, on a fresh extraction
 set prefix $build/objects/5_4_slew_after
 extract $::env(STAGE_OUTPUT) $prefix
-timing_summary "after the slew eco"
+timing_summary $summary_file "after the slew eco"
 set clock_after [clock_slew_pins $::env(STAGE_OUTPUT) ${prefix}_typ.spef $clock_slew_limit \
   $reports/5_4_slew_clock_after.txt]
 note "after the slew eco: [llength $clock_after] clock sinks over [format %.3f $clock_slew_limit] ns at the typical corner"

@@ -77,7 +77,7 @@ while { [llength $pending] > 0 } {
   }
 }
 
-set kinds {flops clock_gates clock_tree buffers antenna logic fill decap}
+set kinds {flops clock_gates clock_tree buffers antenna logic spares fill decap}
 foreach kind $kinds {
   set area($kind) 0.0
   set count($kind) 0
@@ -100,7 +100,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell [get_lib_cells -quiet */$name]
-  if { [string match sg13g2_fill_* $name] } {
+  if { [string match spare_* [$inst getName]] } {
+    set kind spares
+  } elseif { [string match sg13g2_fill_* $name] } {
     set kind fill
   } elseif { [string match sg13g2_decap_* $name] } {
     set kind decap
@@ -122,7 +124,7 @@ foreach inst [$block getInsts] {
   incr count($kind)
 }
 set cell_area 0.0
-foreach kind {flops clock_gates clock_tree buffers antenna logic} {
+foreach kind {flops clock_gates clock_tree buffers antenna logic spares} {
   set cell_area [expr { $cell_area + $area($kind) }]
 }
 if { $count(flops) == 0 || $macros == 0 } {
@@ -133,6 +135,7 @@ if { $count(flops) == 0 || $macros == 0 } {
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+set spare_utilization [expr { 100.0 * $area(spares) / $core_area }]
 set band_low [expr { 100.0 * ($base_area * (1 + $growth_low) + $planned_macro_area) / $core_area }]
 set band_high [expr { 100.0 * ($base_area * (1 + $growth_high) + $planned_macro_area) / $core_area }]
 set band_low [expr { min($band_low, $planned_utilization) }]
@@ -146,6 +149,7 @@ set labels {
   buffers "repair and hold buffers, delay cells"
   antenna "antenna diodes"
   logic "other logic, lockup latches, ties"
+  spares "spare cells and their ties"
   fill "fill (left out)"
   decap "decap (left out)"
 }
@@ -161,6 +165,8 @@ append text [format "memories %d, %.0f um2 (%.1f%% of the core)\n" $macros $macr
   [expr { 100.0 * $macro_area / $core_area }]]
 append text [format "planned cells %.0f um2 at 15%% to 20%% growth: %.0f to %.0f um2\n" $base_area \
   [expr { $base_area * (1 + $growth_low) }] [expr { $base_area * (1 + $growth_high) }]]
+append text [format "utilization without the spare cells %.2f%%, spare cells %.2f%%\n" \
+  [expr { $utilization - $spare_utilization }] $spare_utilization]
 append text [format "utilization %.2f%% against the planned %.0f%% (band %.2f%% to %.2f%%): %s\n" $utilization \
   $planned_utilization $band_low $band_high [expr { $pass ? "pass" : "FAIL" }]]
 puts -nonewline $text

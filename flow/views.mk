@@ -2,7 +2,7 @@ VIEWS ?= $(BUILD)/views
 VIEW_DATABASE ?= $(BUILD)/6_1_final.odb
 VIEW_GDS ?= $(BUILD)/final.gds
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift bist
+VIEW_MODES := func shift bist capture
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v .pwr.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 VIEW_RUN = mkdir -p $(VIEWS)/logs && VIEW_DATABASE=$(abspath $(VIEW_DATABASE))
@@ -80,6 +80,7 @@ VIEW_YOSYS_LINK = read_liberty -lib $(TYP_LIB_FILES); read_verilog $(VIEWS)/$(DE
   hierarchy -check -top $(DESIGN_NAME); tee -o $(VIEWS)/logs/stat.txt stat
 VIEW_YOSYS_READ = read_verilog $(VIEWS)/$(DESIGN_NAME).pwr.v; hierarchy -top $(DESIGN_NAME); \
   tee -o $(VIEWS)/logs/stat_power.txt stat
+VIEW_READBACK := slow:func typ:shift fast:bist fast:capture
 VIEW_STA := env time -f 'elapsed %e s, peak %M kB' sta -no_init -exit -threads $(NUM_CORES)
 views-check: $(VIEW_FILES)
 	$(VIEW_RUN) VIEW_LEF=$(VIEWS)/$(DESIGN_NAME).lef $(OPENROAD) $(FLOW_DIR)/view_check_lef.tcl 2>&1 \
@@ -88,10 +89,9 @@ views-check: $(VIEW_FILES)
 	  VIEW_CORNER=$$corner VIEW_LIB=$(VIEWS)/$(DESIGN_NAME)_$$corner.lib VIEW_CHECK_DIR=$(VIEWS)/logs \
 	    $(VIEW_STA) $(FLOW_DIR)/view_check_model.tcl 2>&1 | tee $(VIEWS)/logs/check_model_$$corner.log; \
 	done
-	set -- $(VIEW_MODES); for corner in $(VIEW_CORNERS); do \
-	  VIEWS=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$1 $(VIEW_STA) $(FLOW_DIR)/view_check_netlist.tcl 2>&1 \
-	    | tee $(VIEWS)/logs/check_netlist_$$corner.log; \
-	  shift; \
+	for pair in $(VIEW_READBACK); do \
+	  VIEWS=$(VIEWS) VIEW_CORNER=$${pair%:*} VIEW_MODE=$${pair#*:} $(VIEW_STA) $(FLOW_DIR)/view_check_netlist.tcl 2>&1 \
+	    | tee $(VIEWS)/logs/check_netlist_$${pair%:*}_$${pair#*:}.log; \
 	done
 	yosys -q -l $(VIEWS)/logs/check_yosys.log -p '$(VIEW_YOSYS_LINK)'
 	yosys -q -l $(VIEWS)/logs/check_yosys_power.log -p '$(VIEW_YOSYS_READ)'

@@ -39,6 +39,14 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 
+# scan capture cycle at the shift clock
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+optional = true
+
 [[timing.clock]]
 name = "fe_clk"
 modes = ["func", "bist"]

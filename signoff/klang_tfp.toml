@@ -31,6 +31,10 @@ sdc = ["flow/sdc/shift.sdc"]
 name = "bist"
 sdc = ["flow/sdc/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -59,77 +63,82 @@ output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [20.0, 25.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 20.0]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [5.0, 10.0]
+
+[[timing.port]]
 name = "fe_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "fe_frame"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "fe_data*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "spi_sck"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "spi_csn"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "spi_mosi"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "fe_sym*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "fe_sym_stb"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "fe_freq*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "fe_listen"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "irq"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "spi_miso"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 # power over one full-load capture period, after the learn captures
@@ -147,6 +156,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain or edge, added by the chain stage"
 
 # clock-domain crossings and asynchronous inputs (Klang-TFP specification, Clocks and Resets)
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in the capture cycle the tester drives rst_n with an input delay on clk, test_mode bypasses the reset synchronizers, and its recovery and removal at every register are timed"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
