@@ -125,6 +125,14 @@ hold_reports: $(BUILD)/6_1_final.odb
 	    $(OPENROAD) $(FLOW_DIR)/hold_report.tcl 2>&1 | tee $(BUILD)/logs/hold_$$corner.log || status=1; \
 	done; exit $${status:-0}
 
+# hold between the functional clock domains in the capture mode, at the slow and fast corners
+.PHONY: capture_hold_reports
+capture_hold_reports: $(BUILD)/6_1_final.odb
+	for corner in slow fast; do \
+	  HOLD_CORNER=$$corner STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=/dev/null \
+	    $(OPENROAD) $(FLOW_DIR)/capture_hold_report.tcl 2>&1 | tee $(BUILD)/logs/capture_hold_$$corner.log || status=1; \
+	done; exit $${status:-0}
+
 include $(wildcard flow/gds.mk flow/views.mk flow/reports.mk)
 
 # own simulations on the final netlist and the RTL
@@ -138,7 +146,7 @@ bist_netlist: $(BUILD)/6_1_final.odb
 workload_cycles:
 	BENCH_BUILD=$(BUILD)/bench sh tests/bench/run_bench.sh full_load partial_load idle
 	python3 tests/bench/workload_cycles.py $(BUILD)/bench
-own_checks: clock_reports hold_reports reports scan_shift four_state bist_netlist workload_cycles
+own_checks: clock_reports hold_reports capture_hold_reports reports scan_shift four_state bist_netlist workload_cycles
 
 # the whole sign-off from the sources: every stage to the sealed GDS, the hand-off views, the signoff command
 # with its record, and the project's own checks. every part runs even when an earlier one misses, and the
