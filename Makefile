@@ -44,6 +44,11 @@ INPUTS_2_4_pdn := $(OPEN_FILES) $(FLOW_DIR)/pdn.tcl $(SDC_FILES)
 INPUTS_3_1_scan := $(OPEN_FILES) $(FLOW_DIR)/scan.tcl $(SDC_FILES)
 INPUTS_3_2_gpl := $(OPEN_FILES) $(FLOW_DIR)/global_place.tcl $(SDC_FILES)
 INPUTS_3_3_dpl := $(OPEN_FILES) $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(SDC_FILES)
+# SPARE_CELLS = 1 places the spare-cell clusters; with them the routing ECO's incremental routing crashed
+# (SIGSEGV in the detailed router's pin access, runs r22 and r23), so they stay off by default
+SPARE_CELLS ?= 0
+export SPARE_CELLS
+SETTINGS_3_3_dpl := SPARE_CELLS=$(SPARE_CELLS)
 INPUTS_3_4_chains := $(OPEN_FILES) $(FLOW_DIR)/chains.tcl $(SDC_FILES)
 INPUTS_4_1_cts := $(OPEN_FILES) $(FLOW_DIR)/cts.tcl $(SDC_FILES)
 INPUTS_5_1_grt := $(OPEN_FILES) $(FLOW_DIR)/global_route.tcl $(SDC_FILES)

@@ -258,7 +258,11 @@ hand-off view of each mode holds them as the timer read them.
    * - other outputs
      - output delay 0 to 10 ns, so each is valid in the last 10 ns before the next rising edge
 
-In capture every path between the functional clock domains is a path of ``clk``. The ``fe_clk`` and ``spi_sck``
+The capture mode was added after release 1.0, whose database was not timed in it. Trial run r21 (the routing
+ECO of the later flow on stages of release 1.0's flow) met setup, hold, recovery and removal in ``capture`` at
+every corner in sign-off, with a worst hold of +0.062 ns at the fast corner and recovery and removal from
+``rst_n`` of +5.09 and +12.24 ns or more. In capture every path between the functional clock domains is a path
+of ``clk``. The ``fe_clk`` and ``spi_sck``
 registers take ``clk`` through their test clock multiplexers and their own local trees, so their insertion
 differs from the ``clk`` registers', and hold between the domains is timed and signed off in this mode only.
 ``scan_en`` carries no case analysis in capture. Its input delay of 5 to 10 ns keeps it clear of the falling edge
@@ -552,7 +556,8 @@ Nothing stands in a pending list. Limits of the delivery:
   0.015 to 0.044 ns above the floor that the memories' hold sets.
 - The slew ECO stage after routing (``make slew``) is not in the delivered chain, and the sign-off database has
   none; r17, r18 and r19 pass sign-off's slew checks without it.
-- No mode times the capture cycle of a scan test (``test_mode`` at 1, ``scan_en`` at 0). Its hold between the
-  functional clock domains is repaired by the flow with the shift constraints, but is not signed off.
+- Release 1.0's database is not timed in the capture mode, which was added after it. Its hold between the
+  functional clock domains was repaired by the flow with the shift constraints; trial r21 signed the mode's
+  timing off on a later database, which is not a release.
 - The timing models cover only the functional mode and carry no supply arcs.
 - A failing memory BIST cannot be simulated with the kit's memory models.

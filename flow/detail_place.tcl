@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/open.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-source $::env(FLOW_DIR)/spares.tcl
+if { $::env(SPARE_CELLS) } {
+  source $::env(FLOW_DIR)/spares.tcl
+}
 
 # legalization
 set_placement_padding -global -left 1 -right 1

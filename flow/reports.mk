@@ -13,7 +13,7 @@ INPUTS_reports_targets := $(FLOW_DIR)/power_targets.py
 INPUTS_reports_gate := $(ROOT)/tb/klang_tfp_tb.sv $(wildcard $(ROOT)/tests/gate/*)
 
 .PHONY: reports
-reports: $(REPORTS)/gating.ok $(REPORTS)/utilization.ok $(REPORTS)/power_targets.ok spare_table
+reports: $(REPORTS)/gating.ok $(REPORTS)/utilization.ok $(REPORTS)/power_targets.ok $(if $(filter 1,$(SPARE_CELLS)),spare_table)
 
 $(REPORTS)/gating.ok: $(BUILD)/6_1_final.odb $(BUILD)/inputs/reports_gating.hash
 	rm -f $@

@@ -199,6 +199,33 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router, 0 antenna; sign-off DRC and LVS pass (SIGNOFF PASS)
      - 53.64%
+   * - r21 (trial)
+     - 50e4fa4 through global route; routing session, finish, GDS and sign-off with the flow of 8e3174b (``capture`` mode, every mode in the ECO, hold round)
+     - final database and GDS; whole sign-off run without ``--record`` (see the record)
+     - met in every mode (sign-off)
+     - 0
+     - +0.0617 (sign-off, every mode)
+     - 0
+     - 0 router, 0 antenna
+     - 
+   * - r22 (trial)
+     - 50e4fa4 with the spare cells from detailed placement on
+     - detailed route; the routing ECO crashed (SIGSEGV), twice
+     - 
+     - 
+     - 
+     - 0
+     - 0 router before the ECO
+     - 
+   * - r23
+     - 8e3174b, every stage from an empty build folder
+     - first attempt at release 1.1; the routing ECO crashed (SIGSEGV) with the spare cells placed
+     - 
+     - 
+     - -0.022 (ECO session, before repair)
+     - 0
+     - 0 router before the ECO
+     - 31 spare clusters, 434 cells
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -215,4 +242,6 @@ and clock slew fixes, the skew step that follows),
 ``r18_clock_skew_step.rst`` (the routing ECO's clock skew step in a whole flow, skew 0.545 ns, the sign-off runs
 on r18), ``r19_release_from_empty_build.rst`` (release 1.0 from an empty build folder, its recorded whole
 sign-off run and its release run), ``r20_trial_eco_hold_round.rst`` (trial after release 1.0: a hold round on
-the extraction after the routing ECO).
+the extraction after the routing ECO), ``r21_trial_all_mode_eco.rst`` (the routing ECO with every mode loaded,
+the capture mode in sign-off, ``r21_capture_hold_excerpt.txt``), ``r23_spare_cells_eco_crash.rst`` (runs r22
+and r23: spare cells, and the crash in the routing ECO that stopped release 1.1).

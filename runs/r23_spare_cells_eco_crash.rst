@@ -1,0 +1,64 @@
+Runs r22 and r23: spare cells, and a crash in the routing ECO
+=============================================================
+
+Run r22 put the spare-cell clusters of ``flow/spares.tcl`` into the flow of release 1.0: stages up to global
+placement of a build made from empty at 50e4fa4, then detailed placement with the spares through detailed route
+at 4 threads. Run r23 was the first attempt at release 1.1: ``make signoff NUM_CORES=12 SIGNOFF_JOBS=10
+OWN_CORES=4`` in a clean clone of 8e3174b with an empty build folder, the spare cells on. Neither reached a
+final database, and release 1.1 was not made.
+
+Spare cells
+-----------
+
+The detailed placement stage of r23 placed 31 clusters (20 on the 5 by 4 grid of tiles, 11 in the units of 200
+logic cells or more): 434 spare cells, 1.10% of 39,495 logic cells, and 124 tie cells
+(``reports/spares_placed.txt``). Every cell stands within 32.1 um of its cluster's centre after legalization.
+The clock tree and global route stages kept every spare. ``runs/r23_spare_clusters.png`` shows the clusters as
+black squares on r23's globally routed database, and ``runs/r23_spare_table.rst`` is the spare table that
+``flow/spare_table.tcl`` wrote from that database; no final database exists to write it from.
+
+No flip-flop is kept spare. On a placed database a scan flip-flop with its clock, data, scan data and scan
+enable pins on an ``sg13g2_tielo`` and its reset on an ``sg13g2_tiehi`` made ``check_setup -verbose`` print:
+
+::
+
+   Warning: There is 1 unclocked register/latch pin.
+     spare_test_flop/CLK
+
+Every stage of the flow stops on that (``open.tcl``), and sign-off's constrained check requires a clean
+``check_setup``. A clocked spare flip-flop would draw clock power in every cycle. A register for a metal change
+is built from the two multiplexers of a cluster.
+
+The crash
+---------
+
+Both runs stopped in the routing session, in the first ECO round, when incremental global routing closed and
+the detailed router updated its pin access for the moved and new cells:
+
+::
+
+   eco: 163 cells new, resized or moved, 321 nets routed again
+   Signal 11 received
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+    4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+    5# drt::FlexPA::genPatternsGC(...)
+    8# drt::FlexPA::genInstRowPattern(...)
+   11# drt::FlexPA::updateDirtyInsts()
+   13# grt::GlobalRouter::updateDirtyRoutes(bool)
+   14# grt::GlobalRouter::endIncremental(bool)
+
+r22 crashed twice at the same point with 171 cells changed (release 1.0's ECO with one mode), r23 with 163
+(release 1.1's ECO with four modes). The same ECO without spare cells ran through in r16 to r21, so the spares
+are taken as the trigger, though the cause inside the router is not found: the spare cells and their tie nets
+are held dont_touch, their outputs are open, and the ECO's legalization puts new cells into free sites next to
+them. A third attempt (r23a) ran r23's routing session again from r23's ``5_1_grt.odb`` at 6 threads, with the
+dont_touch marks of every spare cell and tie net cleared at the start of the session. It crashed at the same
+point with the same 163 changed cells, so the marks are not the trigger. A reproduction from r23's routed database read from disk (pin access by
+``detailed_route -droute_end_iter 0``, then the ECO) stopped earlier with GRT-0703 in incremental global
+routing, so it could not stand in for the routing session.
+
+The spare cells are off by default since then (``SPARE_CELLS ?= 0`` in the Makefile; ``SPARE_CELLS=1`` places
+them), so that ``make signoff`` builds the rest of release 1.1's flow.
+
+r23 also stopped the rest of ``make signoff``: its routing stage failed after 2,921 s at 12 threads, and the
+sign-off run and the own checks were ended by hand.

@@ -16,13 +16,18 @@ the south-west corner.
 
 ## Status
 
-Release 1.0 is signed off. Run r19 (runs/r19_release_from_empty_build.rst) built it from an empty build folder
-with `make signoff` in a clean clone of f0e0eb4: every stage, the sealed and filled GDS, the views, the recorded
-whole sign-off run and the own checks. The recorded run `signoff run signoff/klang_tfp.toml --record`, with the
-kit's extra DRC rules, gives SIGNOFF PASS (29 passed; its record item writes `runs/signoff.csv` and so is not
-applicable), and the release run `signoff run signoff/klang_tfp.toml --release` at f0e0eb4 gives SIGNOFF PASS
-(30 passed). Nothing is pending, and every own check passes at the requirements' targets. The figures below are
-r19's. Each equals run r18's, which made the same database from run r17's stage files.
+Release 1.0 is signed off and is the release to use. Run r19 (runs/r19_release_from_empty_build.rst) built it
+from an empty build folder with `make signoff` in a clean clone of f0e0eb4: every stage, the sealed and filled
+GDS, the views, the recorded whole sign-off run and the own checks. The recorded run `signoff run
+signoff/klang_tfp.toml --record`, with the kit's extra DRC rules, gives SIGNOFF PASS (29 passed; its record item
+writes `runs/signoff.csv` and so is not applicable), and the release run `signoff run signoff/klang_tfp.toml
+--release` at f0e0eb4 gives SIGNOFF PASS (30 passed). The figures below are r19's.
+
+Release 1.1 is not made. Main carries its flow (a scan capture mode, a routing ECO that times every mode with the
+hold round in the default flow, spare-cell clusters), but its first build from an empty folder, run r23 at
+8e3174b, crashed in the routing ECO with the spare cells placed (runs/r23_spare_cells_eco_crash.rst). The spare
+cells are off by default since then. The section "After release 1.0" gives what main adds and trial r21's
+figures, and the locked limits now hold a `capture` clock entry, which release 1.0's limits file predates.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
@@ -39,24 +44,66 @@ r19's. Each equals run r18's, which made the same database from run r17's stage 
 | core utilization 53%, die 1.2:1, the frozen outline | 53.64%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r19 |
 | DRC and LVS without waivers | DRC passes (3 of 3 items) and LVS passes (26 of 26 items), no waivers | sign-off, r19 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is run r19's layout, made by the design and flow of commit f0e0eb4. The commit tagged `v1.0` differs
-from f0e0eb4 only in this README, `doc/` and `runs/`, which carry r19's figures; the views are built, not
-committed, and `make signoff` rebuilds them with the GDS from a clean checkout (r19: 56 minutes to the filled GDS
-on 14 threads, 2 hours 23 minutes with the sign-off run and the own checks).
+| release | layout made by | documents | run | state |
+|---|---|---|---|---|
+| 1.0 | f0e0eb4 | 4647c51 | r19 | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
+| 1.1 | not made | | r23 | the build from an empty folder at 8e3174b crashed in the routing ECO |
+
+The repository carries no tags. Release 1.0's layout comes from the design and flow of f0e0eb4, and 4647c51
+differs from it only in the README, `doc/` and `runs/`, which carry r19's figures; every stage's inputs are the
+same, so `make signoff` at either commit builds the same database (r19: 56 minutes to the filled GDS on 14
+threads, 2 hours 23 minutes with the sign-off run and the own checks).
 
 | run on r19's build folder | result |
 |---|---|
 | `signoff run signoff/klang_tfp.toml --release` at f0e0eb4 | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells; LVS 26 of 26; record 20 of 20 |
 | `signoff run signoff/klang_tfp.toml --record` at f0e0eb4 (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (5,099 s); LVS 26 of 26; record not applicable (it wrote `runs/signoff.csv`, equal to the committed file) |
-| `signoff run signoff/klang_tfp.toml --release` in a clone of `v1.0` (4647c51), after the tag | SIGNOFF PASS, 30 passed, as at f0e0eb4 |
+| `signoff run signoff/klang_tfp.toml --release` in a clone of 4647c51 | SIGNOFF PASS, 30 passed, as at f0e0eb4 (before the locked limits took the `capture` entry) |
 | `make -k own_checks`, `make views-check`, `make pin_table` | every own check passes; the views pass their checks; the pin table is unchanged |
 
-After `v1.0`, main adds the routing ECO's hold round as an option that is off by default (`ECO_HOLD_ROUNDS=1`,
-the setting that built release 1.0) and the record of trial r20; the added code runs only with `ECO_HOLD_ROUNDS`
-above 1 (read in the script; no build with the default was made after the change), and the routing stage's
-changed content makes a build folder of `v1.0` route again.
+To rebuild release 1.0, clone the repository, check out 4647c51 (or f0e0eb4), make `build/` empty and run
+`make signoff NUM_CORES=14 SIGNOFF_JOBS=10 OWN_CORES=4`. Its sign-off configuration and limits are those of
+release 1.0, whose limits file predates the locked `capture` clock entry. Against the current locked limits
+`signoff run` therefore fails its `lock` check at that commit ("1 of 1 locked files are missing or changed:
+signoff/klang_tfp.limits.toml", checked on a clone of 4647c51); every other check reads the project's own copy
+and is unaffected, so the figures of r19 stand. Its flow has one mode in the routing ECO and no hold round.
+
+## After release 1.0
+
+Main adds the parts of release 1.1 below. None of them is in a signed-off database yet.
+
+- Scan capture is timed in a fourth mode, `capture` (`flow/sdc/capture.sdc`): `test_mode` at 1, `clk` at 50 ns
+  on every register through the test clock muxes, `spi_csn` held low. `scan_en` carries no case analysis and is
+  timed from its port, falling 5 to 10 ns after the last shift edge, so the tester gives it one `clk` cycle to
+  settle before the capture edge; `rst_n` is timed for recovery and removal through the synchronizer bypass. The
+  integration notes give the protocol.
+- The routing ECO and the slew ECO time `func`, `shift`, `capture` and `bist`, each at the slow and fast
+  corners, in one session (`open.tcl` with `::flow_modes`), so a hold buffer for one mode is checked in the
+  others. The hold round on the extraction after the ECO's routing is in the default flow. The first round, the
+  hold round and the slew ECO share the procedures of `flow/eco_common.tcl`, and the repeated legalize, unroute
+  and route lines are gone.
+- Spare cells (`SPARE_CELLS=1`): 31 clusters of 14 cells (434 in all, 1.10% of the logic cells, 124 tie cells)
+  after global placement, on a grid of tiles and in every unit of 200 logic cells or more, tied low and held
+  dont_touch, with `make spare_table` and the spares drawn in the layout picture (runs/r23_spare_clusters.png).
+  No flip-flop is kept spare, because a tied clock pin fails `check_setup`.
+- `make capture_hold_reports` reads hold in `capture` between the registers of the three functional clocks
+  (seen to fail with 0.15 ns of hold uncertainty in the capture constraints).
+
+Trial r21 (runs/r21_trial_all_mode_eco.rst) ran the new routing session on stages that release 1.0's flow had
+built from empty at 50e4fa4 through global route, without spare cells, then finish, the seal ring and fill, a
+whole sign-off run without `--record` and the own checks in its build folder. Its figures:
+
+| item | r19 (release 1.0) | r21 |
+|---|---|---|
+| worst hold, fast corner, sign-off | +0.015 ns (`u_raw1` `B_ADDR[8]`) | +0.0617 ns in `func`, `shift`, `capture` and `bist` (scan input of `u_mbist` `mismatch_held[0]`) |
+| worst hold, slow and typical corners | +0.044 / +0.037 ns | +0.199 / +0.1245 ns |
+| memory inputs, worst hold at the fast corner (own report) | +0.015 ns | +0.085 ns |
+| capture, hold between the functional clock domains, fast corner | not timed | +0.072 ns (`clk` to `spi_sck`, `ack_rdata[9]` to the acknowledge synchronizer), +0.177 ns or more elsewhere |
+| capture, recovery and removal | not timed | +5.09 ns and +12.24 ns or more |
+| insertion / skew, slow and typical | 3.135 / 0.545, 2.014 / 0.364 ns | 3.132 / 0.542, 2.015 / 0.365 ns |
+| sign-off | SIGNOFF PASS | R21VERDICT |
 
 ## Repository
 
@@ -93,13 +140,13 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make gds` | seal ring and fill: `build/klang_tfp/final.gds` |
 | `make pin_table` | `doc/pin_table.rst` from the final database, with a check of the pad sides |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/klang_tfp/views` |
-| `make own_checks` | clock reports, hold reports, `make reports` (gating, utilization, power and IR), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
+| `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table when `SPARE_CELLS=1`), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
 | `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores for the signoff command, `OWN_CORES` threads for the own checks, log in `build/klang_tfp/logs/signoff_run.log`) |
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench` |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
 
-`DECODE_COLUMNS` (default 32), `NUM_CORES` (default 8) and `ECO_HOLD_ROUNDS` (default 1; 2 adds the routing ECO's
-hold round of trial r20) are make variables. `build/` may be a link to a
+`DECODE_COLUMNS` (default 32), `NUM_CORES` (default 8) and `SPARE_CELLS` (default 0; 1 places the spare-cell
+clusters, with which the routing ECO crashed in r22 and r23) are make variables. `build/` may be a link to a
 folder elsewhere, and every stage reruns when the content of its inputs changes.
 
 ## Mutant survivors
@@ -158,28 +205,31 @@ captures changes every cycle, so a timing change of that run can move it.
   207,929 cycles) and the workload run lengths pass; `make views` wrote every hand-off view, `make views-check`
   passed on them, and `make pin_table` wrote the committed pin table unchanged.
 - Coverage 99.50% of lines and 98.68% of branches (sign-off coverage check, r19 release run).
+- After release 1.0: the routing ECO's hold round shares one set of procedures with the first round and the slew
+  ECO (`flow/eco_common.tcl`), so its repeated legalize, unroute and route lines are gone; the capture cycle is
+  timed in a mode of its own, and trial r21 met setup, hold, recovery and removal in it at every corner.
 
 ## Open
 
-Nothing is in a pending list. Known limits and weaknesses:
+Nothing is in a pending list; nothing of release 1.1 is signed off. Known limits and weaknesses:
 
-- Hold margin at the raw memories is thin: sign-off reads +0.015 ns at the fast corner at `u_raw1` `B_ADDR[8]`
-  (r19 and r18; +0.025 ns elsewhere in r17). The skew step delays a memory clock pin while its lead stays at 0.15
-  ns at the slow corner, but does not read the memories' hold window at the fast corner. The ECO's hold repair
-  after it runs before the new nets are routed, and those nets (the delaying buffer's net to the memory clock pin,
-  the isolating buffers at drivers) have no extracted parasitics in that session; on the extraction after the
-  ECO's routing the session reads -0.009 ns on that path (`reports/5_3_eco_hold.txt`, r19: capture clock 1.330 ns
-  through `clk_skew_1125068`, data 0.361 ns through an isolating `sg13g2_buf_8`, memory hold time 0.292 ns).
-  Sign-off's extraction reads +0.015 ns there. `ECO_HOLD_ROUNDS=2` adds a hold round on the extraction after
-  the ECO's routing; trial run r20 (runs/r20_trial_eco_hold_round.rst, after release 1.0) took the fast
-  corner's hold to +0.063 ns in `func` and `bist` (+0.026 ns in `shift`, on a path that r19 already had at that
-  slack) with 10 buffers, and its whole sign-off run gave SIGNOFF PASS (30 passed). It was built from r19's stage
-  files, not from an empty build folder at a commit of main, so its default stays 1 until such a run judges it.
-- The hold round in `flow/eco.tcl` repeats the first round's legalize, unroute and route lines, which
-  `flow/slew_eco.tcl` repeats too (the `duplicates` tool lists the pairs). One shared procedure is the clean-up;
-  it was left so that the code path that built release 1.0 stays as it was built.
-- The slew ECO stage (`make slew`) stays out of the default chain; r17, r18 and r19 passed sign-off's slew checks
-  without it.
+- Release 1.1 is not made. With the spare cells placed, the routing ECO's incremental routing crashed (SIGSEGV in
+  the detailed router's pin access after `global_route -end_incremental`) in r22 and r23, deterministically at
+  4 threads; the cause inside the router is not found (runs/r23_spare_cells_eco_crash.rst). The spare cells are
+  off by default, so main's default flow has none, and no spare table from a final database exists.
+- Main's default flow (spares off) has not been built from an empty folder. Trial r21 ran its routing session on
+  stages of release 1.0's flow; the stages before it differ only in scripts whose behaviour without `::flow_modes`
+  and without spares is unchanged.
+- Hold at the fast corner in r21 is +0.0617 ns in every mode, 1.3 ps under trial r20's +0.063 ns in `func` and
+  `bist`: the repair's margin of 0.06 ns in the session is where it stops, and sign-off's extraction reads a
+  little more. A margin above 0.063 ns would be needed for a release to reach r20's figure.
+- The slew ECO (`make slew`) was changed to the shared ECO procedures and to time every mode, and has not been
+  run since; it stays out of the default chain.
+- The routing ECO and the slew ECO still repeat the lines that read the slew and load violators into nets (the
+  `duplicates` tool lists eco.tcl:77-88 against slew_eco.tcl:71-81).
+- In a session with every mode, `set_mode` does not move commands into an existing mode and `check_setup` counts
+  the registers behind the test clock muxes as multi-clock; the flow works round both (flow/README.rst).
+- The timing models cover only the functional mode, and no view is written for `capture` timing beyond its SDC.
 - Icarus 13 cannot compile `segment`'s member selects of unpacked arrays of structs, so the four-state run takes
   that unit as a word-level model from read_slang; its concurrent assertions are dropped there.
 - A FIFO overflow is recorded when the next value arrives after it; if the link stops right after an overflow,
