@@ -93,3 +93,33 @@ was no bad input.
 
 The session took 3,672 s at 8 threads for detailed route, the ECO and the hold round (r19: 1,925 s at 14
 threads without the hold round and with one mode).
+
+Whole sign-off run and own checks
+---------------------------------
+
+The finished database then got the seal ring and fill (``make gds``), a whole sign-off run without ``--record``
+(``signoff run signoff/klang_tfp.toml -j 7``, the kit's extra DRC rules included) and ``make -k own_checks`` with
+2 threads, in the same build folder. The hand-off views were not built. The stage files before global route
+came from release 1.0's flow, so the build folder's content hashes were brought to the later flow's before these
+steps, which kept every stage from running again.
+
+Every own check passed: clock reports (insertion and skew 3.132 / 0.542 ns slow, 2.015 / 0.365 typical, 1.389 /
+0.266 fast; every memory lead inside its window), hold reports (memory inputs +0.085 ns at the fast corner, link
+inputs +0.700 ns), the capture hold reports, gating 98.7% (9,613 of 9,743), utilization 53.64%, power (standard
+cells 25.041 mW full load, 9.233 partial, 36.9%, 4.451 idle, 17.8%; SRAM idle 5.2%; drop 0.142% VDD at full load),
+the scan shift through four chains, the four-state run, BIST on the final netlist (207,929 cycles) and the
+workload run lengths (49,173, 42,879 and 49,803 cycles).
+
+The whole sign-off run gave SIGNOFF FAIL with 29 passed: DRC 3 of 3 items with the kit's extra rules (5,086 s),
+LVS 26 of 26, and every other check but one passed. The ``record`` item failed on two figures that the fourth
+mode changes, against ``runs/signoff.csv`` as release 1.0 recorded it:
+
+::
+
+   FAIL  record       18 of 20 items passed, 0 s
+           fail exceptions: 27, recorded as 23 (within 0.02)
+           fail timed_endpoints: 1.0329e+05, recorded as 69235 (within 1.38e+03)
+
+The four added exceptions are the capture mode's case analysis and disabled arcs, and the added endpoints are
+the capture mode's. A recorded run of release 1.1 will write the file again; this trial was run without
+``--record`` because its stages before global route are release 1.0's.

@@ -49,11 +49,12 @@ the detailed router updated its pin access for the moved and new cells:
 
 r22 crashed twice at the same point with 171 cells changed (release 1.0's ECO with one mode), r23 with 163
 (release 1.1's ECO with four modes). The same ECO without spare cells ran through in r16 to r21, so the spares
-are taken as the trigger, though the cause inside the router is not found: the spare cells and their tie nets
-are held dont_touch, their outputs are open, and the ECO's legalization puts new cells into free sites next to
-them. A third attempt (r23a) ran r23's routing session again from r23's ``5_1_grt.odb`` at 6 threads, with the
+are taken as the trigger, though the cause inside the router is not found. Two candidates were ruled out by the attempts that follow (the dont_touch marks,
+and new cells abutting spares); the spares' open outputs and their tied inputs are not yet tried. A third attempt (r23a) ran r23's routing session again from r23's ``5_1_grt.odb`` at 6 threads, with the
 dont_touch marks of every spare cell and tie net cleared at the start of the session. It crashed at the same
-point with the same 163 changed cells, so the marks are not the trigger. A reproduction from r23's routed database read from disk (pin access by
+point with the same 163 changed cells, so the marks are not the trigger. A fourth attempt (r23b), alike but with a
+placement blockage two sites wider than each spare cell on either side during the ECO's legalization, so that no
+new cell could abut a spare, crashed at the same point too, so abutment is not the trigger either. A reproduction from r23's routed database read from disk (pin access by
 ``detailed_route -droute_end_iter 0``, then the ECO) stopped earlier with GRT-0703 in incremental global
 routing, so it could not stand in for the routing session.
 

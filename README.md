@@ -103,7 +103,7 @@ whole sign-off run without `--record` and the own checks in its build folder. It
 | capture, hold between the functional clock domains, fast corner | not timed | +0.072 ns (`clk` to `spi_sck`, `ack_rdata[9]` to the acknowledge synchronizer), +0.177 ns or more elsewhere |
 | capture, recovery and removal | not timed | +5.09 ns and +12.24 ns or more |
 | insertion / skew, slow and typical | 3.135 / 0.545, 2.014 / 0.364 ns | 3.132 / 0.542, 2.015 / 0.365 ns |
-| sign-off | SIGNOFF PASS | R21VERDICT |
+| whole sign-off run | SIGNOFF PASS (29 passed, record not applicable) | SIGNOFF FAIL: 29 passed, DRC 3 of 3 (extra rules included) and LVS 26 of 26; `record` fails, since the fourth mode adds 4 exceptions (27 against 23) and 34,055 timed endpoints (103,290 against 69,235) to `runs/signoff.csv`, which release 1.0 recorded |
 
 ## Repository
 
@@ -215,7 +215,8 @@ Nothing is in a pending list; nothing of release 1.1 is signed off. Known limits
 
 - Release 1.1 is not made. With the spare cells placed, the routing ECO's incremental routing crashed (SIGSEGV in
   the detailed router's pin access after `global_route -end_incremental`) in r22 and r23, deterministically at
-  4 threads; the cause inside the router is not found (runs/r23_spare_cells_eco_crash.rst). The spare cells are
+  4 threads, and again with the spares' dont_touch marks cleared (r23a) and with no new cell allowed to abut a
+  spare (r23b); the cause inside the router is not found (runs/r23_spare_cells_eco_crash.rst). The spare cells are
   off by default, so main's default flow has none, and no spare table from a final database exists.
 - Main's default flow (spares off) has not been built from an empty folder. Trial r21 ran its routing session on
   stages of release 1.0's flow; the stages before it differ only in scripts whose behaviour without `::flow_modes`
@@ -223,6 +224,9 @@ Nothing is in a pending list; nothing of release 1.1 is signed off. Known limits
 - Hold at the fast corner in r21 is +0.0617 ns in every mode, 1.3 ps under trial r20's +0.063 ns in `func` and
   `bist`: the repair's margin of 0.06 ns in the session is where it stops, and sign-off's extraction reads a
   little more. A margin above 0.063 ns would be needed for a release to reach r20's figure.
+- `runs/signoff.csv` is release 1.0's record. A sign-off run of the four-mode flow fails its `record` item
+  until a recorded run of release 1.1 writes it again (r21: exceptions 27 against 23, timed endpoints 103,290
+  against 69,235).
 - The slew ECO (`make slew`) was changed to the shared ECO procedures and to time every mode, and has not been
   run since; it stays out of the default chain.
 - The routing ECO and the slew ECO still repeat the lines that read the slew and load violators into nets (the
