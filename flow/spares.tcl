@@ -1,8 +1,8 @@
 # cells of one cluster
 # no flip-flop is held spare. a register with a tied clock pin is an unclocked register to check_setup, which
 # stops every later stage in open.tcl and sign-off's constrained check, and a plain sg13g2_dfrbpq_1 also fails
-# the placed check that every flop is a scan flop. a metal change that needs a register builds it from the two
-# multiplexers of a cluster, each fed back as a latch, master and slave on opposite clock levels.
+# the placed check that every flop is a scan flop. a multiplexer fed back as a latch is a combinational loop,
+# which check_setup rejects as well, so a metal change that needs a register has none in the clusters.
 set spare_set {
   inv sg13g2_inv_1 2
   nand2 sg13g2_nand2_1 2

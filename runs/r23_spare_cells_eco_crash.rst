@@ -26,8 +26,10 @@ enable pins on an ``sg13g2_tielo`` and its reset on an ``sg13g2_tiehi`` made ``c
      spare_test_flop/CLK
 
 Every stage of the flow stops on that (``open.tcl``), and sign-off's constrained check requires a clean
-``check_setup``. A clocked spare flip-flop would draw clock power in every cycle. A register for a metal change
-is built from the two multiplexers of a cluster.
+``check_setup``. A clocked spare flip-flop would draw clock power in every cycle. A multiplexer fed back from its
+output to an input, as a latch, made ``check_setup`` report "There is 1 combinational loop in the design", so the
+clusters hold no way to build a register either; a plain ``sg13g2_dfrbpq_1`` also fails the placed check that
+every flip-flop is a scan flop.
 
 The crash
 ---------
@@ -54,7 +56,13 @@ and new cells abutting spares); the spares' open outputs and their tied inputs a
 dont_touch marks of every spare cell and tie net cleared at the start of the session. It crashed at the same
 point with the same 163 changed cells, so the marks are not the trigger. A fourth attempt (r23b), alike but with a
 placement blockage two sites wider than each spare cell on either side during the ECO's legalization, so that no
-new cell could abut a spare, crashed at the same point too, so abutment is not the trigger either. A reproduction from r23's routed database read from disk (pin access by
+new cell could abut a spare, crashed at the same point too, so abutment is not the trigger either. A reproduction of r22's session that takes about four minutes crashed as well with every spare deleted in the
+session, and ran past ``global_route -end_incremental`` when the clock skew step's ``remove_buffers`` (two
+``clk_pad_*`` padding buffers in r22) was skipped. Giving each spare output a net of its own did not help. The
+fault is therefore taken to lie in deleting instances in the live routing session, which the placement with
+spares exposes: r23 removed seven padding buffers, r21 (no spares) six without a crash. Taking padding buffers
+out of the clock path without deleting them is the next change to try. Another reproduction, from r23's
+routed database read from disk (pin access by
 ``detailed_route -droute_end_iter 0``, then the ECO) stopped earlier with GRT-0703 in incremental global
 routing, so it could not stand in for the routing session.
 

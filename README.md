@@ -87,7 +87,9 @@ Main adds the parts of release 1.1 below. None of them is in a signed-off databa
 - Spare cells (`SPARE_CELLS=1`): 31 clusters of 14 cells (434 in all, 1.10% of the logic cells, 124 tie cells)
   after global placement, on a grid of tiles and in every unit of 200 logic cells or more, tied low and held
   dont_touch, with `make spare_table` and the spares drawn in the layout picture (runs/r23_spare_clusters.png).
-  No flip-flop is kept spare, because a tied clock pin fails `check_setup`.
+  No flip-flop is kept spare, because a tied clock pin fails `check_setup`, and a multiplexer fed back as a
+  latch is a combinational loop that `check_setup` rejects too, so a metal change that needs a register has
+  none in the clusters.
 - `make capture_hold_reports` reads hold in `capture` between the registers of the three functional clocks
   (seen to fail with 0.15 ns of hold uncertainty in the capture constraints).
 
@@ -216,7 +218,9 @@ Nothing is in a pending list; nothing of release 1.1 is signed off. Known limits
 - Release 1.1 is not made. With the spare cells placed, the routing ECO's incremental routing crashed (SIGSEGV in
   the detailed router's pin access after `global_route -end_incremental`) in r22 and r23, deterministically at
   4 threads, and again with the spares' dont_touch marks cleared (r23a) and with no new cell allowed to abut a
-  spare (r23b); the cause inside the router is not found (runs/r23_spare_cells_eco_crash.rst). The spare cells are
+  spare (r23b). A short reproduction of r22's session got past the crash only when the clock skew step's
+  `remove_buffers` was skipped, and crashed with every spare deleted, so the fault is taken to lie in deleting
+  instances in the live routing session, which the spares' placement exposes (runs/r23_spare_cells_eco_crash.rst). The spare cells are
   off by default, so main's default flow has none, and no spare table from a final database exists.
 - Main's default flow (spares off) has not been built from an empty folder. Trial r21 ran its routing session on
   stages of release 1.0's flow; the stages before it differ only in scripts whose behaviour without `::flow_modes`
