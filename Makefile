@@ -34,7 +34,7 @@ final: $(BUILD)/6_1_final.odb
 # A hash file is rewritten only when the hash differs, so a stage reruns on changed content and never on dates alone.
 # the stages read only the flow's constraints; the other modes' files are sign-off's
 SDC_FILES := $(SDC)
-OPEN_FILES := $(FLOW_DIR)/open.tcl $(FLOW_DIR)/corner_rc.tcl
+OPEN_FILES := $(FLOW_DIR)/open.tcl $(FLOW_DIR)/corner_rc.tcl $(FLOW_DIR)/setup_check.tcl
 INPUTS_synth := $(RTL_FILES) $(SDC_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/units.py
 SETTINGS_synth := DECODE_COLUMNS=$(DECODE_COLUMNS) RTL_FILES=$(notdir $(RTL_FILES))
 INPUTS_2_1_floorplan := $(OPEN_FILES) $(FLOW_DIR)/floorplan.tcl $(SDC_FILES)
@@ -44,9 +44,8 @@ INPUTS_2_4_pdn := $(OPEN_FILES) $(FLOW_DIR)/pdn.tcl $(SDC_FILES)
 INPUTS_3_1_scan := $(OPEN_FILES) $(FLOW_DIR)/scan.tcl $(SDC_FILES)
 INPUTS_3_2_gpl := $(OPEN_FILES) $(FLOW_DIR)/global_place.tcl $(SDC_FILES)
 INPUTS_3_3_dpl := $(OPEN_FILES) $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(SDC_FILES)
-# SPARE_CELLS = 1 places the spare-cell clusters; with them the routing ECO's incremental routing crashed
-# (SIGSEGV in the detailed router's pin access, runs r22 and r23), so they stay off by default
-SPARE_CELLS ?= 0
+# SPARE_CELLS = 1 (the default) places the spare-cell clusters; 0 leaves them out
+SPARE_CELLS ?= 1
 export SPARE_CELLS
 SETTINGS_3_3_dpl := SPARE_CELLS=$(SPARE_CELLS)
 INPUTS_3_4_chains := $(OPEN_FILES) $(FLOW_DIR)/chains.tcl $(SDC_FILES)

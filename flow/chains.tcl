@@ -64,6 +64,10 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] findMTerm SCD] eq "NULL" } {
     continue
   }
+  # spare flip-flops (spares.tcl) have every pin tied and join no chain
+  if { [regexp {^spare_c[0-9]+_flop_[0-9]+$} [$inst getName]] } {
+    continue
+  }
   set key [clock_of [$inst findITerm CLK]]
   if { [lindex $key 0] ni $domain_order } {
     error "[$inst getName] is clocked from [lindex $key 0]"

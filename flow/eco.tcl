@@ -74,27 +74,7 @@ puts "eco: [llength $upsized] new buffers on nets over 100 um made sg13g2_buf_8"
 # load and are read by sign-off from its own table, so their pins are left out.
 set_max_transition [expr { 0.9 * 2.5074 }] [current_design]
 set_max_capacitance 0.27 [current_design]
-with_output_to_variable limits_text { report_check_types -max_slew -max_capacitance -violators }
-set isolated_nets [dict create]
-foreach line [split $limits_text \n] {
-  if { ![string match "*VIOLATED*" $line] } {
-    continue
-  }
-  # a port's pin has no instance terminal; the pad beside it is left out as above
-  set pin [sta::find_pin [lindex $line 0]]
-  if { $pin eq "" } {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm eq "NULL" || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
-    continue
-  }
-  set net [$iterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  dict set isolated_nets [$net getName] [list $net [get_nets -of_objects $pin]]
-}
+set isolated_nets [nets_over_limits]
 set isolation_buffers 0
 set unbuffered {}
 dict for {name nets} $isolated_nets {
@@ -178,8 +158,27 @@ if { $skew_high - $skew_low > $skew_span } {
     lappend removed_padding [$driver getName]
     lappend rewired_nets [[[$driver findITerm A] getNet] getName] [$net getName]
   }
-  if { [llength $removed_padding] > 0 } {
-    remove_buffers {*}$removed_padding
+  # each padding buffer is taken out of the clock path without deleting it: its sink moves to the buffer's
+  # input net, and the buffer stays in place with its input on that net and its output net left with no load.
+  # deleting instances in the routing session (remove_buffers) crashed the detailed router's pin access at the
+  # end of incremental global routing once spare cells were placed (runs r22, r23)
+  foreach name $removed_padding {
+    set buffer [$block findInst $name]
+    set in_net ""
+    set out_net ""
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        set in_net [$iterm getNet]
+      } elseif { [$iterm isOutputSignal] } {
+        set out_net [$iterm getNet]
+      }
+    }
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm getInst] ne $buffer } {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
   }
   # the latest sink that this step leaves as it was
   set kept_high 0.0
@@ -231,9 +230,9 @@ if { $skew_high - $skew_low > $skew_span } {
   }
 }
 puts "eco: clock skew [format %.3f [expr { $skew_high - $skew_low }]] ns at the slow corner,\
-  [llength $removed_padding] padding buffers removed, [llength $delayed_pins] memory clock pins delayed"
+  [llength $removed_padding] padding buffers taken out of the clock path, [llength $delayed_pins] memory clock pins delayed"
 set skew_summary [open $reports/5_3_eco_summary.txt a]
-puts $skew_summary "clock skew step: [llength $removed_padding] padding buffers removed ([join $removed_padding {, }]),\
+puts $skew_summary "clock skew step: [llength $removed_padding] padding buffers taken out of the clock path ([join $removed_padding {, }]),\
   [llength $delayed_pins] memory clock pins delayed ([join $delayed_pins {, }])"
 close $skew_summary
 
@@ -263,7 +262,7 @@ foreach name [lsort -unique $short_pins] {
 }
 puts "eco: $delay_cells delay cells at hold endpoints"
 
-# the net that is left where a padding buffer was removed is routed again too
+# the net that is left where a padding buffer was taken out, and its output net, are routed again too
 set rewired {}
 foreach name $rewired_nets {
   lappend rewired [$block findNet $name]
@@ -296,11 +295,13 @@ report_design_area
 # delaying buffers' nets to the memory clock pins and the isolating buffers' nets (r19: -0.009 ns at the fast
 # corner at u_raw1 B_ADDR[8] on the extraction after the ECO, +0.015 ns at sign-off). this round repairs hold on
 # that extraction, where every net has its wires, and routes the changed nets again. if its routing fails, the
-# first round's database stands.
-if { [sta::worst_slack -min] < 0.06 } {
+# first round's database stands. its margin is 0.08 ns: at 0.06, trial r21 read +0.0617 ns at sign-off's fast
+# corner, under the +0.063 ns that trial r20 reached and release 1.1 keeps.
+set hold_round_margin 0.08
+if { [sta::worst_slack -min] < $hold_round_margin } {
   if { [catch {
     set before [eco_begin]
-    repair_timing -hold -hold_margin 0.06 -verbose
+    repair_timing -hold -hold_margin $hold_round_margin -verbose
     eco_route $before $reports/5_3_eco_hold_round_drc.rpt {}
   } result] } {
     puts "eco hold round failed, the first round's database stands: $result"

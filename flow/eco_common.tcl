@@ -129,3 +129,29 @@ proc eco_route { before drc_report extra_nets args } {
   }
   return [list $changed_cells [dict size $nets]]
 }
+
+# signal nets over a slew or load limit of the constraints or of a pin, by name: {db net, sta net}. a port's pin
+# has no instance terminal, and the pads' own limits lie below any board load: both are left out.
+proc nets_over_limits {} {
+  with_output_to_variable limits_text { report_check_types -max_slew -max_capacitance -violators }
+  set found [dict create]
+  foreach line [split $limits_text \n] {
+    if { ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if { $pin eq "" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [regexp {^(sg13g2_IOPad|bondpad)} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    dict set found [$net getName] [list $net [get_nets -of_objects $pin]]
+  }
+  return $found
+}

@@ -72,6 +72,10 @@ set flops {}
 set memories {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
+  # spare flip-flops (spares.tcl) have their clock pin tied low and are counted by the spare table
+  if { [regexp {^spare_c[0-9]+_flop_[0-9]+$} [$inst getName]] } {
+    continue
+  }
   if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
     lappend memories $inst
   } else {

@@ -61,7 +61,8 @@ if { [info exists ::flow_modes] } {
 } else {
   with_output_to_variable setup_report { check_setup -verbose }
 }
-if { [string trim $setup_report] ne "" } {
+source $::env(FLOW_DIR)/setup_check.tcl
+if { [setup_problems $setup_report] ne "" } {
   puts $setup_report
   error "check_setup is not clean"
 }

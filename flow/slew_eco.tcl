@@ -67,29 +67,6 @@ proc clock_slew_pins { odb spef limit file } {
 # instance terminal, and the pads' own limits lie below any board load: both are left out.
 set_max_transition [expr { 0.9 * 2.5074 }] [current_design]
 set_max_capacitance 0.27 [current_design]
-proc nets_over_limits {} {
-  with_output_to_variable limits_text { report_check_types -max_slew -max_capacitance -violators }
-  set found [dict create]
-  foreach line [split $limits_text \n] {
-    if { ![string match "*VIOLATED*" $line] } {
-      continue
-    }
-    set pin [sta::find_pin [lindex $line 0]]
-    if { $pin eq "" } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm eq "NULL" || [regexp {^(sg13g2_IOPad|bondpad)} [[[$iterm getInst] getMaster] getName]] } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    dict set found [$net getName] [list $net [get_nets -of_objects $pin]]
-  }
-  return $found
-}
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65

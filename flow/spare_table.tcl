@@ -41,7 +41,11 @@ foreach inst [$block getInsts] {
   if { $master ni [dict get $masters $kind] } {
     lappend problems "$name is $master"
   }
-  if { ![$inst isDoNotTouch] } {
+  if { $kind eq "flop" } {
+    if { [$inst isDoNotTouch] } {
+      lappend problems "$name is a flip-flop held dont_touch, which stops the clock tree builder"
+    }
+  } elseif { ![$inst isDoNotTouch] } {
     lappend problems "$name is not held dont_touch"
   }
   if { [$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED} } {
@@ -184,7 +188,10 @@ lappend doc "Klang-TFP carries $total spare cells in $cluster_count clusters for
 lappend doc "placed after global placement, spread evenly over the core and one more inside the region of each large"
 lappend doc "unit. Each input of a spare cell is tied by a tie cell of its own cluster, which drives 8 pins at most,"
 lappend doc "the Liberty fanout limit. Every output is left open, so a spare draws leakage only. The spares and their"
-lappend doc "tie cells and tie nets are held dont_touch, so that timing repair leaves them in place."
+lappend doc "tie cells and tie nets are held dont_touch, so that timing repair leaves them in place, except the"
+lappend doc "flip-flops: a held flip-flop stops the clock tree builder (ODB-0370 in the sign-off tool's ECO notes), and with no timing on them no repair"
+lappend doc "touches them. A spare flip-flop's clock, data, scan and reset pins are all tied low, so it draws no clock"
+lappend doc "power and stays at zero; it is on no scan chain."
 lappend doc ""
 lappend doc "Instances are named ``spare_cNN_KIND_N`` and the tie cells ``spare_cNN_tie_N``, where ``cNN`` is the"
 lappend doc "cluster. A spare is taken into use by clearing the dont_touch of the cell and of its tie nets, moving its"
@@ -213,9 +220,6 @@ lappend doc "   * - tie"
 lappend doc "     - ``sg13g2_tielo``"
 lappend doc "     - [expr { $ties / $cluster_count }]"
 lappend doc "     - $ties"
-lappend doc ""
-lappend doc "No flip-flop is held spare. A register whose clock pin is tied has no clock, and check_setup reports it"
-lappend doc "(Warning: There is 1 unclocked register/latch pin), which stops every stage of the flow after placement."
 lappend doc ""
 lappend doc "Clusters"
 lappend doc "--------"

@@ -1,8 +1,10 @@
 # cells of one cluster
-# no flip-flop is held spare. a register with a tied clock pin is an unclocked register to check_setup, which
-# stops every later stage in open.tcl and sign-off's constrained check, and a plain sg13g2_dfrbpq_1 also fails
-# the placed check that every flop is a scan flop. a multiplexer fed back as a latch is a combinational loop,
-# which check_setup rejects as well, so a metal change that needs a register has none in the clusters.
+# two scan flip-flops a cluster, with every input tied low: the clock pin too, so they draw no clock power, and
+# the reset, so they stay at zero. check_setup lists a tied clock pin as an unclocked register pin; the flow's
+# own filter (setup_check.tcl) passes the spare flip-flops' clock pins and nothing else. sign-off's constrained
+# check passed with such a flip-flop added to trial r21's final database. the flip-flops are not held
+# dont_touch, because a held flop stops the clock tree builder (ODB-0370 in the sign-off tool's ECO notes); no repair touches them, since they
+# have no timing. chains.tcl leaves them off the scan chains.
 set spare_set {
   inv sg13g2_inv_1 2
   nand2 sg13g2_nand2_1 2
@@ -13,6 +15,7 @@ set spare_set {
   buf2 sg13g2_buf_2 1
   buf8 sg13g2_buf_8 1
   clkgate sg13g2_slgcp_1 1
+  flop sg13g2_sdfrbpq_1 2
 }
 set db [ord::get_db]
 set tie_master [$db findMaster sg13g2_tielo]
@@ -373,7 +376,9 @@ foreach inst $spares {
       GROUND { $iterm connect $vss }
     }
   }
-  $inst setDoNotTouch 1
+  if { ![string match spare_*_flop_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
 }
 foreach net $tie_nets {
   $net setDoNotTouch 1

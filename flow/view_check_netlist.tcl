@@ -54,7 +54,8 @@ if { [llength $unmatched] > 0 } {
 }
 set_propagated_clock [all_clocks]
 with_output_to_variable setup_report { check_setup -verbose }
-if { [string trim $setup_report] ne "" } {
+source $::env(FLOW_DIR)/setup_check.tcl
+if { [setup_problems $setup_report] ne "" } {
   puts $setup_report
   error "check_setup is not clean with $sdc"
 }

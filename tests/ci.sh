@@ -66,6 +66,8 @@ step cases python3 model/gen_cases.py --check
 step workloads workload_runs
 step_fails workloads_bad_input long_idle
 step function signoff_verdict signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
+step setup_filter tclsh tests/setup_check/filter.tcl tests/setup_check/spare_pins.txt
+step_fails setup_filter_bad_input tclsh tests/setup_check/filter.tcl tests/setup_check/register_pin.txt
 step place make place NUM_CORES="$jobs"
 step floorplan floorplan_check build/klang_tfp/3_3_dpl.odb
 step_fails floorplan_bad_input rotated_memory
