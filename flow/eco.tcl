@@ -290,29 +290,36 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
   > $reports/5_3_eco_hold.txt
 report_design_area
 
-# hold round
+# hold rounds
 # the first repair runs before the nets that the ECO makes are routed, and reads them as wires of no length: the
 # delaying buffers' nets to the memory clock pins and the isolating buffers' nets (r19: -0.009 ns at the fast
-# corner at u_raw1 B_ADDR[8] on the extraction after the ECO, +0.015 ns at sign-off). this round repairs hold on
-# that extraction, where every net has its wires, and routes the changed nets again. if its routing fails, the
-# first round's database stands. its margin is 0.08 ns: at 0.06, trial r21 read +0.0617 ns at sign-off's fast
-# corner, under the +0.063 ns that trial r20 reached and release 1.1 keeps.
-set hold_round_margin 0.08
-if { [sta::worst_slack -min] < $hold_round_margin } {
+# corner at u_raw1 B_ADDR[8] on the extraction after the ECO, +0.015 ns at sign-off). a hold round repairs hold on
+# the extraction after the last routing, where every net has its wires, and routes the changed nets again. the
+# routing of a round moves other wires too: in run r24 one round at a margin of 0.08 ns added 120 buffers
+# and the extraction after it read +0.047 ns at u_frame1's address, a path that the round had left at 0.08 or
+# more. so rounds follow one another, each on the extraction after the last, while the worst hold of any scene
+# is under 0.065 ns, at most three; trial r21's one round at a margin of 0.06 read +0.0617 ns at sign-off's fast
+# corner, under the +0.063 ns that trial r20 reached and release 1.1 keeps. if a round's routing fails, the
+# database of the round before stands.
+set hold_target 0.065
+set hold_round_margin 0.075
+set hold_rounds 3
+for { set round 1 } { $round <= $hold_rounds && [sta::worst_slack -min] < $hold_target } { incr round } {
   if { [catch {
     set before [eco_begin]
     repair_timing -hold -hold_margin $hold_round_margin -verbose
     eco_route $before $reports/5_3_eco_hold_round_drc.rpt {}
   } result] } {
-    puts "eco hold round failed, the first round's database stands: $result"
+    puts "eco hold round $round failed, the database of the round before stands: $result"
     set summary [open $reports/5_3_eco_summary.txt a]
-    puts $summary "hold round failed, the first round's database stands: $result"
+    puts $summary "hold round $round failed, the database of the round before stands: $result"
     close $summary
-  } else {
-    write_db $::env(STAGE_OUTPUT)
-    extract_after $::env(STAGE_OUTPUT) $build/objects/5_3_eco_round2 $build/logs/5_3_eco_extract_round2.log
-    timing_summary $reports/5_3_eco_summary.txt "after the hold round ([lindex $result 0] cells)"
-    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
-      > $reports/5_3_eco_hold_round.txt
+    break
   }
+  write_db $::env(STAGE_OUTPUT)
+  extract_after $::env(STAGE_OUTPUT) $build/objects/5_3_eco_round[expr { $round + 1 }] \
+    $build/logs/5_3_eco_extract_round[expr { $round + 1 }].log
+  timing_summary $reports/5_3_eco_summary.txt "after hold round $round ([lindex $result 0] cells)"
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $reports/5_3_eco_hold_round.txt
 }

@@ -71,3 +71,26 @@ them), so that ``make signoff`` builds the rest of release 1.1's flow.
 
 r23 also stopped the rest of ``make signoff``: its routing stage failed after 2,921 s at 12 threads, and the
 sign-off run and the own checks were ended by hand.
+
+Trial r23c: the crash gone
+--------------------------
+
+The clock skew step now takes a padding buffer out of the clock path without deleting it: the sink that it
+drove moves to the buffer's input net, and the buffer stays in place with its output net unloaded (a509077).
+The four-minute reproduction above, with every spare in place and the changed step, ran past
+``global_route -end_incremental`` (two padding buffers taken out, 168 cells changed, 327 nets routed again).
+
+Trial r23c then ran the whole routing session of that change (the scripts of a509077 before its hold round margin
+and violator procedure changes, at 6 threads) on r23's ``5_1_grt.odb``, which holds the 31 clusters without
+flip-flops. The skew step read 0.564 ns at the slow corner, took out seven padding buffers and delayed twelve
+memory clock pins, and the ECO changed 163 cells and routed 328 nets again without a crash; its routing and
+the hold round's (10 cells) ended with no routing or antenna violation. In the session the fast corner read
+-0.023 ns of hold after the first round and +0.060 ns after the hold round in every mode, the slow corner
++0.166 ns. The session took 4,505 s at 6 threads. Its database went no further: release 1.1 (r24) was built
+from empty with the same change.
+
+On trial r21's final database, ``signoff run --only`` passed constrained and clocks with one spare scan
+flip-flop added (every input, the clock pin included, on an ``sg13g2_tielo``), structure, equiv, electrical
+and constrained with a whole cluster added (one cell of each kind and its tie cells), and structure, equiv and
+electrical with that cluster and two padding buffers taken out of the clock path as above. Those runs read
+netlists whose new nets carry no wires, so they judged the spare kinds and the unloaded buffers, not routing.
