@@ -478,6 +478,11 @@ Modes
      - ``test_mode`` and ``scan_en`` at 1, ``clk`` at 50 ns. Clock muxes put the ``fe_clk`` and ``spi_sck``
        domains on ``clk``, the reset synchronizers are bypassed and every clock gate is open. Four chains balanced
        within one flip-flop, ordered by clock domain and edge with a lockup latch at each change.
+   * - ``capture``
+     - ``test_mode`` at 1 and ``scan_en`` falling from its port 5 to 10 ns after the last shift edge, ``clk`` at
+       50 ns through the same clock muxes, ``spi_csn`` held low: the scan capture cycle, in which the paths
+       between the functional clock domains are paths of ``clk`` and ``rst_n`` is timed for recovery and removal
+       through the synchronizer bypass
    * - ``bist``
      - ``clk`` at 8.333 ns with memory BIST running March C- on every macro port, about 20,000 cycles
 
@@ -519,6 +524,13 @@ Standard cells are placed by timing-driven global placement without fences. In t
 decode array lies between the two memory pairs next to both channels, ``segment`` fills the west of the core,
 ``reg_file`` the north-west corner beside the SPI pads, and the link, ``raw_ctrl`` and ``frame_seq`` the
 south-west beside the link and clock pads.
+
+Spare cells for metal-only changes are placed after global placement, in free sites: one cluster in each of 5 by
+4 tiles of the core with rows on a tenth of its area or more, and one more in every unit of 200 logic cells or
+more. A cluster holds two inverters, two NAND2, two NOR2, one AOI21, two OAI21, two 2-to-1 multiplexers, one
+buffer of each of two strengths, one clock gate and two scan flip-flops, every input tied low and every output
+open, so that they draw leakage only. Release 1.1 (run r25) carries 31 clusters, 496 spare cells (1.26% of its
+39,495 logic cells) and 155 tie cells; the spare-cell table lists them.
 
 Power
 -----

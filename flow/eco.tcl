@@ -159,26 +159,39 @@ if { $skew_high - $skew_low > $skew_span } {
     lappend rewired_nets [[[$driver findITerm A] getNet] getName] [$net getName]
   }
   # each padding buffer is taken out of the clock path without deleting it: its sink moves to the buffer's
-  # input net, and the buffer stays in place with its input on that net and its output net left with no load.
-  # deleting instances in the routing session (remove_buffers) crashed the detailed router's pin access at the
-  # end of incremental global routing once spare cells were placed (runs r22, r23)
+  # input net, and the buffer's input leaves that net for a tie cell of its own, so that the clock net keeps its
+  # fanout (with the input left on it, a leaf drove 10 pins against Liberty's 8 in run r24). the buffer stays in
+  # place, its output net without a load, and draws leakage only, as a spare does. deleting instances in the
+  # routing session (remove_buffers) crashed the detailed router's pin access at the end of incremental global
+  # routing once spare cells were placed (runs r22, r23)
+  set tie_master [[ord::get_db] findMaster sg13g2_tielo]
   foreach name $removed_padding {
     set buffer [$block findInst $name]
-    set in_net ""
+    set input ""
     set out_net ""
     foreach iterm [$buffer getITerms] {
       if { [$iterm isInputSignal] } {
-        set in_net [$iterm getNet]
+        set input $iterm
       } elseif { [$iterm isOutputSignal] } {
         set out_net [$iterm getNet]
       }
     }
+    set in_net [$input getNet]
     foreach iterm [$out_net getITerms] {
       if { [$iterm getInst] ne $buffer } {
         $iterm disconnect
         $iterm connect $in_net
       }
     }
+    set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+    lassign [$buffer getLocation] x y
+    $tie setLocation $x $y
+    $tie setOrient [$buffer getOrient]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_tie]
+    [$tie findITerm L_LO] connect $tie_net
+    $input disconnect
+    $input connect $tie_net
   }
   # the latest sink that this step leaves as it was
   set kept_high 0.0

@@ -115,12 +115,15 @@ foreach inst $memories {
   }
 }
 
-# clock gates by kind
+# clock gates by kind; the spare clock gates (spares.tcl) gate nothing and are counted apart
 set unit_gates 0
 set bank_gates 0
+set spare_gates 0
 foreach inst [$block getInsts] {
   if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
-    if { [regexp {/u_[a-z0-9_]+_gate/u_cell$} [$inst getName]] } {
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_gates
+    } elseif { [regexp {/u_[a-z0-9_]+_gate/u_cell$} [$inst getName]] } {
       incr unit_gates
     } else {
       incr bank_gates
@@ -132,7 +135,8 @@ foreach inst [$block getInsts] {
 set share [expr { 100.0 * $gated / [llength $flops] }]
 set pass [expr { $share >= $target }]
 set text "clock gating on [file tail $::env(STAGE_INPUT)]\n"
-append text [format "clock gates: %d unit gates, %d bank gates\n" $unit_gates $bank_gates]
+append text [format "clock gates: %d unit gates, %d bank gates, %d spare clock gates\n" $unit_gates $bank_gates \
+  $spare_gates]
 append text [format "flip-flops %d, behind a clock gate %d, share %.1f%% against at least %.1f%%: %s\n" \
   [llength $flops] $gated $share $target [expr { $pass ? "pass" : "FAIL" }]]
 append text "flip-flops by number of clock gates on the path:"
