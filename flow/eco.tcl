@@ -255,25 +255,41 @@ repair_timing -hold -hold_margin 0.06 -verbose
 
 # hold endpoints that the repair leaves within its margin (RSZ-0064; a scan input in r10, -0.023 ns at sign-off)
 # get a delay cell at the pin, where their setup allows it. the repair's own margin is used, because r11 had every
-# endpoint at 0.03 ns or more before the eco's routing and a scan input at -0.018 ns at sign-off after it.
+# endpoint at 0.03 ns or more before the eco's routing and a scan input at -0.018 ns at sign-off after it. the
+# hold rounds do the same: in run r25 the repair left a scan input of u_frame_seq at +0.047 ns in two rounds
+# without a buffer. a delay cell at a memory pin stands beside the pin, one at a cell's pin at the cell.
 # the path list is read out before any other timing query, which would free it
-set short_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.06 -group_path_count 100 -endpoint_path_count 1] {
-  lappend short_pins [get_full_name [get_property $path endpoint]]
-}
-set delay_cells 0
-foreach name [lsort -unique $short_pins] {
-  set pin [sta::find_pin $name]
-  if { [get_property $pin slack_max] < 1.0 } {
-    continue
+set ::delay_cells 0
+proc delay_short_endpoints { threshold } {
+  global ::delay_cells
+  set short_pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $threshold -group_path_count 100 -endpoint_path_count 1] {
+    lappend short_pins [get_full_name [get_property $path endpoint]]
   }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  lassign [center_of $inst] x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list $x $y] \
-    -buffer_name hold_delay_$delay_cells -net_name hold_delay_$delay_cells
-  incr delay_cells
+  set added 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name [lsort -unique $short_pins] {
+    set pin [sta::find_pin $name]
+    if { [get_property $pin slack_max] < 1.0 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      lassign [$iterm getAvgXY] found x y
+      set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    } else {
+      set location [center_of $inst]
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location $location \
+      -buffer_name hold_delay_$delay_cells -net_name hold_delay_$delay_cells
+    incr delay_cells
+    incr added
+  }
+  puts "eco: $added delay cells at hold endpoints"
+  return $added
 }
-puts "eco: $delay_cells delay cells at hold endpoints"
+delay_short_endpoints 0.06
 
 # the net that is left where a padding buffer was taken out, and its output net, are routed again too
 set rewired {}
@@ -321,6 +337,7 @@ for { set round 1 } { $round <= $hold_rounds && [sta::worst_slack -min] < $hold_
   if { [catch {
     set before [eco_begin]
     repair_timing -hold -hold_margin $hold_round_margin -verbose
+    delay_short_endpoints $hold_round_margin
     eco_route $before $reports/5_3_eco_hold_round_drc.rpt {}
   } result] } {
     puts "eco hold round $round failed, the database of the round before stands: $result"
