@@ -10,6 +10,25 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
+# nets named as an instance
+# a SPEF names a net's inner nodes NET:N and a pin INST:PIN, so a net that bears an instance's name reads back
+# with its nodes taken for pins of that instance ("pin NAME:8 not found"), and sign-off's parasitics check then
+# finds it partly annotated. the routing ECO of release 1.1 named the tie nets of the padding buffers that it
+# takes out of the clock path as their tie cells (clk_pad_N_tie), so such nets get the suffix _net here.
+set renamed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    set new_name ${name}_net
+    if { [$block findNet $new_name] ne "NULL" } {
+      error "net $name bears an instance's name, and $new_name is taken"
+    }
+    $net rename $new_name
+    lappend renamed_nets $name
+  }
+}
+puts "final: [llength $renamed_nets] nets that bore an instance's name renamed with _net: $renamed_nets"
+
 # final database and views
 # they are written ahead of the extraction, which changes the router's wires at pins
 write_db $build/final.odb

@@ -226,6 +226,42 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 0 router before the ECO
      - 31 spare clusters, 434 cells
+   * - r23c (trial)
+     - a509077's routing session before its hold and violator changes, on r23's global route
+     - detailed route and the routing ECO with spares, padding buffers taken out of the clock path, no crash
+     - 
+     - 
+     - +0.060 (ECO session after the hold round)
+     - 0
+     - 0 router, 0 antenna
+     - 
+   * - r24
+     - a509077, every stage from an empty build folder
+     - whole sign-off run: SIGNOFF FAIL, 28 passed; electrical fails (a clock leaf at 10 pins against 8)
+     - 0.000 (scan lockup latches)
+     - 0
+     - +0.053 (sign-off), +0.047 (ECO session)
+     - 0
+     - 3 of 3 (extra rules), LVS 26 of 26
+     - 31 spare clusters, 496 cells; cell area 1,119,570 um²
+   * - r25
+     - adb5d7e, every stage from an empty build folder
+     - detailed route with repeated hold rounds, stopped by hand in round 3
+     - 
+     - 
+     - +0.047 (ECO session, rounds 1 and 2)
+     - 0
+     - 0 router, 0 antenna
+     - 
+   * - r26
+     - 215f5ad, from an empty build folder
+     - stopped by hand during placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -244,4 +280,6 @@ on r18), ``r19_release_from_empty_build.rst`` (release 1.0 from an empty build f
 sign-off run and its release run), ``r20_trial_eco_hold_round.rst`` (trial after release 1.0: a hold round on
 the extraction after the routing ECO), ``r21_trial_all_mode_eco.rst`` (the routing ECO with every mode loaded,
 the capture mode in sign-off, ``r21_capture_hold_excerpt.txt``), ``r23_spare_cells_eco_crash.rst`` (runs r22
-and r23: spare cells, and the crash in the routing ECO that stopped release 1.1).
+and r23: spare cells, and the crash in the routing ECO that stopped release 1.1; trial r23c, the ECO through
+with the padding buffers left in place), ``r24_builds_before_release_1_1.rst`` (runs r24 to r26: the spare
+flip-flops, the fanout of a clock leaf, and the hold endpoints that the repair leaves).
