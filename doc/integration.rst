@@ -7,11 +7,12 @@ give what a chip or package team needs to place, bond, clock, test and power it.
 are specified in the Klang-TFP interface document, and the position and bond pad of every pad in the Klang-TFP
 pin table.
 
-Release 1.0 is signed off at the requirements' targets. Every figure below names the run that produced it. Run
-r19 is the release's database: ``make signoff`` built it from an empty build folder in a clean clone of commit
-f0e0eb4, and its recorded whole sign-off run and the release run at f0e0eb4 both gave SIGNOFF PASS, DRC and LVS
-included; nothing is pending. r19 made the same database as run r18, which had rebuilt it from detailed route on
-over run r17's earlier stages, and every figure that both give is equal.
+Release 1.1 is the release to integrate; every figure below names the run that produced it. Run r27 is its
+database: ``make signoff`` built every stage through the routing ECO from an empty build folder at commit 781bf31,
+and ``make signoff`` at 353bdc0 in the same folder ran the final stage, the GDS, the views, the recorded whole
+sign-off run and the own checks (the README's Releases section gives why). Its recorded whole sign-off run gave SIGNOFF PASS, DRC with the extra rules and LVS included, and so did the release run; nothing is pending. Release 1.1 adds the
+``capture`` mode to the sign-off timing, a larger hold margin and spare cells for metal-only changes to release
+1.0 (run r19), whose figures the rows marked r19 still give where nothing that they depend on changed.
 
 Die and seal ring
 -----------------
@@ -25,16 +26,16 @@ Die and seal ring
      - run
    * - die outline
      - 3,001.6 x 2,504.5 um, origin at the south-west corner
-     - r19
+     - r27
    * - core area
      - 2,277.12 x 1,780.38 um at (362.40, 362.04) um
-     - r19
+     - r27
    * - seal ring
      - the kit's seal ring, drawn inside the die outline by ``make gds``
-     - r19
+     - r27
    * - fill
      - Activ, GatPoly and Metal1 to TopMetal2, inside the seal ring, none over pads, corners or bond pads
-     - r19
+     - r27
    * - signal layers
      - Metal1 to Metal5
      - 
@@ -43,10 +44,10 @@ Die and seal ring
      - 
 
 The GDS contains every cell of the die, the seal ring and the fill. Sign-off found the GDS of run r08 clean in
-the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off runs of r17, r18 and r19 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers. A
-release run leaves the kit's extra DRC rules out at this size; the recorded runs of r17 and r19 ran them.
+the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off runs of r17, r18, r19 and r27 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers. A
+release run leaves the kit's extra DRC rules out at this size; the recorded runs of r17, r19, r24 and r27 ran them.
 
-Fill densities of the r19 stream, as ``seal_fill.py`` reports them (share of the die):
+Fill densities of the r27 stream, as ``seal_fill.py`` reports them (share of the die):
 
 .. list-table::
    :header-rows: 1
@@ -64,11 +65,11 @@ Fill densities of the r19 stream, as ``seal_fill.py`` reports them (share of the
    * - fill, %
      - 7.07
      - 4.64
-     - 18.43
-     - 21.91
-     - 17.26
-     - 19.55
-     - 28.10
+     - 18.35
+     - 21.90
+     - 17.22
+     - 19.51
+     - 28.02
      - 16.60
      - 16.94
 
@@ -149,7 +150,7 @@ synchronized in the die.
 
 Insertion of ``clk`` counts from the clock pad's input to every flip-flop, latch and memory clock pin of the
 ``clk`` domain, without derates, and skew is the spread of insertion over all of them (``flow/clock_report.tcl``,
-run r19, 9,469 sinks):
+run r27, 9,469 sinks):
 
 .. list-table::
    :header-rows: 1
@@ -159,25 +160,25 @@ run r19, 9,469 sinks):
      - skew (ns)
      - memory clock lead (ns)
    * - slow (1.08 V, 125 C)
-     - 2.589 to 3.135
-     - 0.545
-     - 0.136 to 0.269
+     - 2.568 to 3.124
+     - 0.556
+     - 0.174 to 0.296
    * - typical (1.20 V, 25 C)
-     - 1.650 to 2.014
-     - 0.364
-     - 0.086 to 0.169
+     - 1.629 to 1.997
+     - 0.368
+     - 0.109 to 0.183
    * - fast (1.32 V, -40 C)
-     - 1.123 to 1.387
-     - 0.264
-     - 0.054 to 0.113
+     - 1.102 to 1.370
+     - 0.268
+     - 0.069 to 0.120
 
-The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r19 meets both. With the constraints'
-derates the arrival at the slow corner is 3.016 to 3.589 ns from the ``clk`` port. The memory clock lead is each memory clock pin's
+The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r27 meets both. With the constraints'
+derates the arrival at the slow corner was 3.016 to 3.589 ns from the ``clk`` port in r19 (not read again for r27). The memory clock lead is each memory clock pin's
 lead on its read registers. The Klang-TFP specification (section Clocks) derives from each memory's setup and
-hold a window for that lead. In r19 every memory allows a lead from 0.166 ns (slow), 0.093 ns (typical) and
-0.062 ns (fast) up to at least 2.2 ns, and every lead lies inside its own memory's window, by 0.044, 0.036 and
-0.015 ns at the least (``u_raw0``, ``u_raw0`` and ``u_raw1``, whose clock pins the routing ECO delayed to meet
-skew; r17: 0.190, 0.121 and 0.073 ns).
+hold a window for that lead. In r27 every memory allows a lead from 0.047 ns (slow), -0.008 ns (typical) and
+0.027 ns (fast) up to at least 2.2 ns, and every lead lies inside its own memory's window, by 0.204, 0.168 and
+0.077 ns at the least (``u_raw2``, ``u_raw2`` and ``u_base1``; r19: 0.044, 0.036 and 0.015 ns at ``u_raw0`` and
+``u_raw1``, whose clock pins the routing ECO delayed to meet skew).
 
 Port timing
 -----------
@@ -258,10 +259,11 @@ hand-off view of each mode holds them as the timer read them.
    * - other outputs
      - output delay 0 to 10 ns, so each is valid in the last 10 ns before the next rising edge
 
-The capture mode was added after release 1.0, whose database was not timed in it. Trial run r21 (the routing
-ECO of the later flow on stages of release 1.0's flow) met setup, hold, recovery and removal in ``capture`` at
-every corner in sign-off, with a worst hold of +0.062 ns at the fast corner and recovery and removal from
-``rst_n`` of +5.09 and +12.24 ns or more. In capture every path between the functional clock domains is a path
+The capture mode was added in release 1.1; release 1.0's database was not timed in it. In run r27 sign-off meets
+setup, hold, recovery and removal in ``capture`` at every corner, with a worst hold of +0.0715 ns at the fast
+corner, hold between the former clock domains of +0.082 ns or more (``clk`` to ``spi_sck``, at the SPI target's
+acknowledge synchronizer; ``runs/r27_capture_hold_excerpt.txt``), and recovery and removal from ``rst_n`` of
++5.108 and +12.20 ns or more. In capture every path between the functional clock domains is a path
 of ``clk``. The ``fe_clk`` and ``spi_sck``
 registers take ``clk`` through their test clock multiplexers and their own local trees, so their insertion
 differs from the ``clk`` registers', and hold between the domains is timed and signed off in this mode only.
@@ -270,10 +272,11 @@ at 25 ns, which the link and SPI falling-edge registers take in this mode, and o
 The settle time that the tester must give ``scan_en`` is therefore one ``clk`` cycle: the capture edge is the
 first rising edge after ``scan_en`` falls, and the first shift edge the first rising edge after it rises.
 
-In the sign-off runs of r19 setup and hold are met in every mode at every corner, ``shift`` included
-with the window of the table above. The worst hold slack is +0.015 ns at the fast corner in every mode, at the
-address input ``B_ADDR[8]`` of the raw memory ``u_raw1``, whose clock pin the routing ECO delayed to meet skew
-(r17: +0.025 ns at a synchronizer input of the SPI target). The ports' worst slacks over the three corners are given below. Setup includes
+In the sign-off run of r27 setup and hold are met in every mode at every corner, ``shift`` and ``capture``
+included with the windows of the tables above. The worst hold slack is +0.0715 ns at the fast corner in every
+mode, from ``u_reg_file`` ``link_causes[2]`` to ``u_frame_seq`` ``learn_pending[1]`` (r19: +0.015 ns at the
+address input ``B_ADDR[8]`` of ``u_raw1``). The ports' worst slacks over the three corners below are run r19's,
+release 1.0's; they were not read again for r27, whose port constraints are the same. Setup includes
 recovery and hold includes removal at the resets.
 
 .. list-table:: Worst slack at the ports, run r19 (ns, corner in brackets)
@@ -321,7 +324,7 @@ recovery and hold includes removal at the resets.
      - 20.420 (slow)
      - 2.916 (fast)
 
-The timing models of run r19 (functional mode, 10 pF, ideal input slew, no derates), as ``make views-check``
+The timing models of run r19, release 1.0 (not read again for r27; functional mode, 10 pF, ideal input slew, no derates), as ``make views-check``
 reads them back, put ``irq`` 8.839 ns after the rising edge at the ``clk`` pad at the slow corner and 3.295 ns at
 the earliest at the fast corner, and ``spi_miso`` 8.307 ns after the falling edge of ``spi_sck`` at the slow
 corner.
@@ -364,7 +367,7 @@ the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens e
 is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated with
 ``test_mode`` in the die, so it stays low in operation.
 
-.. list-table:: Scan chains, run r19 (``reports/chains.txt``)
+.. list-table:: Scan chains, run r27 (``reports/chains.txt``; the same in r19)
    :header-rows: 1
 
    * - chain
@@ -405,7 +408,7 @@ one ``clk``. The tester proceeds as follows:
    edge. Give the pattern's capture cycles at 20 MHz, with inputs and ``rst_n`` as in the capture table.
 #. Raise ``scan_en`` 5 to 10 ns after the last capture edge, and unload while the next pattern loads.
 
-The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16, r17, r18 and r19,
+The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16, r17, r18, r19 and r27,
 ``make scan_shift``). No pattern set is delivered.
 
 Memory BIST
@@ -424,7 +427,7 @@ The BIST controller runs March C- on every port of the eight SRAM macros at the 
 #. Clear the interrupt by writing 1 to IRQ_STATUS.BIST_DONE. The first capture after BIST is a learn capture.
 
 The bench's ``bist`` test, which follows these steps with refused starts first, passes on the final netlist of
-run r19 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10, r14, r16, r17 and r18. The kit's memory models hold no
+run r27 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10, r14, r16, r17, r18 and r19. The kit's memory models hold no
 fault, so a failing BIST has not been simulated.
 
 Power and static drop
@@ -434,9 +437,9 @@ Power is computed at the typical corner on the final database with its extracted
 each workload's gate-level dump over the bench's power window (``flow/power_report.tcl``). The static drop is
 solved with each core rail fed at its six bond pads and the pads' own current left out. The memories' power
 rests on the kit's SRAM Liberty models and is an estimate, and the pads' power is that of the pad cells' Liberty
-models. The dumps come from the bench on the final netlist of r19.
+models. The dumps come from the bench on the final netlist of r27.
 
-.. list-table:: Run r19
+.. list-table:: Run r27
    :header-rows: 1
 
    * - workload
@@ -447,40 +450,40 @@ models. The dumps come from the bench on the final netlist of r19.
      - worst drop VDD
      - worst drop VSS
    * - full load
-     - 25.062
+     - 25.069
      - 1.000
      - 0.465
-     - 26.527
+     - 26.533
      - 1.70 mV (0.142%)
-     - 1.08 mV (0.090%)
+     - 1.07 mV (0.089%)
    * - partial load
-     - 9.241
+     - 9.244
      - 0.149
      - 0.159
-     - 9.549
+     - 9.552
      - 0.60 mV (0.050%)
      - 0.38 mV (0.032%)
    * - idle
-     - 4.455
+     - 4.457
      - 0.052
      - 0.077
-     - 4.583
+     - 4.585
      - 0.33 mV (0.028%)
      - 0.21 mV (0.018%)
 
-At 1.25 times full-load power the worst drop is 2.12 mV on VDD (0.177%) and 1.35 mV on VSS (0.112%), against the
+At 1.25 times full-load power the worst drop is 2.12 mV on VDD (0.177%) and 1.34 mV on VSS (0.111%), against the
 requirement of 2% per rail. The limit is for the die alone, so a package and board drop must be budgeted on top.
-Sign-off's own power and IR checks pass on r19. ``make reports`` draws each rail's drop map beside the reports
+Sign-off's own power and IR checks pass on r27. ``make reports`` draws each rail's drop map beside the reports
 (``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``); r19's map of VDD at full load is
-``runs/r19_ir_full_load_vdd.png``, its worst point is the VDD pin of
-``clk_pad_67124120`` at (1821.7, 1493.4) um.
+``runs/r19_ir_full_load_vdd.png``. In r27 the worst point on VDD at full load is the VDD pin of
+``clk_pad_67024120`` at (1821.7, 1493.4) um, the place of r19's.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/klang_tfp/views/`` from the final database and stream, and
-``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r19 ``make views`` wrote
-every view, the abstract included, and ``make views-check`` passed on them.
+``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r27 ``make views`` wrote
+every view, the abstract included, and ``make views-check`` passed on them, as on r19.
 
 .. list-table::
    :header-rows: 1
@@ -541,23 +544,35 @@ the reader applies, take setup, hold and clock-to-output at an ideal slew on the
 pins as inputs without arcs. The kit has no Verilog model of the bond pad, so neither netlist contains one.
 ``klang_tfp_bist.sdc`` equals ``klang_tfp_func.sdc``.
 
-On r19 the netlist with supplies holds the 59,498 cells of the linked netlist and 170,581 physical cells (on r16
-a copy of it with one unknown cell failed its check). The timing of the final netlist with the SPEF and SDC
-views meets setup and hold in the three mode and corner pairs that it reads, with a worst hold of +0.015 ns
-(``bist``, fast corner).
+On r27 the netlist with supplies holds the 60,288 cells of the linked netlist (the spare cells and their ties
+included) and 170,334 physical cells (r19: 59,498 and 170,581; on r16 a copy of it with one unknown cell failed
+its check). The timing of the final netlist with the SPEF and SDC views meets setup and hold in every mode and
+corner pair that it reads, ``capture`` included, with a worst hold of +0.071 ns at the fast corner (r19:
++0.015 ns).
+
+Spare cells
+-----------
+
+Release 1.1 carries 31 clusters of spare cells for metal-only changes, 496 cells and 155 tie cells (run r27),
+placed after global placement over the whole core and inside every unit of 200 logic cells or more. Each cluster
+holds two inverters, two NAND2, two NOR2, one AOI21, two OAI21, two 2-to-1 multiplexers, one ``sg13g2_buf_2``,
+one ``sg13g2_buf_8``, one clock gate and two scan flip-flops. Every input is tied low, the flip-flops' clock,
+scan and reset pins too, and every output is open, so the spares draw leakage only and the flip-flops stay at
+zero on no scan chain. The Klang-TFP spare-cell table gives each cluster's place and cells; it is written from
+the final database by ``make spare_table``. A metal-only change that takes a spare clears its dont_touch mark and
+that of its tie net, moves its inputs off the tie net and connects its output, and renames it without the
+``spare_`` prefix.
 
 Known limits
 ------------
 
 Nothing stands in a pending list. Limits of the delivery:
 
-- Hold margin at the raw memories is thin: +0.015 ns at the fast corner at ``u_raw1`` ``B_ADDR[8]`` (r19, as in r18). The
-  routing ECO delayed the clock pins of ``u_raw0``, ``u_raw1`` and ``u_raw2`` to meet skew, and their leads lie
-  0.015 to 0.044 ns above the floor that the memories' hold sets.
+- Release 1.1's stages through the routing ECO were built from an empty folder at 781bf31, and its final stage
+  and all after it at 353bdc0 in the same folder; no build of 353bdc0 from an empty folder was run (the README's
+  Releases section).
 - The slew ECO stage after routing (``make slew``) is not in the delivered chain, and the sign-off database has
-  none; r17, r18 and r19 pass sign-off's slew checks without it.
-- Release 1.0's database is not timed in the capture mode, which was added after it. Its hold between the
-  functional clock domains was repaired by the flow with the shift constraints; trial r21 signed the mode's
-  timing off on a later database, which is not a release.
-- The timing models cover only the functional mode and carry no supply arcs.
+  none; r17, r18, r19 and r27 pass sign-off's slew checks without it.
+- The timing models cover only the functional mode and carry no supply arcs; ``capture`` has an SDC view only.
+- The spare cells have not been used by a metal-only change.
 - A failing memory BIST cannot be simulated with the kit's memory models.

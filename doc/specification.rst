@@ -395,10 +395,9 @@ DOUT to the read registers L more time and the memory's inputs L less, and moves
 way. With the worst setup and hold slacks S and H on a memory's input pins (in) and output pins (out), read with
 the SDC's derates as sign-off reads them, every lead from max(L - H_in, L - S_out) to min(L + S_in, L + H_out)
 meets all four at that corner. ``flow/clock_report.tcl`` prints this window for every memory clock pin and
-fails when a pin's lead lies outside it. On run r19's final database, the release's (r18's
-is the same):
+fails when a pin's lead lies outside it. On run r27's final database, release 1.1's:
 
-.. list-table:: Memory clock lead and the window that every memory allows, run r19
+.. list-table:: Memory clock lead and the window that every memory allows, run r27
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -407,25 +406,27 @@ is the same):
      - window held by every memory (ns)
      - least distance of a lead to its own window's lower edge (ns)
    * - slow
-     - 0.136 to 0.269
-     - 0.166 to 2.476
-     - 0.044 (``u_raw0``)
+     - 0.174 to 0.296
+     - 0.047 to 3.108
+     - 0.204 (``u_raw2``)
    * - typical
-     - 0.086 to 0.169
-     - 0.093 to 3.637
-     - 0.036 (``u_raw0``)
+     - 0.109 to 0.183
+     - -0.008 to 3.635
+     - 0.168 (``u_raw2``)
    * - fast
-     - 0.054 to 0.113
-     - 0.062 to 2.221
-     - 0.015 (``u_raw1``)
+     - 0.069 to 0.120
+     - 0.027 to 2.219
+     - 0.077 (``u_base1``)
 
-Each memory's own window starts lower than the window that every memory holds: in r19 the leads of ``u_raw0``
-(0.136 ns at the slow corner) lie below 0.166 ns, yet inside their own memory's window. The window's lower edge
+Each memory's own window starts lower than the window that every memory holds: in release 1.0 (run r19) the
+leads of ``u_raw0`` (0.136 ns at the slow corner) lay below that window's 0.166 ns, yet inside their own
+memory's window. The window's lower edge
 moves with the hold slack at the memory's inputs, so it is a figure of the layout, not of the memory alone; run
 r14 read a lower edge of 0.044 ns (slow), 0.024 ns (typical) and 0.033 ns (fast), and every window allows up to
 2.2 ns. The planned 0.2 to 0.3 ns is the slow corner's figure. The routing ECO's clock skew step delays the raw
-memories' clock pins to meet the skew limit, which brings their leads to 0.015 ns above their lower edge at the
-fast corner in r19 and r18 (0.062 ns in r14).
+memories' clock pins to meet the skew limit, which brought their leads to 0.015 ns above their lower edge at the
+fast corner in r19 and r18 (0.062 ns in r14). With the hold rounds of release 1.1 the memory inputs' hold slack
+grew, and the least distance at the fast corner is 0.077 ns (r27).
 
 ``fe_clk`` runs whenever the front end forwards it. Its tree from the test clock mux, with the inverter of the
 falling-edge registers driven from the mux's output and 9 padding buffers, took 0.24 mW of the idle window in run
@@ -529,7 +530,7 @@ Spare cells for metal-only changes are placed after global placement, in free si
 4 tiles of the core with rows on a tenth of its area or more, and one more in every unit of 200 logic cells or
 more. A cluster holds two inverters, two NAND2, two NOR2, one AOI21, two OAI21, two 2-to-1 multiplexers, one
 buffer of each of two strengths, one clock gate and two scan flip-flops, every input tied low and every output
-open, so that they draw leakage only. Release 1.1 (run r25) carries 31 clusters, 496 spare cells (1.26% of its
+open, so that they draw leakage only. Release 1.1 (run r27) carries 31 clusters, 496 spare cells (1.26% of its
 39,495 logic cells) and 155 tie cells; the spare-cell table lists them.
 
 Power
@@ -543,15 +544,15 @@ net every 30 um) are laid only over the memories, where they cross every ``VDD!`
 and join TopMetal1 above. They take 13% of Metal5 there, because Metal5 is the only signal layer over the
 macros.
 
-Full-load core power was first estimated at 40 mW, 31 mW in standard cells and 9 mW in the SRAMs. Run r19, the
-release's, measured 25.062 mW in standard cells and 1.000 mW in the SRAMs over the full-load window, from
+Full-load core power was first estimated at 40 mW, 31 mW in standard cells and 9 mW in the SRAMs. Run r27,
+release 1.1's, measured 25.069 mW in standard cells and 1.000 mW in the SRAMs over the full-load window, from
 gate-level activity at the typical corner (the SRAM figure rests on the kit's Liberty model and is an estimate);
-partial load took 9.241 mW and idle 4.455 mW of standard-cell power, 36.9% and 17.8% of full load (r14: 25.222,
-9.317 and 4.510 mW). Of the estimate's 14 mW
+partial load took 9.244 mW and idle 4.457 mW of standard-cell power, 36.9% and 17.8% of full load (r19: 25.062,
+9.241 and 4.455 mW; r14: 25.222, 9.317 and 4.510 mW). Of the estimate's 14 mW
 surplus, 8 mW lie in the SRAMs, whose Liberty model gives 1.0 mW against the 9 mW estimated. The requirement of 2% static drop at 1.25 times full-load power
 is 1.6% at full-load power, which is the specification's limit, with the pads as the only sources. The budget
 below was made for the 40 mW estimate, and runs r14, r18 and r19 measured 0.142% on VDD and 0.090% on VSS at full-load
-power.
+power, r27 0.142% and 0.089%.
 
 .. list-table:: Static drop budget at full-load power
    :header-rows: 1

@@ -262,6 +262,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 
      - 
      - 
+   * - r27
+     - 781bf31 from an empty build folder through the routing ECO, then 353bdc0 in the same folder
+     - release 1.1: whole sign-off run SIGNOFF PASS (29 passed), release run SIGNOFF PASS (30 passed)
+     - 0.000 (scan lockup latches)
+     - 0
+     - +0.0715 (sign-off, every mode)
+     - 0
+     - 3 of 3 (extra rules), LVS 26 of 26
+     - 31 spare clusters, 496 cells; cell area 1,118,946 um², utilization 53.92%
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -282,4 +291,6 @@ the extraction after the routing ECO), ``r21_trial_all_mode_eco.rst`` (the routi
 the capture mode in sign-off, ``r21_capture_hold_excerpt.txt``), ``r23_spare_cells_eco_crash.rst`` (runs r22
 and r23: spare cells, and the crash in the routing ECO that stopped release 1.1; trial r23c, the ECO through
 with the padding buffers left in place), ``r24_builds_before_release_1_1.rst`` (runs r24 to r26: the spare
-flip-flops, the fanout of a clock leaf, and the hold endpoints that the repair leaves).
+flip-flops, the fanout of a clock leaf, and the hold endpoints that the repair leaves),
+``r27_release_1_1.rst`` (release 1.1: its build, the recorded whole sign-off run and the release run, against
+release 1.0), ``r27_capture_hold_excerpt.txt``.

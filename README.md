@@ -7,105 +7,111 @@ baseline, finds up to ten touches and reports them over SPI. It also sequences t
 the drive frequency from listen captures. The die is one flat level, `klang_tfp`: a 58-pad ring, a 120 MHz core
 clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,504.5 um.
 
-![routed design, cells coloured by unit](runs/routed.png)
+![routed design, cells coloured by unit, spare cells in black](runs/routed.png)
 
-The picture is the routed database of run r19, release 1.0: raw memories at the south edge, baseline and frame
+The picture is the final database of run r27, release 1.1: raw memories at the south edge, baseline and frame
 memories at the north edge, `segment` (blue) west, the decode array (red) east between the memory pairs,
 `row_noise` (light green) and `reg_file` (purple) in the middle, the clock root with its unit and memory gates in
-the south-west corner.
+the south-west corner, and the 31 spare-cell clusters as black squares.
 
 ## Status
 
-Release 1.0 is signed off and is the release to use. Run r19 (runs/r19_release_from_empty_build.rst) built it
-from an empty build folder with `make signoff` in a clean clone of f0e0eb4: every stage, the sealed and filled
-GDS, the views, the recorded whole sign-off run and the own checks. The recorded run `signoff run
-signoff/klang_tfp.toml --record`, with the kit's extra DRC rules, gives SIGNOFF PASS (29 passed; its record item
-writes `runs/signoff.csv` and so is not applicable), and the release run `signoff run signoff/klang_tfp.toml
---release` at f0e0eb4 gives SIGNOFF PASS (30 passed). The figures below are r19's.
-
-Release 1.1 is not made. Main carries its flow (a scan capture mode, a routing ECO that times every mode with the
-hold round in the default flow, spare-cell clusters), but its first build from an empty folder, run r23 at
-8e3174b, crashed in the routing ECO with the spare cells placed (runs/r23_spare_cells_eco_crash.rst). The spare
-cells are off by default since then. The section "After release 1.0" gives what main adds and trial r21's
-figures, and the locked limits now hold a `capture` clock entry, which release 1.0's limits file predates.
+Release 1.1 is signed off and is the release to use (run r27, `runs/r27_release_1_1.rst`). `make signoff` built
+every stage through the routing ECO from an empty build folder at 781bf31, and at 353bdc0 in the same folder
+the final stage, the sealed and filled GDS, the views, the recorded whole sign-off run and the own checks (see
+Releases for why, and for what that leaves unrun). The recorded run `signoff run signoff/klang_tfp.toml
+--record`, with the kit's extra DRC rules, gives SIGNOFF PASS (29 passed; its record item writes
+`runs/signoff.csv` and so is not applicable), and the release run `signoff run signoff/klang_tfp.toml --release` after it gives SIGNOFF PASS (30 passed, record 20 of 20). Every own check passes. The figures below are
+r27's. Release 1.0 (r19) stays signed off at its own commits.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r19 |
-| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r19 |
-| setup at the slow corner | met in `func`, `shift` and `bist` at every corner; worst +0.485 ns (slow, `func`) outside the scan lockup latches | sign-off, r19 |
-| hold at the slow and fast corners | met in every mode and corner; worst +0.015 ns (fast, `u_raw1` `B_ADDR[8]`) | sign-off, r19 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.135 / 0.545 ns slow, 2.014 / 0.364 typical, 1.387 / 0.264 fast | `flow/clock_report.tcl`, r19 |
-| idle standard-cell power at most 18% of full load | 17.8% (4.455 of 25.062 mW) | `flow/power_report.tcl` on gate-level dumps, r19 |
-| partial-load standard-cell power at most 45% of full load | 36.9% (9.241 of 25.062 mW) | as above, r19 |
-| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743) | `flow/gating_report.tcl`, r19 |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r19 |
-| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.112% at 1.25 times; sign-off ir passes | r19 |
-| core utilization 53%, die 1.2:1, the frozen outline | 53.64%; die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r19 |
-| DRC and LVS without waivers | DRC passes (3 of 3 items) and LVS passes (26 of 26 items), no waivers | sign-off, r19 |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r27 |
+| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r27 |
+| setup at the slow corner | met in `func`, `shift`, `capture` and `bist` at every corner; worst +0.692 ns (slow, `func`) outside the scan lockup latches | sign-off, r27 |
+| hold at the slow and fast corners | met in every mode and corner; worst +0.0715 ns (fast, every mode, `u_frame_seq` `learn_pending[1]`) | sign-off, r27 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.124 / 0.556 ns slow, 1.997 / 0.368 typical, 1.370 / 0.268 fast | `flow/clock_report.tcl`, r27 |
+| idle standard-cell power at most 18% of full load | 17.8% (4.457 of 25.069 mW) | `flow/power_report.tcl` on gate-level dumps, r27 |
+| partial-load standard-cell power at most 45% of full load | 36.9% (9.244 of 25.069 mW) | as above, r27 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743; the 62 spare flip-flops are left out) | `flow/gating_report.tcl`, r27 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r27 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.111% at 1.25 times | `flow/power_report.tcl`, r27 |
+| core utilization 53%, die 1.2:1, the frozen outline | 53.92% (53.66% without the spare cells); die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r27 |
+| DRC and LVS without waivers | DRC passes (3 of 3 items, the kit's extra rules included) and LVS passes (26 of 26 items), no waivers | sign-off, r27 |
 
 ## Releases
 
 | release | layout made by | documents | run | state |
 |---|---|---|---|---|
 | 1.0 | f0e0eb4 | 4647c51 | r19 | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
-| 1.1 | not made | | r23 | the build from an empty folder at 8e3174b crashed in the routing ECO |
+| 1.1 | 353bdc0 (stages through detailed route at 781bf31) | the commit that adds `runs/r27_release_1_1.rst` | r27 | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 
-The repository carries no tags. Release 1.0's layout comes from the design and flow of f0e0eb4, and 4647c51
-differs from it only in the README, `doc/` and `runs/`, which carry r19's figures; every stage's inputs are the
-same, so `make signoff` at either commit builds the same database (r19: 56 minutes to the filled GDS on 14
-threads, 2 hours 23 minutes with the sign-off run and the own checks).
+The repository carries no tags. A release's documents commit differs from its layout commit only in the README,
+`doc/`, `runs/` and the flow notes (`flow/README.rst`); every stage's inputs are the same, so `make signoff` at either builds the same database.
 
-| run on r19's build folder | result |
+Release 1.1 was built as run r27 (`runs/r27_release_1_1.rst`): `make signoff NUM_CORES=12 SIGNOFF_JOBS=12
+OWN_CORES=3` in a clean clone of 781bf31 with an empty build folder ran every stage through detailed route and
+the routing ECO. Its final stage would have written tie nets that bear their tie cells' names, which sign-off's
+parasitics check fails (run r24's record and the flow notes), so that make was stopped as the final stage began,
+353bdc0 added the renaming to the final stage, and `make signoff` with the same settings in a clean clone of
+353bdc0, on the same build folder, found every stage's inputs unchanged through detailed route and ran the final
+stage, the GDS, the views, the recorded sign-off run and the own checks. No build of 353bdc0 from an empty folder
+has been run; runs r24 and r25 gave byte-equal databases through the scan chains from empty folders, and the
+stages up to the routing ECO read only inputs that 353bdc0 leaves as 781bf31 has them.
+
+| run on r27's build folder, in the clone of 353bdc0 | result |
 |---|---|
-| `signoff run signoff/klang_tfp.toml --release` at f0e0eb4 | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells; LVS 26 of 26; record 20 of 20 |
-| `signoff run signoff/klang_tfp.toml --record` at f0e0eb4 (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (5,099 s); LVS 26 of 26; record not applicable (it wrote `runs/signoff.csv`, equal to the committed file) |
-| `signoff run signoff/klang_tfp.toml --release` in a clone of 4647c51 | SIGNOFF PASS, 30 passed, as at f0e0eb4 (before the locked limits took the `capture` entry) |
-| `make -k own_checks`, `make views-check`, `make pin_table` | every own check passes; the views pass their checks; the pin table is unchanged |
+| `signoff run signoff/klang_tfp.toml --record` (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (4,324 s); LVS 26 of 26; record not applicable (it wrote `runs/signoff.csv`, committed) |
+| `signoff run signoff/klang_tfp.toml --release`, after it | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells; LVS 26 of 26; record 20 of 20 |
+| `make -k own_checks` (by `make signoff`), `make views-check`, `make pin_table` | every own check passes; the views pass their checks; the pin table is unchanged; `doc/spare_cells.rst` written |
 
 To rebuild release 1.0, clone the repository, check out 4647c51 (or f0e0eb4), make `build/` empty and run
 `make signoff NUM_CORES=14 SIGNOFF_JOBS=10 OWN_CORES=4`. Its sign-off configuration and limits are those of
 release 1.0, whose limits file predates the locked `capture` clock entry. Against the current locked limits
 `signoff run` therefore fails its `lock` check at that commit ("1 of 1 locked files are missing or changed:
 signoff/klang_tfp.limits.toml", checked on a clone of 4647c51); every other check reads the project's own copy
-and is unaffected, so the figures of r19 stand. Its flow has one mode in the routing ECO and no hold round.
+and is unaffected, so the figures of r19 stand. Its flow has one mode in the routing ECO, no hold round and no
+spare cells. To rebuild release 1.1, do the same at 353bdc0 with `NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3`.
 
-## After release 1.0
+## Release 1.1
 
-Main adds the parts of release 1.1 below. None of them is in a signed-off database yet.
+Release 1.1 adds to release 1.0, with the RTL unchanged:
 
 - Scan capture is timed in a fourth mode, `capture` (`flow/sdc/capture.sdc`): `test_mode` at 1, `clk` at 50 ns
   on every register through the test clock muxes, `spi_csn` held low. `scan_en` carries no case analysis and is
   timed from its port, falling 5 to 10 ns after the last shift edge, so the tester gives it one `clk` cycle to
   settle before the capture edge; `rst_n` is timed for recovery and removal through the synchronizer bypass. The
   integration notes give the protocol.
-- The routing ECO and the slew ECO time `func`, `shift`, `capture` and `bist`, each at the slow and fast
-  corners, in one session (`open.tcl` with `::flow_modes`), so a hold buffer for one mode is checked in the
-  others. The hold round on the extraction after the ECO's routing is in the default flow. The first round, the
-  hold round and the slew ECO share the procedures of `flow/eco_common.tcl`, and the repeated legalize, unroute
-  and route lines are gone.
-- Spare cells (`SPARE_CELLS=1`): 31 clusters of 14 cells (434 in all, 1.10% of the logic cells, 124 tie cells)
-  after global placement, on a grid of tiles and in every unit of 200 logic cells or more, tied low and held
-  dont_touch, with `make spare_table` and the spares drawn in the layout picture (runs/r23_spare_clusters.png).
-  No flip-flop is kept spare, because a tied clock pin fails `check_setup`, and a multiplexer fed back as a
-  latch is a combinational loop that `check_setup` rejects too, so a metal change that needs a register has
-  none in the clusters.
+- The routing ECO times `func`, `shift`, `capture` and `bist`, each at the slow and fast corners, in one session
+  (`open.tcl` with `::flow_modes`), so a hold buffer for one mode is checked in the others. Hold rounds on the
+  extraction after each routing follow the first round, up to three, while any scene reads under 0.065 ns; each
+  puts delay cells at the endpoints that the repair leaves. The rounds and the slew ECO share the procedures of
+  `flow/eco_common.tcl`, so the repeated legalize, unroute and route lines and the violator reading are gone.
+  The clock skew step takes padding buffers out of the clock path without deleting them (their input on a tie
+  cell), since deleting instances in the routing session crashed the detailed router once spare cells stood.
+- Spare cells for metal-only changes: 31 clusters of 16 cells (two each of inverters, NAND2, NOR2, OAI21,
+  2-to-1 multiplexers and scan flip-flops, one AOI21, one buffer of each of two strengths, one clock gate), 496
+  in all (1.26% of 39,495 logic cells), with 155 tie cells, placed after global placement over a grid of tiles
+  and in every unit of 200 logic cells or more. Every input is tied low, the flip-flops' clock pins too, and
+  every output is open. `doc/spare_cells.rst` is the table that `flow/spare_table.tcl` wrote from r27's final
+  database; `runs/routed.png` (above) shows them. The flow's `check_setup` gate passes the spare flip-flops'
+  tied clock pins and nothing else (`flow/setup_check.tcl`, shown failing on another unclocked pin in CI);
+  sign-off needs no entry for them.
 - `make capture_hold_reports` reads hold in `capture` between the registers of the three functional clocks
-  (seen to fail with 0.15 ns of hold uncertainty in the capture constraints).
+  (seen to fail with 0.15 ns of hold uncertainty in the capture constraints); `runs/r27_capture_hold_excerpt.txt`.
 
-Trial r21 (runs/r21_trial_all_mode_eco.rst) ran the new routing session on stages that release 1.0's flow had
-built from empty at 50e4fa4 through global route, without spare cells, then finish, the seal ring and fill, a
-whole sign-off run without `--record` and the own checks in its build folder. Its figures:
-
-| item | r19 (release 1.0) | r21 |
+| item | r19 (release 1.0) | r27 (release 1.1) |
 |---|---|---|
-| worst hold, fast corner, sign-off | +0.015 ns (`u_raw1` `B_ADDR[8]`) | +0.0617 ns in `func`, `shift`, `capture` and `bist` (scan input of `u_mbist` `mismatch_held[0]`) |
-| worst hold, slow and typical corners | +0.044 / +0.037 ns | +0.199 / +0.1245 ns |
-| memory inputs, worst hold at the fast corner (own report) | +0.015 ns | +0.085 ns |
-| capture, hold between the functional clock domains, fast corner | not timed | +0.072 ns (`clk` to `spi_sck`, `ack_rdata[9]` to the acknowledge synchronizer), +0.177 ns or more elsewhere |
-| capture, recovery and removal | not timed | +5.09 ns and +12.24 ns or more |
-| insertion / skew, slow and typical | 3.135 / 0.545, 2.014 / 0.364 ns | 3.132 / 0.542, 2.015 / 0.365 ns |
-| whole sign-off run | SIGNOFF PASS (29 passed, record not applicable) | SIGNOFF FAIL: 29 passed, DRC 3 of 3 (extra rules included) and LVS 26 of 26; `record` fails, since the fourth mode adds 4 exceptions (27 against 23) and 34,055 timed endpoints (103,290 against 69,235) to `runs/signoff.csv`, which release 1.0 recorded |
+| worst hold, fast corner, sign-off | +0.015 ns in every mode (`u_raw1` `B_ADDR[8]`) | +0.0715 ns in `func`, `shift`, `capture` and `bist` (`u_reg_file` `link_causes[2]` to `u_frame_seq` `learn_pending[1]`) |
+| worst hold, slow / typical, sign-off | +0.044 / +0.037 ns | +0.2036 / +0.1299 (`func`, `bist`), +0.1928 / +0.1258 (`shift`), +0.1926 / +0.1258 (`capture`) |
+| worst setup outside the lockup latches, slow | +0.485 ns (`func`) | +0.692 ns (`func`, `bist`), +1.043 (`shift`, `capture`) |
+| capture: hold between the functional clock domains, fast; recovery; removal | not timed | +0.082 ns (`clk` to `spi_sck`); +5.108 ns; +12.20 ns |
+| insertion / skew, slow, typical, fast | 3.135 / 0.545, 2.014 / 0.364, 1.387 / 0.264 ns | 3.124 / 0.556, 1.997 / 0.368, 1.370 / 0.268 ns |
+| memory inputs, worst hold at the fast corner (own report) | +0.015 ns | +0.077 ns |
+| partial / idle standard-cell power against full load | 36.9% / 17.8% | 36.9% / 17.8% |
+| utilization | 53.64% | 53.92%, 53.66% without the spare cells |
+| spare cells | none | 496 in 31 clusters, 155 tie cells (10,237 um²) |
+| detailed route and ECO | 1,925 s at 14 threads | 3,470 s at 12 threads (three hold rounds) |
 
 ## Repository
 
@@ -132,6 +138,8 @@ the tools and installs pytest.
 The test command is `bash .ci/run`, which runs `make ci`: the model's tests, the check that the committed cases
 equal the model's output, the three workload runs of the bench with `tests/bench/workload_cycles.py` (and once on
 a log pushed to 50,000 cycles, where it must fail), `signoff run signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants`, the
+flow's `check_setup` filter on a saved report of spare flip-flops (and once on one with another unclocked pin,
+where it must fail), the
 flow through detailed placement, `flow/check_floorplan.tcl` on the placed database (and once on a database with
 a turned memory, where it must fail), and `signoff run --early` on the placed database.
 
@@ -142,14 +150,14 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make gds` | seal ring and fill: `build/klang_tfp/final.gds` |
 | `make pin_table` | `doc/pin_table.rst` from the final database, with a check of the pad sides |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/klang_tfp/views` |
-| `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table when `SPARE_CELLS=1`), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
+| `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table, which rewrites `doc/spare_cells.rst`), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
 | `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores for the signoff command, `OWN_CORES` threads for the own checks, log in `build/klang_tfp/logs/signoff_run.log`) |
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench` |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
 
-`DECODE_COLUMNS` (default 32), `NUM_CORES` (default 8) and `SPARE_CELLS` (default 0; 1 places the spare-cell
-clusters, with which the routing ECO crashed in r22 and r23) are make variables. `build/` may be a link to a
-folder elsewhere, and every stage reruns when the content of its inputs changes.
+`DECODE_COLUMNS` (default 32), `NUM_CORES` (default 8) and `SPARE_CELLS` (default 1, the spare-cell clusters;
+0 leaves them out) are make variables. `build/` may be a link to a folder elsewhere, and every stage reruns when
+the content of its inputs changes.
 
 ## Mutant survivors
 
@@ -183,58 +191,52 @@ captures changes every cycle, so a timing change of that run can move it.
 
 ## Closed
 
-- Release 1.0 from an empty build folder: `make signoff` in a clean clone of f0e0eb4 (r19) built every stage,
-  the GDS and the views, and its recorded whole sign-off run gave SIGNOFF PASS (29 passed,
-  DRC with the kit's extra rules included). The release run at f0e0eb4 gave SIGNOFF PASS (30 passed): lock, design, size, structure, bench, antenna, placement, coverage, parasitics,
-  electrical, slack, corners, crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros,
-  routing, power, mutants, ir, rtl, LVS, DRC, goals and record pass; frozen, rebuilt, levels and faults have
-  nothing to judge. Nothing is pending.
-- Clock skew at every corner: 0.545 ns at the slow corner (r19 and r18; 0.674 in r17, 0.623 in r16, 0.871 in r14), after
-  the routing ECO's skew step (426f671) removed six padding buffers of the latest registers and delayed the clock
-  pins of `u_raw0`, `u_raw1` and `u_raw2`. Insertion 3.135 ns at the slow corner (3.233 in r17, 3.629 in r14).
-- Setup and hold meet in every mode at every corner that sign-off times, `shift` included (sign-off, r19).
-- Electrical and clock slew: every memory input within its own slew limit at every corner, and no clock pin over
-  150 ps at the typical corner (sign-off, r17, r18 and r19; 2 and 11 misses in r16).
-- Idle standard-cell power 17.8% of full load (r19, r18 and r17; 17.9% in r16, 19.4% in r11, 24.3% in r08). Partial
-  load 36.9%, SRAM idle 5.2%, gating share 98.7%, static drop 0.177% at 1.25 times full load (r19).
-- The memory clock lead lies inside the window that each memory's setup and hold give at every corner; the
-  specification derives the lead that each corner needs.
-- The idle run ends at cycle 49,803, under 50,000; `tests/bench/workload_cycles.py` checks the three workload
-  runs in CI.
-- The die holds the frozen outline: 7,517,507 um² against at most 7,520,000 (r19).
-- Own checks on r19 (`make -k own_checks`, started by `make signoff`): clock and hold reports, gating, utilization, power targets, the scan
-  shift simulation through all four chains, the four-state run, BIST on the final netlist (all eight memories,
-  207,929 cycles) and the workload run lengths pass; `make views` wrote every hand-off view, `make views-check`
-  passed on them, and `make pin_table` wrote the committed pin table unchanged.
-- Coverage 99.50% of lines and 98.68% of branches (sign-off coverage check, r19 release run).
-- After release 1.0: the routing ECO's hold round shares one set of procedures with the first round and the slew
-  ECO (`flow/eco_common.tcl`), so its repeated legalize, unroute and route lines are gone; the capture cycle is
-  timed in a mode of its own, and trial r21 met setup, hold, recovery and removal in it at every corner.
+- Release 1.1 (run r27, `runs/r27_release_1_1.rst`): the recorded whole sign-off run gave SIGNOFF PASS (29 passed, DRC with
+  the kit's extra rules and LVS included) and the release run SIGNOFF PASS (30 passed): lock, design, size,
+  structure, bench, antenna, placement, coverage, parasitics, electrical, slack, corners, crossings, equiv, grid,
+  exceptions, constrained, clocks, sdc, gatesim, macros, routing, power, mutants, ir, rtl, LVS, DRC, goals and
+  record pass; frozen, rebuilt, levels and faults have nothing to judge. Nothing is pending. `runs/signoff.csv` is
+  release 1.1's record.
+- Scan capture is timed in its own mode, `capture`: setup, hold, recovery and removal are signed off at every
+  corner in r27, with hold between the former clock domains at +0.082 ns or more at the fast corner
+  (`runs/r27_capture_hold_excerpt.txt`) and `scan_en` timed from its port with one `clk` cycle of settle time.
+- Hold margin: +0.0715 ns at the fast corner in every mode at sign-off (r27), above trial r20's +0.063 ns in
+  `func` and `bist` and +0.026 in `shift`, with the routing ECO's hold rounds and delay cells in the default flow
+  and the repeated legalize, unroute, route and violator-reading lines folded into `flow/eco_common.tcl`.
+- Spare cells: 31 clusters, 496 cells with flip-flops and a clock gate each, tied and open, tabled from the final
+  database (`doc/spare_cells.rst`) and drawn in `runs/routed.png`; utilization 53.92% with them and 53.66%
+  without, idle power 17.8% of full load. The routing ECO's crash with spares (r22, r23) is gone since the skew
+  step stopped deleting instances (trial r23c, r24, r25, r27).
+- Release 1.0 (r19) stays signed off and can be rebuilt from 4647c51 or f0e0eb4 (see Releases).
+- Own checks on r27 (`make -k own_checks`, started by `make signoff`): clock and hold reports, capture hold,
+  gating, utilization, power targets, spare table, the scan shift simulation through all four chains, the
+  four-state run, BIST on the final netlist (207,929 cycles) and the workload run lengths pass; `make views`
+  wrote every hand-off view, `make views-check` passed on them, and `make pin_table` wrote the committed pin
+  table unchanged.
+- Coverage 99.50% of lines and 98.68% of branches (sign-off coverage check).
 
 ## Open
 
-Nothing is in a pending list; nothing of release 1.1 is signed off. Known limits and weaknesses:
+Nothing is in a pending list. Known limits and weaknesses:
 
-- Release 1.1 is not made. With the spare cells placed, the routing ECO's incremental routing crashed (SIGSEGV in
-  the detailed router's pin access after `global_route -end_incremental`) in r22 and r23, deterministically at
-  4 threads, and again with the spares' dont_touch marks cleared (r23a) and with no new cell allowed to abut a
-  spare (r23b). A short reproduction of r22's session got past the crash only when the clock skew step's
-  `remove_buffers` was skipped, and crashed with every spare deleted, so the fault is taken to lie in deleting
-  instances in the live routing session, which the spares' placement exposes (runs/r23_spare_cells_eco_crash.rst). The spare cells are
-  off by default, so main's default flow has none, and no spare table from a final database exists.
-- Main's default flow (spares off) has not been built from an empty folder. Trial r21 ran its routing session on
-  stages of release 1.0's flow; the stages before it differ only in scripts whose behaviour without `::flow_modes`
-  and without spares is unchanged.
-- Hold at the fast corner in r21 is +0.0617 ns in every mode, 1.3 ps under trial r20's +0.063 ns in `func` and
-  `bist`: the repair's margin of 0.06 ns in the session is where it stops, and sign-off's extraction reads a
-  little more. A margin above 0.063 ns would be needed for a release to reach r20's figure.
-- `runs/signoff.csv` is release 1.0's record. A sign-off run of the four-mode flow fails its `record` item
-  until a recorded run of release 1.1 writes it again (r21: exceptions 27 against 23, timed endpoints 103,290
-  against 69,235).
+- Release 1.1 has no build from an empty folder at its layout commit 353bdc0. Run r27 built every stage through
+  the routing ECO from an empty folder at 781bf31, and `make signoff` at 353bdc0 in that folder reran the final
+  stage and all after it (Releases). The inputs of the earlier stages are the same at both commits, and runs r24
+  and r25 gave byte-equal databases through the scan chains from empty folders, but the equality of r27's
+  routing session to one at 353bdc0 is inferred, not run.
+- The routing ECO names the tie net of each padding buffer that it takes out of the clock path as the tie cell
+  itself; the final stage renames such nets (`_net`). Naming them apart in `flow/eco.tcl` would change the
+  routing stage's inputs, so it waits for the next layout change.
+- In the routing session the hold rounds stopped at `u_frame1` `A_ADDR[2]` (+0.049 ns in the session's
+  extraction), which the resizer left in two rounds without a change; why was not read. Sign-off reads every
+  path of `u_frame1` at +0.0715 ns or more, so the session's extraction and sign-off's differ there.
+- The resizer's closing line ("Inserted N hold buffers") counts only its last pass (r24: 10 for 120 new cells);
+  the ECO's own count of changed cells is the one the records give.
+- The spare cells have not been used by a metal-only change; the flow notes give how to take one into use. The
+  spare flip-flops are left free of dont_touch because the sign-off tool's ECO notes give ODB-0370 for a held
+  flip-flop in the clock tree builder; that error was not reproduced here.
 - The slew ECO (`make slew`) was changed to the shared ECO procedures and to time every mode, and has not been
   run since; it stays out of the default chain.
-- The routing ECO and the slew ECO still repeat the lines that read the slew and load violators into nets (the
-  `duplicates` tool lists eco.tcl:77-88 against slew_eco.tcl:71-81).
 - In a session with every mode, `set_mode` does not move commands into an existing mode and `check_setup` counts
   the registers behind the test clock muxes as multi-clock; the flow works round both (flow/README.rst).
 - The timing models cover only the functional mode, and no view is written for `capture` timing beyond its SDC.
