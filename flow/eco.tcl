@@ -188,7 +188,10 @@ if { $skew_high - $skew_low > $skew_span } {
     $tie setLocation $x $y
     $tie setOrient [$buffer getOrient]
     $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    # the net gets a name of its own: a net that bears an instance's name reads back from a SPEF with its nodes
+    # taken for that instance's pins (STA-1652 on every reading of the extractions, and sign-off's parasitics
+    # check fails on it)
+    set tie_net [odb::dbNet_create $block ${name}_tie_net]
     [$tie findITerm L_LO] connect $tie_net
     $input disconnect
     $input connect $tie_net

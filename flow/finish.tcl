@@ -14,7 +14,8 @@ global_connect
 # a SPEF names a net's inner nodes NET:N and a pin INST:PIN, so a net that bears an instance's name reads back
 # with its nodes taken for pins of that instance ("pin NAME:8 not found"), and sign-off's parasitics check then
 # finds it partly annotated. the routing ECO of release 1.1 named the tie nets of the padding buffers that it
-# takes out of the clock path as their tie cells (clk_pad_N_tie), so such nets get the suffix _net here.
+# takes out of the clock path as their tie cells (clk_pad_N_tie); it now names them apart, and any such net that
+# is left gets the suffix _net here.
 set renamed_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
