@@ -32,6 +32,7 @@ final: $(BUILD)/6_1_final.odb
 
 # content hashes of each stage's inputs
 # A hash file is rewritten only when the hash differs, so a stage reruns on changed content and never on dates alone.
+# each make writes its own temporary file and moves it into place, so two makes that hash at once do not race.
 # the stages read only the flow's constraints; the other modes' files are sign-off's
 SDC_FILES := $(SDC)
 OPEN_FILES := $(FLOW_DIR)/open.tcl $(FLOW_DIR)/corner_rc.tcl $(FLOW_DIR)/setup_check.tcl
@@ -62,9 +63,9 @@ INPUTS_6_1_final := $(OPEN_FILES) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl
 .PHONY: FORCE
 FORCE:
 $(BUILD)/inputs/%.hash: FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(SETTINGS_$*)"; sha256sum $(INPUTS_$*) | cut -d' ' -f1; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); trap 'rm -f $$new' EXIT; \
+	{ echo "$(SETTINGS_$*)"; sha256sum $(INPUTS_$*) | cut -d' ' -f1; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 
 # synthesis through the stock flow
 $(BUILD)/1_synth.odb: $(BUILD)/inputs/synth.hash

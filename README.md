@@ -224,12 +224,15 @@ captures changes every cycle, so a timing change of that run can move it.
 
 Nothing is in a pending list. Known limits and weaknesses:
 
-- The flow's extraction (`flow/extract.tcl`) extracts every corner that it is given in one session, and the
-  corner extracted second comes out scaled again: in the routing session and the final stage's summary the fast
-  corner had about 10% less wire capacitance than sign-off's, and read `u_frame1` `A_ADDR[2]` at +0.049 ns
-  where the fast corner extracted alone reads +0.079 ns (run r30's record, read on r27's databases, which r28 repeated byte for byte). Release 1.1's fast-corner figures
-  are sign-off's and the own reports', which extract one corner a session. The fix (a session a corner) changes
-  the routing stage's inputs and so the layout.
+- Main's routing stage differs from release 1.1's since ef6863b, and its layout is not signed off. In release
+  1.1 the flow's extraction (`flow/extract.tcl`) extracted every corner that it was given in one session, and
+  the corner extracted second came out scaled again: in the routing session and the final stage's summary the
+  fast corner had about 10% less wire capacitance than sign-off's, and read `u_frame1` `A_ADDR[2]` at +0.049 ns
+  where the fast corner extracted alone reads +0.079 ns (run r30's record, read on r27's databases, which r28
+  repeated byte for byte). Release 1.1's fast-corner figures are sign-off's and the own reports', which extract
+  one corner a session. Since ef6863b the extraction runs a session a corner, and the routing ECO names the
+  padding buffers' tie nets apart from their tie cells, which changes the routing stage's inputs and so the
+  layout.
 - After `repair_timing -hold` has run, the routing session times on the resizer's own parasitics, not on the
   extraction (on r27's last extraction one hold repair that changed nothing moved `A_ADDR[2]` from +0.049 to
   +0.0945 ns, and reading the extraction again restored it). The hold rounds' repair and their delay-cell step
@@ -238,20 +241,24 @@ Nothing is in a pending list. Known limits and weaknesses:
   10 pF load of `set_load` reads 0 pF: `spi_miso` read +4.665 ns of setup slack there against +2.685 ns in the
   functional mode alone and in sign-off (r27's final database, r30's record). The ECO therefore reads the output paths about
   2 ns faster than sign-off; sign-off's port slacks (integration notes) are read one mode a session. Not changed.
-- The routing ECO names the tie net of each padding buffer that it takes out of the clock path as the tie cell
-  itself, which gave 928 warnings (STA-1652) in the routing session, 116 on each of its eight readings of an
-  extraction (r30); the final stage
-  renames such nets (`_net`). Naming them apart in `flow/eco.tcl` changes the routing stage's inputs.
-- Two makes on one build folder at once race on the stage input hashes: with `make views-check` and `make
+- In release 1.1 the routing ECO named the tie net of each padding buffer that it takes out of the clock path
+  as the tie cell itself, which gave 928 warnings (STA-1652) in the routing session, 116 on each of its eight
+  readings of an extraction (r30); the final stage renames such nets (`_net`). Since ef6863b the ECO names
+  them `NAME_tie_net`.
+- Two makes on one build folder at once raced on the stage input hashes: with `make views-check` and `make
   port_slack_report` started together on r30's folder, one stopped with "mv: cannot stat
-  .../inputs/synth.hash.new" (the hashes were equal and no stage reran). Run one make a folder at a time.
+  .../inputs/synth.hash.new". Each make now writes its hash to a temporary file of its own and moves it into
+  place (tried with 20 pairs of makes at once on one folder). Two makes can still run the same stage at once,
+  so run one make a folder at a time.
 - The resizer's closing line ("Inserted N hold buffers") counts only its last pass (r24: 10 for 120 new cells);
   the ECO's own count of changed cells is the one the records give.
 - The spare cells have not been used by a metal-only change; the flow notes give how to take one into use. The
   spare flip-flops are left free of dont_touch because the sign-off tool's ECO notes give ODB-0370 for a held
   flip-flop in the clock tree builder; that error was not reproduced here.
 - The slew ECO (`make slew`) was changed to the shared ECO procedures and to time every mode, and has not been
-  run since; it stays out of the default chain.
+  run since; it stays out of the default chain. Its first pass reads the routed database from disk, which the
+  detailed router routes whole (in r30 the first detailed route took 13.8 CPU hours), so it was started on
+  r30's routed database at three threads and stopped when that was seen.
 - In a session with every mode, `set_mode` does not move commands into an existing mode and `check_setup` counts
   the registers behind the test clock muxes as multi-clock; the flow works round both (flow/README.rst).
 - The timing models cover only the functional mode, and no view is written for `capture` timing beyond its SDC.
