@@ -239,8 +239,12 @@ Nothing is in a pending list. Known limits and weaknesses:
   therefore read those parasitics; the rounds' loop test and summaries read the extraction. Not changed.
 - In a session with every mode loaded (`open.tcl` with `::flow_modes`, the routing ECO's), the output ports'
   10 pF load of `set_load` reads 0 pF: `spi_miso` read +4.665 ns of setup slack there against +2.685 ns in the
-  functional mode alone and in sign-off (r27's final database, r30's record). The ECO therefore reads the output paths about
-  2 ns faster than sign-off; sign-off's port slacks (integration notes) are read one mode a session. Not changed.
+  functional mode alone and in sign-off (r27's final database, r30's record). The cause is that `define_scene`
+  clears its mode's port loads, and the scenes are defined after the modes are read; defining the scenes first
+  and reading each mode with one of its scenes as the command scene restores the load with no other change
+  among the worst endpoints (probe on r30's final database, flow notes). Not yet in the flow, because
+  `open.tcl` is an input of every stage. The ECO therefore reads the output paths about 2 ns faster than
+  sign-off; sign-off's port slacks (integration notes) are read one mode a session.
 - In release 1.1 the routing ECO named the tie net of each padding buffer that it takes out of the clock path
   as the tie cell itself, which gave 928 warnings (STA-1652) in the routing session, 116 on each of its eight
   readings of an extraction (r30); the final stage renames such nets (`_net`). Since ef6863b the ECO names
