@@ -2,16 +2,9 @@
 # the registers of each domain are read from the functional constraints, and the paths between them are timed
 # with the capture constraints, where every register runs on clk. the capture mode is read first, because later
 # commands go to the mode that was created last.
+source $::env(FLOW_DIR)/report_session.tcl
 set corner $::env(HOLD_CORNER)
-set libraries [dict create slow SLOW_LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES]
-if { ![dict exists $libraries $corner] } {
-  error "unknown corner $corner"
-}
-foreach lib $::env([dict get $libraries $corner]) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
+open_corner_session $corner
 foreach mode {capture func} {
   set file [file join $::env(BUILD) objects capture_hold_$mode.sdc]
   set out [open $file w]
@@ -20,17 +13,12 @@ foreach mode {capture func} {
   close $out
   read_sdc -mode $mode $file
 }
-define_scene capture_$corner -mode capture -liberty $::env([dict get $libraries $corner])
-define_scene func_$corner -mode func -liberty $::env([dict get $libraries $corner])
-source $::env(FLOW_DIR)/corner_rc.tcl
+define_scene capture_$corner -mode capture -liberty [corner_libraries $corner]
+define_scene func_$corner -mode func -liberty [corner_libraries $corner]
 
-# extraction scaled for the corner, as sign-off scales it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set scale [dict get $corner_rc_scale $corner]
-adjust_rc -cc_factor $scale -gndc_factor $scale
+# parasitics
 set spef $::env(BUILD)/objects/capture_hold_$corner.spef
-write_spef $spef
+write_corner_spef $corner $spef
 read_spef -corner capture_$corner $spef
 
 # domains
@@ -43,6 +31,7 @@ foreach clock {clk fe_clk spi_sck} {
   dict set domains $clock $registers
 }
 
+set scale [dict get $corner_rc_scale $corner]
 set text "hold in the capture mode between the functional clock domains, $corner corner, extracted and scaled by $scale\n"
 append text [format "%-20s %-10s %10s  %s\n" from to "slack ns" "worst path"]
 set worst ""

@@ -1,12 +1,9 @@
 # power of the clock network ahead of the unit gates, by part, for each workload that make reports has dumped
 # usage: make tcl IN=build/klang_tfp/final.odb OUT=/dev/null TCL=flow/clock_power_report.tcl
 # an instance's figure is its internal, switching (its output nets) and leakage power at the typical corner.
-foreach lib $::env(TYP_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT)
+source $::env(FLOW_DIR)/report_session.tcl
+open_corner_session typ
 set block [ord::get_db_block]
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(BUILD)/final.spef
@@ -89,20 +86,9 @@ foreach port {fe_clk spi_sck} {
 puts "clock network ahead of the unit gates: [dict size $parts] instances"
 
 foreach workload {full_load partial_load idle} {
-  set dump $::env(BUILD)/objects/power_$workload.vcd
-  if { ![file exists $dump] } {
-    error "no windowed dump $dump, run make reports first"
-  }
-  read_vcd -scope dut $dump
-  with_output_to_variable text { report_power -instances [get_cells *] -digits 9 }
   set power [dict create]
-  foreach line [split $text \n] {
-    if { [llength $line] == 5 && [string is double -strict [lindex $line 3]] } {
-      dict set power [string map {\\ ""} [lindex $line 4]] [lindex $line 3]
-    }
-  }
-  if { [dict size $power] == 0 } {
-    error "report_power -instances gave no row for $workload"
+  foreach {name value} [workload_power $workload] {
+    dict set power [string map {\\ ""} $name] $value
   }
   set total 0.0
   foreach value [dict values $power] {

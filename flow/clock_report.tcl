@@ -1,19 +1,11 @@
 # one corner a session, since a session with several mixes their clock latencies
+source $::env(FLOW_DIR)/report_session.tcl
 set corner $::env(CLOCK_CORNER)
 set insertion_limit [expr { [info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.5 }]
 set skew_limit [expr { [info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6 }]
-set libraries [dict create slow SLOW_LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES]
-if { ![dict exists $libraries $corner] } {
-  error "unknown corner $corner"
-}
 
-foreach lib $::env([dict get $libraries $corner]) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
+open_corner_session $corner
 read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/corner_rc.tcl
 set_corner_rc [list $corner]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -28,13 +20,8 @@ foreach net [$block getNets] {
   }
 }
 if { $routed } {
-  # the extraction reaches the timer only through a SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set scale [dict get $corner_rc_scale $corner]
-  adjust_rc -cc_factor $scale -gndc_factor $scale
   set spef $::env(BUILD)/objects/clock_$corner.spef
-  write_spef $spef
+  write_corner_spef $corner $spef
   read_spef $spef
 } else {
   # the same clock wire model as the tree was built on

@@ -1,26 +1,14 @@
 # hold on the link inputs and on the memory inputs, one corner a session, on the final database
+source $::env(FLOW_DIR)/report_session.tcl
 set corner $::env(HOLD_CORNER)
-set libraries [dict create slow SLOW_LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES]
-if { ![dict exists $libraries $corner] } {
-  error "unknown corner $corner"
-}
-foreach lib $::env([dict get $libraries $corner]) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
+open_corner_session $corner
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/corner_rc.tcl
 set block [ord::get_db_block]
 
-# extraction scaled for the corner, as sign-off scales it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set scale [dict get $corner_rc_scale $corner]
-adjust_rc -cc_factor $scale -gndc_factor $scale
+# parasitics
 set spef $::env(BUILD)/objects/hold_$corner.spef
-write_spef $spef
+write_corner_spef $corner $spef
 read_spef $spef
 report_worst_slack -min -digits 3
 
@@ -50,6 +38,7 @@ proc worst_hold { label paths } {
 }
 
 set link_ports [get_ports {fe_data[*] fe_frame}]
+set scale [dict get $corner_rc_scale $corner]
 set text "hold at the $corner corner, extracted and scaled by $scale\n"
 append text "[worst_hold {link inputs to their capture registers} [find_timing_paths -from $link_ports -path_delay min]]\n"
 append text "[worst_hold {memory input pins} [find_timing_paths -to [get_pins $macro_pins] -path_delay min]]\n"
