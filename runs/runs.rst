@@ -290,6 +290,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 3 of 3 (extra rules), LVS 26 of 26
      - 31 spare clusters, 496 cells; cell area 1,118,946 um², utilization 53.92%
+   * - r31
+     - ef6863b, from r30's stages through global route
+     - trial: routing stage with one extraction a corner; recorded whole sign-off run SIGNOFF PASS (29 passed), no release run
+     - 0.000 (scan lockup latches)
+     - 0
+     - +0.0684 (sign-off, every mode)
+     - 0
+     - 3 of 3 (extra rules), LVS 26 of 26
+     - 31 spare clusters, 496 cells; utilization 53.91%
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -313,4 +322,6 @@ with the padding buffers left in place), ``r24_builds_before_release_1_1.rst`` (
 flip-flops, the fanout of a clock leaf, and the hold endpoints that the repair leaves),
 ``r27_release_1_1.rst`` (release 1.1: its build, the recorded whole sign-off run and the release run, against
 release 1.0), ``r27_capture_hold_excerpt.txt``, ``r30_release_1_1_from_empty.rst`` (runs r28 and r30: release
-1.1 from an empty build folder at one commit, against r27; two findings on the flow's own timing).
+1.1 from an empty build folder at one commit, against r27; two findings on the flow's own timing),
+``r31_trial_extraction_per_corner.rst`` (trial of the routing stage with one extraction a corner, against
+release 1.1).

@@ -23,7 +23,8 @@ at one commit. The recorded run `signoff run signoff/klang_tfp.toml --record`, w
 gives SIGNOFF PASS (29 passed; its record item wrote `runs/signoff.csv` and so is not applicable), and the release run `signoff run signoff/klang_tfp.toml --release` gives SIGNOFF
 PASS (30 passed, record 20 of 20). Every own check passes. Run r27 (`runs/r27_release_1_1.rst`) had built the same release in two
 steps; r30's figures are r27's in every record that both wrote, and the figures below are r30's. Release 1.0
-(r19) stays signed off at its own commits.
+(r19) stays signed off at its own commits. Main's routing stage has changed since release 1.1 and is signed off as trial r31, which is not a release
+(see Main after release 1.1).
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
@@ -115,6 +116,29 @@ Release 1.1 adds to release 1.0, with the RTL unchanged:
 | utilization | 53.64% | 53.92%, 53.66% without the spare cells |
 | spare cells | none | 496 in 31 clusters, 155 tie cells (10,237 um²) |
 | detailed route and ECO | 1,925 s at 14 threads | 3,470 s at 12 threads (three hold rounds) |
+
+## Main after release 1.1
+
+Since ef6863b the flow extracts one corner a session, and the routing ECO names the padding buffers' tie nets
+apart from their tie cells; the routing stage and everything after it differ from release 1.1. Trial r31
+(`runs/r31_trial_extraction_per_corner.rst`) built them at ef6863b on release 1.1's earlier stages (run r30's
+databases through global route, whose inputs ef6863b did not change) with twelve threads. Its recorded whole
+sign-off run gives SIGNOFF PASS (29 passed, DRC with the kit's extra rules and LVS), and `runs/signoff.csv` is the file that it wrote (release
+1.1's is at 6e4ee16). Main's layout is not a release: it was not built from an empty build folder, and no
+release run was made on it.
+
+| item | r30 (release 1.1) | r31 (main's routing stage) |
+|---|---|---|
+| routing session: fast hold before and after the ECO, as sign-off reads it | -0.040 / +0.049 ns, sign-off +0.0715 | -0.014 / +0.068 ns, sign-off +0.0684 |
+| hold rounds, detailed route and ECO time | three (71, 3 and 0 cells), 7,556 s | one (62 cells), 5,388 s |
+| STA-1652 warnings in the routing session | 928 | 0 |
+| worst setup outside the lockup latches, slow | +0.692 ns | +0.688 ns |
+| insertion / skew, slow | 3.124 / 0.556 ns | 3.159 / 0.591 ns |
+| power idle / partial against full load, utilization | 17.8% / 36.9%, 53.92% | 17.8% / 36.9%, 53.91% |
+
+The session's own fast-corner reading now equals sign-off's. The slow skew rose by 35 ps because the ECO routed
+one clock trunk net again (`clk_trunk_60_out`, with two antenna diodes), on which no cell changed; the
+record gives the path.
 
 ## Repository
 
@@ -219,20 +243,26 @@ captures changes every cycle, so a timing change of that run can move it.
   wrote every hand-off view, `make views-check` passed on them, and `make pin_table` wrote the committed pin
   table unchanged.
 - Coverage 99.50% of lines and 98.68% of branches (sign-off coverage check).
+- Main's routing stage (ef6863b, one extraction a corner) in trial r31: recorded whole sign-off run SIGNOFF PASS
+  (29 passed), every own check, the views check and the pin table pass, and the routing session reads the fast
+  corner as sign-off does (+0.068 ns against +0.0684 ns).
+- The stage input hashes no longer race when two makes hash on one folder, and the own clock, hold, capture
+  hold and power reports share one session procedure (`flow/report_session.tcl`), with every report byte-equal
+  on r30's final database.
 
 ## Open
 
 Nothing is in a pending list. Known limits and weaknesses:
 
-- Main's routing stage differs from release 1.1's since ef6863b, and its layout is not signed off. In release
-  1.1 the flow's extraction (`flow/extract.tcl`) extracted every corner that it was given in one session, and
-  the corner extracted second came out scaled again: in the routing session and the final stage's summary the
-  fast corner had about 10% less wire capacitance than sign-off's, and read `u_frame1` `A_ADDR[2]` at +0.049 ns
-  where the fast corner extracted alone reads +0.079 ns (run r30's record, read on r27's databases, which r28
-  repeated byte for byte). Release 1.1's fast-corner figures are sign-off's and the own reports', which extract
-  one corner a session. Since ef6863b the extraction runs a session a corner, and the routing ECO names the
-  padding buffers' tie nets apart from their tie cells, which changes the routing stage's inputs and so the
-  layout.
+- Main's routing stage differs from release 1.1's since ef6863b (one extraction a corner, tie nets named
+  apart); trial r31 signed it off in a whole recorded run, but not from an empty build folder, and made no
+  release run (see Main after release 1.1). In release 1.1 the corner extracted second in one session came
+  out scaled again: the routing session's fast corner had about 10% less wire capacitance than sign-off's and
+  read `u_frame1` `A_ADDR[2]` at +0.049 ns where the corner extracted alone reads +0.079 ns (r30's record).
+- The routing ECO can route clock nets again that no changed cell is on: in r31 the trunk net
+  `clk_trunk_60_out` took two antenna diodes in the first round and 47 ps more wire delay at the slow corner,
+  which raised the slow skew from 0.556 to 0.591 ns against the limit of 0.6 ns. Why the router took it up
+  was not established.
 - After `repair_timing -hold` has run, the routing session times on the resizer's own parasitics, not on the
   extraction (on r27's last extraction one hold repair that changed nothing moved `A_ADDR[2]` from +0.049 to
   +0.0945 ns, and reading the extraction again restored it). The hold rounds' repair and their delay-cell step
