@@ -32,6 +32,7 @@ module frame_seq (
   output logic        fe_listen,
 
   output logic        sym_issue,
+  output logic        sym_toggle,
   output logic        sym_listen,
   output logic [5:0]  sym_index,
   output logic [2:0]  sym_freq,
@@ -261,6 +262,9 @@ module frame_seq (
       end
     end
   end
+
+  // fe_sym_stb toggles at the edge that ends this cycle; raw_ctrl counts the answers owed from it
+  assign sym_toggle = spacing == 5'd22;
 
   // symbol tags for raw_ctrl
   always_ff @(posedge clk or negedge rst_n) begin

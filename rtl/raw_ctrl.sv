@@ -11,6 +11,7 @@ module raw_ctrl (
   output logic [3:0]      rd_gray,
 
   input  logic            sym_issue,
+  input  logic            sym_toggle,
   input  logic            sym_listen,
   input  logic [5:0]      sym_index,
   input  logic [2:0]      sym_freq,
@@ -75,6 +76,9 @@ module raw_ctrl (
   logic [15:0] silence;
   logic [15:0] timeout_limit;
   logic        silence_reached;
+  logic        frame_seen;
+  logic        recovery_end;
+  logic [1:0]  owed;
   logic        in_symbol;
   logic [4:0]  line_count;
   logic [4:0]  value_index;
@@ -157,6 +161,7 @@ module raw_ctrl (
   // symbol checks
   assign timeout_limit = (cfg_link_timeout[15:6] == '0) ? 16'd64 : cfg_link_timeout;
   assign silence_reached = silence >= timeout_limit;
+  assign frame_seen = entry_valid & entry_first;
   assign checking = entry_valid & link_quiet;
   assign early_frame = checking & entry_first & (in_symbol | (tag_count == 2'd0));
   assign overflow_seen = checking & entry_overflow;
@@ -254,6 +259,24 @@ module raw_ctrl (
 
   assign bank_free = (bank_state[0] == BANK_FREE) | (bank_state[1] == BANK_FREE);
 
+  // answers owed: strobe toggles whose fe_frame has not arrived yet. The front end still sends them after an
+  // error or a soft reset, so the count is kept through both, and recovery ends only once none is owed and no
+  // fe_frame has come for the timeout, or once none has come for the longer of the timeout and 4,096 cycles
+  // while answers are still owed. The count is cleared when recovery ends.
+  assign recovery_end = !link_quiet & !frame_seen & silence_reached & ((owed == 2'd0) | (silence[15:12] != 4'd0));
+
+  always_ff @(posedge clk or negedge rst_keep_n) begin
+    if (!rst_keep_n) begin
+      owed <= '0;
+    end else if (recovery_end) begin
+      owed <= {1'b0, sym_toggle};
+    end else if (sym_toggle && !frame_seen && owed != 2'd3) begin
+      owed <= owed + 2'd1;
+    end else if (!sym_toggle && frame_seen && owed != 2'd0) begin
+      owed <= owed - 2'd1;
+    end
+  end
+
   // silence counter, link timeout while checking and quiet time while discarding
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,9 +286,9 @@ module raw_ctrl (
       silence <= '0;
       link_quiet <= 1'b0;
     end else if (!link_quiet) begin
-      if (entry_valid && entry_first) begin
+      if (frame_seen) begin
         silence <= '0;
-      end else if (silence_reached) begin
+      end else if (recovery_end) begin
         link_quiet <= 1'b1;
       end else begin
         silence <= silence + 16'd1;
@@ -358,7 +381,7 @@ module raw_ctrl (
   // status
   assign outputs_active = (raw_a_en != 4'd0) | listen_valid | sweep_start | sweep_end | sweep_abort
                         | sym_done | bank_ready | link_error;
-  assign clock_request = fifo_ready | entry_valid | sym_issue | bank_release | !link_quiet
+  assign clock_request = fifo_ready | entry_valid | sym_issue | sym_toggle | bank_release | !link_quiet
                        | (tag_count != 2'd0) | outputs_active;
   assign idle = (bank_state[0] == BANK_FREE) & (bank_state[1] == BANK_FREE) & (tag_count == 2'd0)
               & (raw_a_en == 4'd0);
@@ -373,14 +396,15 @@ module raw_ctrl (
   assert property (@(posedge clk_free) disable iff (!rst_n)
     $past(clock_request)
     || ({tag_count, issue_bank, in_symbol, line_count, sweep_active, raw_a_en, listen_valid, sweep_start,
-            sweep_end, sweep_abort, sym_done, bank_ready, link_error, link_quiet} == $past({tag_count, issue_bank,
-            in_symbol, line_count, sweep_active, raw_a_en, listen_valid, sweep_start, sweep_end, sweep_abort,
-            sym_done, bank_ready, link_error, link_quiet})));
+            sweep_end, sweep_abort, sym_done, bank_ready, link_error, link_quiet, owed}
+        == $past({tag_count, issue_bank, in_symbol, line_count, sweep_active, raw_a_en, listen_valid, sweep_start,
+            sweep_end, sweep_abort, sym_done, bank_ready, link_error, link_quiet, owed})));
 
   // the request ends one cycle after the last FIFO word, strobe, outstanding symbol, bank release or recovery
   assert property (@(posedge clk_free) disable iff (!rst_n)
     !clock_request
-    || fifo_ready || entry_valid || sym_issue || bank_release || !link_quiet || (tag_count != 2'd0)
-    || $past(fifo_ready || entry_valid || sym_issue || bank_release || !link_quiet || (tag_count != 2'd0)));
+    || fifo_ready || entry_valid || sym_issue || sym_toggle || bank_release || !link_quiet || (tag_count != 2'd0)
+    || $past(fifo_ready || entry_valid || sym_issue || sym_toggle || bank_release || !link_quiet
+             || (tag_count != 2'd0)));
 
 endmodule

@@ -237,6 +237,7 @@ module tfp_core #(
 
   // capture sequencing
   logic       sym_issue;
+  logic       sym_toggle;
   logic       sym_listen;
   logic [5:0] sym_index;
   logic [2:0] sym_freq;
@@ -299,6 +300,7 @@ module tfp_core #(
     .fe_freq            (fe_freq),
     .fe_listen          (fe_listen),
     .sym_issue          (sym_issue),
+    .sym_toggle         (sym_toggle),
     .sym_listen         (sym_listen),
     .sym_index          (sym_index),
     .sym_freq           (sym_freq),
@@ -335,6 +337,7 @@ module tfp_core #(
     .wr_gray          (fifo_wr_gray),
     .rd_gray          (fifo_rd_gray),
     .sym_issue        (sym_issue),
+    .sym_toggle       (sym_toggle),
     .sym_listen       (sym_listen),
     .sym_index        (sym_index),
     .sym_freq         (sym_freq),
