@@ -9,9 +9,10 @@ set plan_file [expr { [info exists ::env(FLOORPLAN_REPORT)] ? $::env(FLOORPLAN_R
   "$::env(BUILD)/reports/floorplan.txt" }]
 
 # planned band
-# the floorplan sizes the core for 53% with 18% growth for the clock tree and timing repair on top of scan
-# and hold padding. that growth is the middle of the 15% to 20% seen on this kit, so the band that the
-# final figure is held to is the utilization at 15% and at 20% growth on the same core.
+# the floorplan sizes the core for 53% with 13.5% growth for the clock tree and timing repair on top of scan
+# and hold padding, as measured at global route on this design. the final figure is held to the band
+# between the utilization at 15% and at 20% growth on the same core, the range seen on this kit, widened
+# where needed to hold the planned 53%.
 set planned_utilization 53.0
 set growth_low 0.15
 set growth_high 0.20
