@@ -141,7 +141,8 @@ Second review
        ``fe_frame`` was taken as a link error and recovery never ended; with ``fe_clk`` stopped between symbols the
        last high byte was never captured.
      - ``fe_clk`` is free running; only the 32 values after each ``fe_frame`` are taken; an early ``fe_frame`` is
-       an error; the link is quiet when no ``fe_frame`` has been seen for the timeout.
+       an error; recovery ends when no ``fe_frame`` has been seen for the timeout and no answer to a strobe is
+       owed, or for the longer of the timeout and 4,096 cycles while answers are owed.
      - ``link_errors`` (values between symbols in every run)
    * - C2
      - high

@@ -140,10 +140,14 @@ The outputs ``fe_sym``, ``fe_sym_stb``, ``fe_freq``, ``fe_listen`` and ``irq`` c
 Front-end link
 --------------
 
-``fe_clk`` is forwarded by the front end and runs continuously. Each period carries one 16-bit value as two bytes
-on ``fe_data``. The low byte is launched after the rising edge and is captured on the following falling edge. The
-high byte is launched after the falling edge and is captured on the following rising edge. ``fe_frame`` travels
-with the low byte and is 1 only with the low byte of value 0 of a symbol.
+``fe_clk`` is forwarded by the front end and runs continuously in operation. Each period carries one 16-bit value
+as two bytes on ``fe_data``. The low byte is launched after the rising edge and is captured on the following
+falling edge. The high byte is launched after the falling edge and is captured on the following rising edge.
+``fe_frame`` travels with the low byte and is 1 only with the low byte of value 0 of a symbol.
+
+A value is received when the ``clk`` domain reads it from the link FIFO, about three ``clk`` cycles after it
+enters. It enters at the rising edge after the one that captures its high byte, so a value sent in the last
+period before ``fe_clk`` stops is received only after ``fe_clk`` runs again.
 
 Values are signed 16-bit integrated sense values that rise with the mutual capacitance of the node. A finger
 lowers them.
@@ -154,6 +158,11 @@ the front end keeps ``fe_clk`` running and may send any values without ``fe_fram
 The front end answers each toggle of ``fe_sym_stb`` with one symbol, in strobe order. ``fe_sym``, ``fe_freq`` and
 ``fe_listen`` are valid when ``fe_sym_stb`` toggles and describe the symbol requested. Klang-TFP keeps at most two
 strobes outstanding, so the front end can integrate the next symbol while it sends the last one.
+
+When ``fe_clk`` stops, each toggle that the front end has not answered, and each toggle made while it is
+stopped, is answered once it runs again, in strobe order and within the time that link recovery allows (see Link
+errors), or is never answered. Two toggles made while ``fe_clk`` is stopped leave ``fe_sym_stb`` at its old level,
+and a front end that therefore answers neither of them meets this rule.
 
 .. list-table:: Front-end controls
    :header-rows: 1
@@ -184,13 +193,27 @@ Link errors
    * - overflow
      - a value arrives while the link FIFO is full
    * - timeout
-     - a strobe is outstanding and no value has arrived for LINK_TIMEOUT ``clk`` cycles (for example a stopped
-       ``fe_clk``)
+     - a strobe is outstanding and no value has been received for LINK_TIMEOUT ``clk`` cycles (for example a
+       stopped ``fe_clk``)
 
 On an error the capture or listen sweep in progress is abandoned, its raw bank is released without decoding, the
-cause is recorded in LINK_STATUS and the LINK_ERROR interrupt is raised. Strobing stops, and all link data is
-discarded until no ``fe_frame`` has been seen for LINK_TIMEOUT consecutive cycles. The next capture then starts at
-symbol 0. An abandoned capture publishes no report.
+cause is recorded in LINK_STATUS and the LINK_ERROR interrupt is raised. An abandoned capture publishes no report.
+Strobing stops and the link is in recovery, which ``rst_n`` and a soft reset also start. All link data is
+discarded during recovery, and the next capture then starts at symbol 0.
+
+An answer is owed for every toggle of ``fe_sym_stb`` until its ``fe_frame`` is received. The answers owed are
+counted through link errors and soft resets, and ``rst_n`` clears the count. Recovery ends when no ``fe_frame`` has
+been received for LINK_TIMEOUT cycles and no answer is owed. While answers are owed, it ends when none has been
+received for the longer of LINK_TIMEOUT and 4,096 cycles, and the answers still owed are then written off. The
+count of cycles restarts at the error, at the end of a reset and at every ``fe_frame`` received. An ``fe_frame``
+that a soft reset empties from the FIFO is never received, and its answer stays owed.
+
+Every answer owed must therefore be started, with its ``fe_frame`` received, within the longer of LINK_TIMEOUT and
+4,096 cycles of the error, the end of the soft reset or the previous ``fe_frame`` received, whichever is latest,
+or never be sent. An answer started later is taken as the answer to a new strobe, or raises an early-frame error
+when none is outstanding. Answers sent back to back have their ``fe_frame`` 32 ``fe_clk`` periods apart (77
+cycles at 50 MHz). The 4,096 cycles cover that spacing for an ``fe_clk`` down to 0.94 MHz, and a slower front end
+needs a LINK_TIMEOUT longer than 32 of its periods.
 
 SPI
 ---
@@ -243,8 +266,8 @@ All registers are 16 bits. Configuration registers keep their values through a s
      - STATUS
      - R
      - 0x0004
-     - [0] BASELINE_VALID, [1] CAPTURING, [2] LINK_RECOVERY (set by a reset or a link error until no
-       ``fe_frame`` has been seen for LINK_TIMEOUT cycles), [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_PASS,
+     - [0] BASELINE_VALID, [1] CAPTURING, [2] LINK_RECOVERY (set by a reset or a link error until recovery ends,
+       see Link errors), [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_PASS,
        [6] REPORT_PENDING
    * - 0x03
      - IRQ_STATUS
@@ -473,19 +496,21 @@ Resets
      - effect
    * - ``rst_n`` low
      - everything is reset: registers to their reset values, BASELINE_VALID cleared, so the first capture after
-       reset is a learn capture. The link starts in recovery, so the first capture waits until no ``fe_frame``
-       has been seen for LINK_TIMEOUT cycles.
+       reset is a learn capture. ``fe_sym_stb`` returns to 0. The link starts in recovery with no answer owed, so
+       the first capture waits until no ``fe_frame`` has been received for LINK_TIMEOUT cycles.
    * - SOFT_RESET
      - the ``clk`` datapath is reset: captures, sweeps, reports, status and interrupt status. Configuration,
-       BASELINE_VALID and the SPI interface are kept. The link FIFO is emptied and the link is resynchronized as
-       after a link error. If a learn capture had not finished, BASELINE_VALID is still 0 and the next capture
-       learns again. BASELINE_VALID is set at least 46 cycles before a learn capture's report is written (32 decode
-       columns), so a soft reset in between leaves BASELINE_VALID at 1 with no learn report, and the next
-       capture is a normal one.
+       BASELINE_VALID, the front-end controls and the SPI interface are kept. The link FIFO is emptied and the
+       link recovers as after a link error, with the answers owed still counted (see Link errors). If a learn
+       capture had not finished, BASELINE_VALID is still 0 and the next capture learns again. BASELINE_VALID is
+       set at least 46 cycles before a learn capture's report is written (32 decode columns), so a soft reset in
+       between leaves BASELINE_VALID at 1 with no learn report, and the next capture is a normal one.
    * - ``spi_csn`` high
      - ends the SPI transaction; clears only the SPI bit counter and command state
    * - ``fe_clk`` domain held in reset or ``fe_clk`` stopped
-     - no values arrive, so a capture in progress ends with a timeout link error
+     - no values arrive, so a capture in progress ends with a timeout link error. The last value sent before
+       ``fe_clk`` stops is received only when it runs again, and the front end answers the toggles that it owes
+       as stated under Front-end link
 
 Test
 ----

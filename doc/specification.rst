@@ -280,9 +280,19 @@ Link error recovery
 ``link_rx`` writes only the 32 values that start at each ``fe_frame``. ``raw_ctrl`` flags an early frame (a symbol
 shorter than 32 values), a FIFO overflow, and a timeout when a strobe is outstanding and no value has arrived for
 LINK_TIMEOUT cycles. On any of these the capture or sweep in progress is abandoned and its raw bank released,
-``frame_seq`` stops strobing, and link data is discarded until no ``fe_frame`` has been seen for LINK_TIMEOUT
-cycles. The next capture starts at symbol 0. Because ``fe_clk`` is free running and only framed values are taken,
-values sent between symbols never count as a symbol.
+``frame_seq`` stops strobing, and link data is discarded until recovery ends. The next capture starts at symbol 0.
+Because ``fe_clk`` is free running and only framed values are taken, values sent between symbols, and the rest of
+an answer whose ``fe_frame`` came during recovery, never count as a symbol.
+
+The front end still sends the answers that it owed at the error, and two sent back to back have their ``fe_frame``
+77 cycles apart at 50 MHz, longer than the least timeout of 64 cycles. ``raw_ctrl`` therefore counts the answers
+owed, up by one at each toggle of ``fe_sym_stb`` (``frame_seq`` gives a pulse in the cycle that ends with the
+toggle) and down by one at each ``fe_frame`` read from the FIFO, saturating at 3 and 0. Only ``rst_n`` resets the
+count, so it is kept through link errors and soft resets. Recovery after ``rst_n``, a soft reset or a link error
+ends when no ``fe_frame`` has been read for LINK_TIMEOUT cycles and none is owed, or, while answers are owed, when
+none has been read for the longer of LINK_TIMEOUT and 4,096 cycles. The silence count restarts at the error, at the
+reset and at every ``fe_frame``, and the owed count is cleared when recovery ends. What this requires of the front
+end, and its limit below an ``fe_clk`` of 0.94 MHz, are given in the interface document (Link errors).
 
 Clocks
 ------
@@ -450,10 +460,11 @@ Resets
      - resets every ``clk`` register except the configuration registers, the SPI crossing front end of
        ``reg_file``, BASELINE_VALID and the soft-reset generator. It lasts 4 cycles. The requesting write is
        acknowledged before the reset asserts, and while it is asserted ``reg_file`` answers SPI itself. The FIFO
-       read pointer loads the synchronized write pointer, so the FIFO is empty, and the link is resynchronized as
-       after a link error.
+       read pointer loads the synchronized write pointer, so the FIFO is empty, and the link recovers as after a
+       link error, with the count of answers owed kept (see Link error recovery).
    * - ``fe_clk`` domain held in reset, or ``fe_clk`` stopped
-     - no values arrive, so the capture in progress ends in a timeout link error and is recovered
+     - no values arrive, so the capture in progress ends in a timeout link error and is recovered, provided the
+       front end answers the toggles that it owes as the interface document requires (Front-end link)
    * - ``spi_csn`` high
      - clears the bit counter and command state of ``spi_target`` only. The toggle handshake with ``reg_file`` is
        reset by ``rst_n`` alone, because it is only correct when both ends reset together.
