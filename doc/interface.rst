@@ -156,8 +156,10 @@ A symbol is exactly 32 values, sense line 0 first, starting at the value marked 
 the front end keeps ``fe_clk`` running and may send any values without ``fe_frame``. They are ignored.
 
 The front end answers each toggle of ``fe_sym_stb`` with one symbol, in strobe order. ``fe_sym``, ``fe_freq`` and
-``fe_listen`` are valid when ``fe_sym_stb`` toggles and describe the symbol requested. Klang-TFP keeps at most two
-strobes outstanding, so the front end can integrate the next symbol while it sends the last one.
+``fe_listen`` describe the symbol requested. They are set two ``clk`` cycles before the toggle and held for at
+least 22 cycles after it, and toggles are at least 24 cycles apart, so a front end may sample them after its own
+synchronizer of ``fe_sym_stb``. Klang-TFP keeps at most two strobes outstanding, so the front end can integrate
+the next symbol while it sends the last one.
 
 When ``fe_clk`` stops, each toggle that the front end has not answered, and each toggle made while it is
 stopped, is answered once it runs again, in strobe order and within the time that link recovery allows (see Link
@@ -194,7 +196,8 @@ Link errors
      - a value arrives while the link FIFO is full
    * - timeout
      - a strobe is outstanding and no value has been received for LINK_TIMEOUT ``clk`` cycles (for example a
-       stopped ``fe_clk``)
+       stopped ``fe_clk``). The count starts at the later of the last value received and the strobe that found
+       none outstanding. A further strobe does not restart it.
 
 On an error the capture or listen sweep in progress is abandoned, its raw bank is released without decoding, the
 cause is recorded in LINK_STATUS and the LINK_ERROR interrupt is raised. An abandoned capture publishes no report.
@@ -266,8 +269,9 @@ All registers are 16 bits. Configuration registers keep their values through a s
      - STATUS
      - R
      - 0x0004
-     - [0] BASELINE_VALID, [1] CAPTURING, [2] LINK_RECOVERY (set by a reset or a link error until recovery ends,
-       see Link errors), [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_PASS,
+     - [0] BASELINE_VALID, [1] CAPTURING (from the strobe of a capture's symbol 0 until every symbol strobed for
+       the capture and its listen sweep has arrived, or a link error), [2] LINK_RECOVERY (set by a reset or a
+       link error until recovery ends, see Link errors), [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_PASS,
        [6] REPORT_PENDING
    * - 0x03
      - IRQ_STATUS
@@ -359,7 +363,8 @@ All registers are 16 bits. Configuration registers keep their values through a s
      - ENERGY0 to ENERGY7
      - R
      - 0x0000
-     - listen energy of each candidate frequency in the last complete sweep, E >> 24 saturated to 16 bits
+     - listen energy of each candidate frequency in the last complete sweep, E >> 24 saturated to 16 bits, and 0
+       for a frequency that the sweep did not cover
    * - 0x40
      - REPORT_FRAME
      - R
@@ -407,7 +412,7 @@ cleared by writing 1 to it. An event in the same cycle as the clearing write lea
    * - BIST_DONE
      - memory BIST has finished; STATUS.BIST_PASS and BIST_RESULT hold the outcome
    * - BIST_REFUSED
-     - a BIST start was refused because captures were enabled or the datapath was busy
+     - a BIST start was refused because captures were enabled, the datapath was busy or BIST was running
    * - HOP
      - a listen sweep has changed DRIVE_FREQ
 
@@ -415,7 +420,8 @@ Reports
 -------
 
 Each drive capture produces one report: REPORT_FRAME, REPORT_INFO and ten touch entries. Touches are sorted by W,
-largest first, and equal W by the raster position (row x 32 + line) of the touch's peak, smallest first. Entries
+largest first, and equal W by the raster position (row x 32 + line) of the touch's peak, smallest first. The peak
+is the node with the largest corrected delta, and the first of them in raster order where several hold it. Entries
 beyond the touch count read 0. A learn capture reports no touches, with REPORT_INFO.LEARN set. More than ten
 touches set REPORT_INFO.OVERFLOW and the ten largest are kept.
 
@@ -449,10 +455,11 @@ Where requests meet
    * - SOFT_RESET written
      - the write completes before the reset asserts; the datapath is held in reset for 4 ``clk`` cycles; an access
        in the first cycle after the reset ends is served normally
-   * - BIST_START while CAPTURE_EN is 1 or the datapath is busy
+   * - BIST_START while CAPTURE_EN is 1, the datapath is busy or BIST runs
      - refused: BIST_REFUSED is raised and nothing else changes. The datapath is busy from the start of a capture
        until its report has been written into the report buffer, which for a learn capture includes the
-       baseline writes and the setting of BASELINE_VALID
+       baseline writes and the setting of BASELINE_VALID. CAPTURE_EN counts as the same CTRL write leaves it, so
+       a start written together with CAPTURE_EN = 1 is refused
    * - BIST_START accepted
      - BASELINE_VALID is cleared, so the first capture after BIST is a learn capture
    * - LEARN written during a capture
@@ -473,13 +480,18 @@ Where requests meet
        captures are reported at 32 and 64 decode columns and three at 16
    * - thresholds, CM_MIN_COUNT, BASELINE_SHIFT written during a capture
      - take effect from the next row processed; a capture may therefore use old values for its first rows
-   * - CAPTURE_PERIOD, HOP_CONFIG, HOP_PERIOD, HOP_HYSTERESIS written
-     - take effect at the next scheduling decision (the next capture or sweep start, or the next sweep end for
-       the hysteresis)
+   * - CAPTURE_PERIOD, HOP_CONFIG, HOP_PERIOD, HOP_HYSTERESIS or LISTEN_EN written
+     - CAPTURE_PERIOD takes effect at the next capture start. HOP_CONFIG, HOP_PERIOD and LISTEN_EN are read when a
+       drive capture's last symbol is strobed, which also advances the count of captures per sweep (see the
+       specification, Capture scheduling), so a sweep in progress keeps its settings. HOP_HYSTERESIS is read at
+       the next sweep end
    * - DRIVE_FREQ written
      - applies from the next drive capture's symbol 0; a capture in progress keeps its frequency
    * - DRIVE_FREQ written by SPI in the cycle of a hop decision
      - the SPI write wins and no HOP interrupt is raised
+   * - soft reset between a sweep's last value and its hop decision
+     - the decision is dropped: DRIVE_FREQ keeps its value, ENERGY0 to ENERGY7 read 0 and no HOP interrupt is
+       raised
    * - CAPTURE_EN cleared during a capture
      - the capture in progress and its listen sweep complete; no new capture starts
    * - W1C write in the cycle of a new event of the same bit
@@ -501,10 +513,18 @@ Resets
    * - SOFT_RESET
      - the ``clk`` datapath is reset: captures, sweeps, reports, status and interrupt status. Configuration,
        BASELINE_VALID, the front-end controls and the SPI interface are kept. The link FIFO is emptied and the
-       link recovers as after a link error, with the answers owed still counted (see Link errors). If a learn
-       capture had not finished, BASELINE_VALID is still 0 and the next capture learns again. BASELINE_VALID is
-       set at least 46 cycles before a learn capture's report is written (32 decode columns), so a soft reset in
-       between leaves BASELINE_VALID at 1 with no learn report, and the next capture is a normal one.
+       link recovers as after a link error, with the answers owed still counted (see Link errors).
+
+       A learn capture cut by the reset leaves BASELINE_VALID as it was. At 0 the next capture learns again. At
+       1, set by an earlier learn capture, the next capture is a normal one and the baseline holds the cut
+       capture's frame at the nodes that it had copied and the last completed learn capture's frame at the
+       others. BASELINE_VALID is set at least 46 cycles before a learn capture's report is written (32 decode
+       columns), so a soft reset in between leaves BASELINE_VALID at 1 with no learn report, and the next
+       capture is a normal one.
+
+       A soft reset during post-processing leaves the baseline words written back before it updated and the
+       rest as they were. Words are written back in raster order, each with the nodes of lines 2k and 2k + 1
+       of one row.
    * - ``spi_csn`` high
      - ends the SPI transaction; clears only the SPI bit counter and command state
    * - ``fe_clk`` domain held in reset or ``fe_clk`` stopped

@@ -219,7 +219,11 @@ Capture scheduling
 
 With CTRL.CAPTURE_EN set, a drive capture starts when CAPTURE_PERIOD cycles have passed since the last one started
 (0 for back to back), a raw bank is free, and no link recovery, listen sweep, BIST or soft reset is in progress.
-After every HOP_PERIOD-th drive capture a listen sweep follows if CTRL.LISTEN_EN is set.
+After every HOP_PERIOD-th drive capture a listen sweep follows if CTRL.LISTEN_EN is set. The count of drive
+captures advances when a capture's last symbol is strobed, and LISTEN_EN, HOP_PERIOD and HOP_CONFIG are read at
+that moment. When the count reaches HOP_PERIOD it restarts, whether or not LISTEN_EN lets the sweep follow. A
+capture abandoned before its last strobe does not count, a sweep abandoned by a link error counts as done, and a
+soft reset clears the count.
 
 At link rate a drive capture takes 2,048 link periods, 4,915 core cycles. The requirement is one capture every
 8,192 core cycles. The full-load workload follows every drive capture with a sweep of eight frequencies of one
@@ -270,9 +274,11 @@ learn node until the report has been written, so a BIST start in that time is re
 changes while the copy or post-processing enables a baseline macro, and BIST never runs over words that a later
 learn completion would declare valid.
 
-BASELINE_VALID is outside the soft reset, so a soft reset during a learn capture leaves it clear and the next
-capture learns again. A soft reset between the setting of BASELINE_VALID and the writing of the learn report
-leaves BASELINE_VALID at 1 and the learn capture without a report.
+BASELINE_VALID is outside the soft reset, so a soft reset during a learn capture leaves it as it was. At 0 the
+next capture learns again. At 1, set by an earlier learn capture while this one was in flight, the next capture is
+a normal one, and the baseline holds the cut capture's frame at the nodes that its copy had reached and the last
+completed learn capture's frame at the others. A soft reset between the setting of BASELINE_VALID and the writing
+of the learn report leaves BASELINE_VALID at 1 and the learn capture without a report.
 
 Link error recovery
 -------------------
