@@ -295,7 +295,7 @@ raw fill, the report order, and the workload lengths.
        sustained rate is unchanged.
      - The throughput figure counts only intervals between consecutive normal captures, and ``full_load`` has a
        learn phase ahead of its back-to-back captures.
-     - ``full_load`` (``capture_cycles`` 5,872 over four intervals)
+     - ``full_load`` (``capture_cycles``, see the specification, Capture scheduling)
    * - L3
      - medium
      - Back-to-back captures after reset give two learn captures at 32 and 64 columns and three at 16, because

@@ -227,10 +227,12 @@ soft reset clears the count.
 
 At link rate a drive capture takes 2,048 link periods, 4,915 core cycles. The requirement is one capture every
 8,192 core cycles. The full-load workload follows every drive capture with a sweep of eight frequencies of one
-symbol each (614 cycles). Together with the gaps between a capture, its sweep and the next start, the full-load
-testbench measures one drive capture every 5,592 cycles. Decoding takes 4,096 cycles at 32 columns and
-post-processing of a half overlaps the decoding of the next pass, so without touches the link sets the capture
-rate.
+symbol each (614 cycles), and with the gaps between a capture, its sweep and the next start, its captures start
+every 5,592 cycles. The full-load testbench measures the capture rate as the largest interval between the
+FRAME_DONE events of two consecutive normal captures (``capture_cycles``), which is 5,872 cycles. It exceeds the
+start interval because post-processing stalls after a capture with ten touches (see below). Decoding takes 4,096
+cycles at 32 columns and post-processing of a half overlaps the decoding of the next pass, so without touches the
+link sets the capture rate.
 
 Post-processing takes 86 cycles a row, 2,752 cycles a half, when ``segment`` does not stall the node stream, and
 a capture's half 1 is processed only after its half 0. At 32 columns the second pass of capture N+1 opens half
@@ -589,7 +591,7 @@ power, r27 0.142% and 0.089%.
      - 1.6
 
 SRAM energy per capture is the same in every workload, because listening and touches add no memory access. With
-the full-load capture interval of 5,592 cycles (see Capture scheduling), SRAM idle power is 5,592 / 40,000 =
+full-load captures starting every 5,592 cycles (see Capture scheduling), SRAM idle power is 5,592 / 40,000 =
 14.0% of full load, against 15%. The capture-driven share of standard-cell power is 14.0% in idle and 34.1% in
 partial load (5,592 / 16,384). The logic clocked in every cycle, the free clock branch and leakage may therefore
 take at most 4.0% of full-load standard-cell power within the idle limit of 18%, and 10.9% within the partial-load

@@ -28,7 +28,7 @@ steps; r30's figures are r27's in every record that both wrote, and the figures 
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles over four intervals of normal captures | bench `+test=full_load` in sign-off, r30 (as r27) |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles, the largest of four FRAME_DONE intervals between consecutive normal captures (Klang-TFP specification, Capture scheduling) | bench `+test=full_load` in sign-off, r30 (as r27) |
 | each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r30 (as r27) |
 | setup at the slow corner | met in `func`, `shift`, `capture` and `bist` at every corner; worst +0.692 ns (slow, `func`) outside the scan lockup latches | sign-off, r30 (as r27) |
 | hold at the slow and fast corners | met in every mode and corner; worst +0.0715 ns (fast, every mode, `u_frame_seq` `learn_pending[1]`) | sign-off, r30 (as r27) |
