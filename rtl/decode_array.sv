@@ -473,22 +473,40 @@ module decode_array #(
   assign in_reset = ~rst_n;
   assign channel_read_end = (raw_b_en != 4'b0000) & (&raw_b_addr[4:0]);
 
-  // five cycles from a channel's last read address to its final sums
-  assert property (@(posedge clk) disable iff (in_reset) channel_end == $past(channel_read_end, 4));
-
   // decode writes a frame half only while it owns it
   assert property (@(posedge clk) disable iff (in_reset) (frame_en & frame_owner_post) == 2'b00);
 
   assert property (@(posedge clk) disable iff (in_reset) (half_release & ~frame_owner_post) == 2'b00);
   assert property (@(posedge clk) disable iff (in_reset) ~bank_ready | (queue_count != 2'd2) | capture_done);
 
+`ifndef SYNTHESIS
+  // check history
+  // The checks below skip the first edges after a reset, because this clock stops through the reset and $past would
+  // return values from before it. Bit n of history_valid is set n + 1 edges after the reset. Synthesis skips this
+  // block, since building and then removing the unloaded register there changes the order of the netlist.
+  logic [3:0] history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else begin
+      history_valid <= {history_valid[2:0], 1'b1};
+    end
+  end
+
+  // five cycles from a channel's last read address to its final sums
+  assert property (@(posedge clk) disable iff (in_reset)
+    !history_valid[3] || (channel_end == $past(channel_read_end, 4)));
+
   // clock request
   // the control registers hold on every edge that this unit did not request
   assert property (@(posedge clk) disable iff (in_reset)
-    $past(clock_request)
+    !history_valid[0]
+    || $past(clock_request)
     || ({queue_count, read_valid, read_position, stage1_valid, stage2_valid, half_ready, frame_owner_post,
             half_filling, frame_sum_valid, bank_release, idle} == $past({queue_count, read_valid, read_position,
             stage1_valid, stage2_valid, half_ready, frame_owner_post, half_filling, frame_sum_valid, bank_release,
             idle})));
+`endif
 
 endmodule

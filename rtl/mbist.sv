@@ -259,13 +259,30 @@ module mbist (
     end
   end
 
+`ifndef SYNTHESIS
+  // check history
+  // The check below skips the first edge after a reset, because this clock stops through the reset and $past would
+  // return values from before it. Synthesis skips this block, since building and then removing the unloaded
+  // register there changes the order of the netlist.
+  logic history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= 1'b0;
+    end else begin
+      history_valid <= 1'b1;
+    end
+  end
+
   // clock request
   // the control registers hold on every edge that this unit did not request
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(clock_request)
+    !history_valid
+    || $past(clock_request)
     || ({state, run, element, second, address, drain_count, bist_busy, bist_done, bist_pass, bist_en,
             bist_fail} == $past({state, run, element, second, address, drain_count, bist_busy, bist_done,
             bist_pass, bist_en, bist_fail})));
+`endif
 
   // the request ends one cycle after the last start, acceptance or completion
   assert property (@(posedge clk) disable iff (!rst_n)

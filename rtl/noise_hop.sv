@@ -334,13 +334,30 @@ module noise_hop (
   assert property (@(posedge clk) disable iff (!rst_n)
     !(square_valid && new_freq && acc_started) || (!final_valid && !compare_valid));
 
+`ifndef SYNTHESIS
+  // check history
+  // The check below skips the first edge after a reset, because this clock stops through the reset and $past would
+  // return values from before it. Synthesis skips this block, since building and then removing the unloaded
+  // register there changes the order of the netlist.
+  logic history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= 1'b0;
+    end else begin
+      history_valid <= 1'b1;
+    end
+  end
+
   // clock request
   // the control registers hold on every edge that this unit did not request
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(clock_request)
+    !history_valid
+    || $past(clock_request)
     || ({state, acc_started, prod_valid, square_valid, high_valid, final_valid, compare_valid, cur_found,
             best_found, hop_event, drive_freq} == $past({state, acc_started, prod_valid, square_valid, high_valid,
             final_valid, compare_valid, cur_found, best_found, hop_event, drive_freq})));
+`endif
 
   // the request ends one cycle after the unit and its inputs fall idle
   assert property (@(posedge clk) disable iff (!rst_n)

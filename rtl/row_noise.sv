@@ -330,9 +330,27 @@ module row_noise (
     $past(clock_request)
     || ({state, step} == $past({state, step}))
     || ({state, step} == '0));
+
+`ifndef SYNTHESIS
+  // check history
+  // The check below skips the first edge after a reset, because this clock stops through the reset and $past would
+  // return values from before it. Synthesis skips this block, since building and then removing the unloaded
+  // register there changes the order of the netlist.
+  logic history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= 1'b0;
+    end else begin
+      history_valid <= 1'b1;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(clock_request)
+    !history_valid
+    || $past(clock_request)
     || ({low_count, alive, rank, key, key_next, median, window_low, window_high, reciprocal, cm}
         == $past({low_count, alive, rank, key, key_next, median, window_low, window_high, reciprocal, cm})));
+`endif
 
 endmodule

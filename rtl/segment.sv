@@ -748,11 +748,28 @@ module segment (
   assert property (@(posedge clk) !(pop && node_on && alloc) || free_any);
   assert property (@(posedge clk) !(push && node_flag && !node_learn) || !node_cd[15]);
 
+`ifndef SYNTHESIS
+  // check history
+  // The check below skips the first edge after a reset, because this clock stops through the reset and $past would
+  // return values from before it. Synthesis skips this block, since building and then removing the unloaded
+  // register there changes the order of the netlist.
+  logic history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= 1'b0;
+    end else begin
+      history_valid <= 1'b1;
+    end
+  end
+
   // clock request
   // the control registers hold on every edge that this unit did not request
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(clock_request)
+    !history_valid
+    || $past(clock_request)
     || ({phase, buffer_count, node_ready, report_done, idle} == $past({phase, buffer_count, node_ready,
             report_done, idle})));
+`endif
 
 endmodule
