@@ -77,6 +77,7 @@ module raw_ctrl (
   logic [15:0] timeout_limit;
   logic        silence_reached;
   logic        frame_seen;
+  logic        answer_begun;
   logic        recovery_end;
   logic [1:0]  owed;
   logic        in_symbol;
@@ -259,10 +260,13 @@ module raw_ctrl (
 
   assign bank_free = (bank_state[0] == BANK_FREE) | (bank_state[1] == BANK_FREE);
 
-  // answers owed: strobe toggles whose fe_frame has not arrived yet. The front end still sends them after an
-  // error or a soft reset, so the count is kept through both, and recovery ends only once none is owed and no
-  // fe_frame has come for the timeout, or once none has come for the longer of the timeout and 4,096 cycles
-  // while answers are still owed. The count is cleared when recovery ends.
+  // answers owed
+  // the count of strobe toggles whose answer has not begun is kept through link errors and soft resets, since the
+  // front end still sends those answers, and recovery ends only once none is owed and no fe_frame has come for the
+  // timeout, or once none has come for the longer of the timeout and 4,096 cycles. an fe_frame inside a symbol
+  // (an early frame) is not counted: it may be a glitch ahead of an owed answer, and counting it would pair the
+  // next capture's symbol 0 with that answer.
+  assign answer_begun = frame_seen & !early_frame;
   assign recovery_end = !link_quiet & !frame_seen & silence_reached & ((owed == 2'd0) | (silence[15:12] != 4'd0));
 
   always_ff @(posedge clk or negedge rst_keep_n) begin
@@ -270,9 +274,9 @@ module raw_ctrl (
       owed <= '0;
     end else if (recovery_end) begin
       owed <= {1'b0, sym_toggle};
-    end else if (sym_toggle && !frame_seen && owed != 2'd3) begin
+    end else if (sym_toggle && !answer_begun && owed != 2'd3) begin
       owed <= owed + 2'd1;
-    end else if (!sym_toggle && frame_seen && owed != 2'd0) begin
+    end else if (!sym_toggle && answer_begun && owed != 2'd0) begin
       owed <= owed - 2'd1;
     end
   end
