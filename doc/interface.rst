@@ -209,7 +209,9 @@ counted through link errors and soft resets, and ``rst_n`` clears the count. Rec
 been received for LINK_TIMEOUT cycles and no answer is owed. While answers are owed, it ends when none has been
 received for the longer of LINK_TIMEOUT and 4,096 cycles, and the answers still owed are then written off. The
 count of cycles restarts at the error, at the end of a reset and at every ``fe_frame`` received. An ``fe_frame``
-that a soft reset empties from the FIFO is never received, and its answer stays owed.
+that a soft reset empties from the FIFO is never received, and its answer stays owed. An ``fe_frame`` that raises
+an early-frame error is not counted as an answer, so recovery after a symbol cut short by the next answer lasts
+the longer wait.
 
 Every answer owed must therefore be started, with its ``fe_frame`` received, within the longer of LINK_TIMEOUT and
 4,096 cycles of the error, the end of the soft reset or the previous ``fe_frame`` received, whichever is latest,

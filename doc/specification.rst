@@ -295,8 +295,10 @@ an answer whose ``fe_frame`` came during recovery, never count as a symbol.
 The front end still sends the answers that it owed at the error, and two sent back to back have their ``fe_frame``
 77 cycles apart at 50 MHz, longer than the least timeout of 64 cycles. ``raw_ctrl`` therefore counts the answers
 owed, up by one at each toggle of ``fe_sym_stb`` (``frame_seq`` gives a pulse in the cycle that ends with the
-toggle) and down by one at each ``fe_frame`` read from the FIFO, saturating at 3 and 0. Only ``rst_n`` resets the
-count, so it is kept through link errors and soft resets. Recovery after ``rst_n``, a soft reset or a link error
+toggle) and down by one at each ``fe_frame`` read from the FIFO, saturating at 3 and 0. An ``fe_frame`` that raises
+an early-frame error is not counted, because it may be a glitch ahead of an owed answer, and a count too low would
+pair the next capture's symbol 0 with that answer, where a count too high only lengthens recovery. Only ``rst_n``
+resets the count, so it is kept through link errors and soft resets. Recovery after ``rst_n``, a soft reset or a link error
 ends when no ``fe_frame`` has been read for LINK_TIMEOUT cycles and none is owed, or, while answers are owed, when
 none has been read for the longer of LINK_TIMEOUT and 4,096 cycles. The silence count restarts at the error, at the
 reset and at every ``fe_frame``, and the owed count is cleared when recovery ends. What this requires of the front
