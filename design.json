@@ -68,7 +68,8 @@
       "+test=hop",
       "+test=report_swap",
       "+test=bist",
-      "+test=noise"
+      "+test=noise",
+      "+test=link_recovery"
     ]
   },
   "spec": "doc/specification.rst",

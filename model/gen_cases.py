@@ -69,12 +69,34 @@ class Run:
 POST_SETTINGS = (km.NOISE_THRESHOLD, km.TOUCH_THRESHOLD, km.CM_MIN_COUNT, km.BASELINE_SHIFT)
 
 
+# injected faults that abandon the capture by a link error, and soft resets that end a capture whose symbols have
+# all arrived, while it decodes or is post-processed
+LINK_FAULTS = (1, 2, 3, 6, 7, 9, 10)
+LATE_SOFT_RESETS = (11, 14, 15)
+
+
+def unchanged_by(chip, values):
+    """A capture ended by a soft reset in its decode or post-processing may have written part of the baseline.
+    Its values must leave the baseline as it is, whether it learns or not."""
+    for learn in (False, True):
+        other = copy.deepcopy(chip)
+        other.capture(values, force_learn=learn)
+        if not np.array_equal(other.baseline, chip.baseline):
+            return False
+    return True
+
+
 def simulate(run):
     chip = km.Chip(run.writes + [(km.CTRL, run.ctrl_start)])
     records, learn_unchecked, frequencies, results = [], 0, [], []
     used_sweeps = 0
+    # records of the captures before each capture, and BASELINE_VALID after the reset that a capture injects
+    run.records_before = []
+    run.valid_after = []
     for index, capture in enumerate(run.captures):
         frequencies.append(chip.drive_freq)
+        run.records_before.append(len(records))
+        run.valid_after.append(NOT_COMPARED)
         if capture.after_bist:
             chip.learn_request()
 
@@ -87,12 +109,15 @@ def simulate(run):
         learn_after = any(address == km.CTRL and value & 0x4 for address, value in writes)
         if capture.inject and learn_after:
             chip.learn_request()
-        if capture.inject in (1, 2, 3, 6):
+        if capture.inject in LINK_FAULTS or capture.inject == 12:
             continue
-        if capture.inject == 4:
+        if capture.inject in LATE_SOFT_RESETS and not unchanged_by(chip, capture.values):
+            raise AssertionError(f"{run.name}: capture {index} changes the baseline before its soft reset")
+        if capture.inject in (4, 8) + LATE_SOFT_RESETS:
             chip.soft_reset()
+            run.valid_after[-1] = int(chip.baseline_valid)
             continue
-        if capture.inject == 5:
+        if capture.inject in (5, 13):
             chip.power_on()
             continue
 
@@ -605,6 +630,50 @@ def noise():
     return run
 
 
+def link_recovery():
+    writes = [(km.CAPTURE_PERIOD, 0), (km.LINK_TIMEOUT, 64), (km.IRQ_ENABLE, 0x0003)]
+    run = Run("link_recovery", writes, ctrl_start=0x0001, limit=230)
+    panel = Panel(1212)
+    first_learn = panel.link(panel.frame())
+    second_learn = panel.link(panel.frame())
+
+    def touches(line, row, depth):
+        return panel.link(panel.frame([(line, row, depth, 1.4), (31.0 - line, 63.0 - row, depth - 200, 1.2)]))
+
+    # late answers at the first capture, then captures back to back with a soft reset at the end of a decode
+    run.captures.append(Capture(panel.link(panel.frame()), inject=7, note="answers late, link timeout"))
+    run.captures.append(Capture(first_learn, note="learn, starts as the recovery ends"))
+    run.captures.append(Capture(first_learn, inject=11, note="learn again, soft reset at the end of its decode"))
+    run.captures.append(Capture(panel.link(panel.frame()), inject=12, note="receiving when the soft reset lands"))
+    run.captures.append(Capture(touches(8.4, 14.5, 1100), expect_touches=2, note="first after the soft reset"))
+    run.captures.append(Capture(touches(12.6, 40.2, 1000), expect_touches=2, note="back to back"))
+
+    # soft reset with two answers owed, and fe_clk stopped with one owed
+    run.captures.append(Capture(panel.link(panel.frame()), inject=8, note="answers late, soft reset"))
+    run.captures.append(Capture(touches(20.3, 22.8, 1200), expect_touches=2, note="first after the soft reset"))
+    run.captures.append(Capture(panel.link(panel.frame()), inject=10, note="fe_clk stopped with an answer owed"))
+    run.captures.append(Capture(touches(5.7, 50.1, 900), expect_touches=2, note="after the owed answer"))
+
+    # rst_n for six cycles while a capture decodes, then soft resets while captures that repeat the learn values
+    # are post-processed
+    run.captures.append(Capture(panel.link(panel.frame()), inject=13, note="rst_n for six cycles in its decode"))
+    run.captures.append(Capture(second_learn, note="learn after rst_n"))
+    run.captures.append(Capture(second_learn, timing=LEARN, note="learn, starts before the first learn is written"))
+    run.captures.append(Capture(second_learn, inject=14, note="soft reset in post-processing of half 0"))
+    run.captures.append(Capture(second_learn, inject=15, note="soft reset in post-processing of half 1"))
+    run.captures.append(Capture(touches(26.2, 9.3, 1000), expect_touches=2, note="first after the soft resets"))
+
+    # early fe_frame with the next answer still owed, then a capture that starts as the recovery ends
+    run.captures.append(Capture(panel.link(panel.frame()), inject=9, note="early fe_frame on value 1 of symbol 10"))
+    run.captures.append(Capture(touches(4.5, 33.3, 1100), expect_touches=2, note="starts as the recovery ends"))
+
+    run.short = [0, 5, 6]
+    run.actions = [(5, 1, km.CAPTURE_PERIOD, 26000), (7, 1, km.CAPTURE_PERIOD, 0), (9, 1, km.CAPTURE_PERIOD, 22000),
+                   (12, 1, km.CAPTURE_PERIOD, 13000), (16, 1, km.CAPTURE_PERIOD, 0)]
+    run.extra = [lambda frequencies: run.records_before, lambda frequencies: run.valid_after]
+    return run
+
+
 def full_scale_row(extreme, other):
     image = np.zeros((km.ROWS, km.LINES), dtype=np.int64)
     image[0, :18] = extreme
@@ -613,7 +682,7 @@ def full_scale_row(extreme, other):
 
 
 RUNS = [full_load, partial_load, idle, registers, resets, link_errors, segmentation, hop, report_swap,
-        bist, noise]
+        bist, noise, link_recovery]
 
 
 def generate(root):

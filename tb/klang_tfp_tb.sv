@@ -62,6 +62,13 @@ module klang_tfp_tb;
   localparam real CLK_STOP_NS = 1500.0;
   localparam real OVERFLOW_SYMBOL_NS = 400.0;
 
+  // front-end latency from a strobe to its answer in fe_clk periods, and the late answers of codes 7 and 8
+  localparam int FE_LATENCY = 16;
+  localparam int LATE_LATENCY = 46;
+  localparam int FE_STOP_CYCLES = 2000;
+  localparam int SHORT_RESET_CYCLES = 6;
+  localparam int STROBE_PAUSE_CYCLES = 2;
+
   // pins
   logic clk = 1'b0;
   logic fe_clk = 1'b0;
@@ -372,6 +379,7 @@ module klang_tfp_tb;
   int fe_q_symbol [$];
   int fe_q_seen [$];
   int fe_q_epoch [$];
+  int fe_q_latency [$];
   int fe_cycle = 0;
   int fe_epoch = 0;
   bit fe_sending = 1'b0;
@@ -450,8 +458,14 @@ module klang_tfp_tb;
     return listen_mem[sweep_base[index] + symbol * 32 + line];
   endfunction
 
+  // a chip that pairs an answer with the wrong strobe keeps one strobe ahead, so this fails once per epoch
+  int crowded_epoch = -1;
+
   function automatic void queue_symbol(input int kind, input int index, input int symbol);
     int outstanding;
+    bit late;
+    late = kind == 0 && symbol < 2 && (capture_inject(index) == 7 || capture_inject(index) == 8);
+    fe_q_latency.push_back(late ? LATE_LATENCY : FE_LATENCY);
     fe_q_kind.push_back(kind);
     fe_q_index.push_back(index);
     fe_q_symbol.push_back(symbol);
@@ -461,8 +475,10 @@ module klang_tfp_tb;
     for (int i = 0; i < fe_q_epoch.size(); i++)
       if (fe_q_epoch[i] == fe_epoch)
         outstanding++;
-    if (outstanding > 2)
+    if (outstanding > 2 && crowded_epoch != fe_epoch)
       fail($sformatf("%0d strobes outstanding at the front end, at most 2 allowed", outstanding));
+    if (outstanding > 2)
+      crowded_epoch = fe_epoch;
   endfunction
 
   function automatic void drive_strobe(input int symbol, input int freq);
@@ -498,6 +514,12 @@ module klang_tfp_tb;
     last_kind = 0;
     if (current_capture < drive_captures || (current_capture >= extra_first && current_capture <= extra_last)) begin
       queue_symbol(0, current_capture, symbol);
+      // the first answer comes after the link timeout, so the two strobes of the capture are owed at the error
+      if (capture_inject(current_capture) == 7 && symbol == 1) begin
+        link_error_expected.push_back(3);
+        new_epoch();
+        note($sformatf("drive capture %0d answered late", current_capture));
+      end
     end else begin
       if (verbose && symbol == 0)
         note($sformatf("drive capture %0d requested, beyond drive.hex, left unanswered", current_capture));
@@ -596,6 +618,7 @@ module klang_tfp_tb;
     fe_q_symbol.delete();
     fe_q_seen.delete();
     fe_q_epoch.delete();
+    fe_q_latency.delete();
   endfunction
 
   function automatic void symbol_sent();
@@ -605,6 +628,9 @@ module klang_tfp_tb;
     end
     if (verbose && fe_kind == 1)
       note($sformatf("listen sweep %0d symbol %0d sent", fe_index, fe_symbol));
+    if (fe_kind == 0 && fe_symbol == 63 && fe_symbol_epoch == fe_epoch &&
+        capture_inject(fe_index) inside {11, 13, 14, 15})
+      capture_end_cycle[fe_index % 256] = cycle;
     if (fe_kind == 0 && fe_symbol == 63 && fe_symbol_epoch == fe_epoch && capture_inject(fe_index) == 0) begin
       done_freq.push_back(capture_freq[fe_index % 256]);
       capture_end_cycle[fe_index % 256] = cycle;
@@ -622,12 +648,13 @@ module klang_tfp_tb;
       fe_posedge_ns = $realtime;
       fe_cycle++;
       if (!fe_sending && fe_q_kind.size() > 0)
-        if (fe_cycle >= fe_q_seen[0] + 16) begin
+        if (fe_cycle >= fe_q_seen[0] + fe_q_latency[0]) begin
           fe_kind = fe_q_kind.pop_front();
           fe_index = fe_q_index.pop_front();
           fe_symbol = fe_q_symbol.pop_front();
           fe_symbol_epoch = fe_q_epoch.pop_front();
           void'(fe_q_seen.pop_front());
+          void'(fe_q_latency.pop_front());
           fe_sending = 1'b1;
           fe_value_index = 0;
           if (fe_kind == 0 && fe_symbol_epoch == fe_epoch)
@@ -649,11 +676,12 @@ module klang_tfp_tb;
         frame = fe_value_index == 0;
         if (fe_kind == 0 && fe_symbol_epoch == fe_epoch)
           inject = capture_inject(fe_index);
-        if (inject == 1 && fe_symbol == 10 && fe_value_index == 21) begin
+        if ((inject == 1 && fe_symbol == 10 && fe_value_index == 21) ||
+            (inject == 9 && fe_symbol == 10 && fe_value_index == 1)) begin
           frame = 1'b1;
           link_error_expected.push_back(1);
           new_epoch();
-          note($sformatf("early fe_frame in drive capture %0d symbol 10", fe_index));
+          note($sformatf("early fe_frame in drive capture %0d symbol 10 value %0d", fe_index, fe_value_index));
         end
         if (inject == 6 && fe_symbol == 20 && fe_value_index == 8) begin
           if (spi_lock)
@@ -668,6 +696,12 @@ module klang_tfp_tb;
           fe_stop_ns = 3.0 * effective_timeout() * period_ns;
           link_error_expected.push_back(3);
           note($sformatf("fe_clk stopped for %0.0f ns in drive capture %0d symbol 20", fe_stop_ns, fe_index));
+        end
+        if (inject == 10 && fe_symbol == 20 && fe_value_index == 16) begin
+          fe_stop_ns = FE_STOP_CYCLES * period_ns;
+          link_error_expected.push_back(3);
+          note($sformatf("fe_clk stopped for %0.0f ns in drive capture %0d symbol 20, answers owed", fe_stop_ns,
+                         fe_index));
         end
         if (inject == 4 && fe_symbol == 27 && fe_value_index == 8)
           -> soft_reset_event;
@@ -692,6 +726,10 @@ module klang_tfp_tb;
         drop_owed();
         fe_ignore = 1'b1;
       end
+
+      // code 10 keeps the owed answer and every toggle made while fe_clk stands, and sends them once it runs
+      if (inject == 10 && fe_sending && fe_symbol == 20 && fe_value_index == 16)
+        flush_front_end();
       if (fe_sending) begin
         fe_value_index++;
         if (inject == 2 && fe_symbol == 10 && fe_value_index == 31) begin
@@ -718,6 +756,7 @@ module klang_tfp_tb;
   int spi_pause_position = -1;
   int spi_pause_capture = 0;
   int spi_pause_cycles = 0;
+  int spi_pause_strobe = -1;
   bit spi_soft_reset = 1'b0;
   real sck_rise_ns = 0.0;
 
@@ -746,8 +785,14 @@ module klang_tfp_tb;
     #(SPI_MOSI_NS);
   endtask
 
-  // a pause keeps spi_sck low before bit spi_pause_position until a drive capture's last value plus a delay
+  // a pause keeps spi_sck low before bit spi_pause_position until a drive capture's last value plus a delay, or
+  // until a drive capture's symbol 1 strobe plus two cycles
   task automatic spi_pause();
+    if (spi_pause_strobe >= 0) begin
+      wait (current_capture == spi_pause_strobe && last_kind == 0 && current_symbol >= 1);
+      wait_cycles(STROBE_PAUSE_CYCLES);
+      return;
+    end
     while (capture_end_cycle[spi_pause_capture % 256] == 0)
       wait_cycles(16);
     while (cycle < capture_end_cycle[spi_pause_capture % 256] + spi_pause_cycles)
@@ -963,11 +1008,11 @@ module klang_tfp_tb;
     reset_since_check = 1'b1;
   endfunction
 
-  task automatic apply_reset();
+  task automatic apply_reset(input real pulse_ns = RESET_PULSE_NS);
     rst_n = 1'b0;
     flush_front_end();
     bench_state_after_reset();
-    #(RESET_PULSE_NS);
+    #(pulse_ns);
     rst_n = 1'b1;
     fork
       arm_outputs();
@@ -1321,7 +1366,10 @@ module klang_tfp_tb;
   // injected resets
   bit stream_from_soft_reset = 1'b0;
 
+  longint soft_reset_cycle = 0;
+
   function automatic void soft_reset_written();
+    soft_reset_cycle = cycle;
     outputs_armed = 1'b0;
     if (stream_from_soft_reset)
       spurious_stream = 1'b1;
@@ -1385,6 +1433,100 @@ module klang_tfp_tb;
       x_expect(REG_ID, 16'h4B54, "first access after fe_clk restarts");
       spi_release();
     end
+  endtask
+
+  // Resets placed against a capture. The soft reset of code 8 lands with the first two answers owed, after the
+  // symbol 1 strobe and before the link timeout. Codes 11, 14 and 15 are soft resets and code 13 a short rst_n, a
+  // set number of cycles after the capture's last value: in the last cycles of its decode, in the post-processing
+  // of half 0 and of half 1, and in its decode. The delays of codes 11 and 13 land while the decoder still holds a
+  // channel's last raw read, which checks the pipeline history across the reset.
+  localparam int DECODE_END_DELAY = 4101;
+  localparam int HALF0_DELAY = 3204;
+  localparam int HALF1_DELAY = 6500;
+  localparam int RESET_DELAY = 1353;
+
+  task automatic x_soft_reset_checks(input int capture);
+    logic [15:0] valid;
+    x_expect(REG_ID, 16'h4B54, "first access after the soft reset");
+    x_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after the soft reset");
+    x_expect(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS after the soft reset");
+    valid = params_mem[16 + drive_captures + capture];
+    x_read(REG_STATUS, 1);
+    if (valid != NOT_SET && spi_read_words[0][0] !== valid[0])
+      fail($sformatf("STATUS 0x%04h after the soft reset in drive capture %0d, BASELINE_VALID %0d expected",
+                     spi_read_words[0], capture, valid[0]));
+  endtask
+
+  task automatic placed_resets();
+    int inject;
+    int delay;
+    longint target;
+    real start_ns;
+    for (int k = 0; k < drive_captures; k++) begin
+      inject = capture_inject(k);
+      if (inject == 8) begin
+        wait (expect_pointer >= params_mem[16 + k] && drive_next >= k && capture_end_cycle[(k - 1) % 256] != 0);
+        action_hold = 1'b1;
+        spi_acquire();
+        if (drive_next != k)
+          fail($sformatf("drive capture %0d started before its soft reset write", k));
+        spi_pause_strobe = k;
+        spi_pause_position = 23;
+        x_soft_reset(SPI_HALF_NS);
+        spi_pause_strobe = -1;
+        spi_pause_position = -1;
+        note($sformatf("soft reset written %0d cycles after the symbol 0 strobe of drive capture %0d",
+                       soft_reset_cycle - capture_start_cycle[k % 256], k));
+        if (irq_rise_cycle > capture_start_cycle[k % 256])
+          fail($sformatf("irq rose in drive capture %0d before its soft reset", k));
+        x_soft_reset_checks(k);
+        spi_release();
+        action_hold = 1'b0;
+      end else if (inject == 13) begin
+        wait (drive_next > k && capture_end_cycle[k % 256] != 0);
+        action_hold = 1'b1;
+        target = capture_end_cycle[k % 256] + RESET_DELAY;
+        spi_acquire();
+        if (cycle >= target)
+          fail($sformatf("rst_n %0d cycles after the last value of drive capture %0d cannot be placed", RESET_DELAY, k));
+        while (cycle < target)
+          @(posedge clk);
+        #(period_ns / 4.0);
+        note($sformatf("rst_n low for %0d cycles, %0d cycles after the last value of drive capture %0d",
+                       SHORT_RESET_CYCLES, RESET_DELAY, k));
+        apply_reset(SHORT_RESET_CYCLES * period_ns);
+        x_expect(REG_ID, 16'h4B54, "first access after rst_n");
+        x_expect(REG_STATUS, reset_value(REG_STATUS), "STATUS after rst_n");
+        x_configure();
+        x_start_captures();
+        spi_release();
+        action_hold = 1'b0;
+      end else if (inject == 11 || inject == 14 || inject == 15) begin
+        delay = inject == 11 ? DECODE_END_DELAY : inject == 14 ? HALF0_DELAY : HALF1_DELAY;
+        wait (drive_next > k && capture_end_cycle[k % 256] != 0);
+        action_hold = 1'b1;
+        target = capture_end_cycle[k % 256] + delay;
+        spi_acquire();
+        start_ns = $realtime + real'(target - cycle) * period_ns -
+                   (SPI_MOSI_NS + 23 * 2.0 * SPI_HALF_NS + SPI_HALF_NS - SPI_MOSI_NS);
+        if (start_ns < $realtime)
+          fail($sformatf("soft reset %0d cycles after the last value of drive capture %0d cannot be placed", delay, k));
+        else
+          #(start_ns - $realtime);
+        x_soft_reset(SPI_HALF_NS);
+        note($sformatf("soft reset written %0d cycles after the last value of drive capture %0d", delay, k));
+        x_soft_reset_checks(k);
+        spi_release();
+        action_hold = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic test_link_recovery();
+    fork
+      placed_resets();
+    join_none
+    run_stream();
   endtask
 
   // workload runs
@@ -2463,6 +2605,8 @@ module klang_tfp_tb;
       test_bist();
     else if (test_name == "segmentation" || test_name == "noise" || test_name == "link_errors" || test_name == "hop" || test_name == "resets")
       run_stream();
+    else if (test_name == "link_recovery")
+      test_link_recovery();
     else
       fail({"unknown test ", test_name});
     if (test_name == "hop")

@@ -45,7 +45,7 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-tests=${*:-full_load partial_load idle registers resets link_errors segmentation hop report_swap bist noise}
+tests=${*:-full_load partial_load idle registers resets link_errors segmentation hop report_swap bist noise link_recovery}
 failed=0
 for test in $tests; do
   start=$(date +%s.%N)
