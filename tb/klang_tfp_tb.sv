@@ -1247,6 +1247,9 @@ module klang_tfp_tb;
     end else begin
       expected_type = link_error_expected.pop_front();
       expected_cause = expected_type == 3 ? 3'b100 : 3'b001;
+      // a strobe left unanswered adds its timeout to the causes while this error waits for the SPI
+      if (link_timeouts_allowed && link_status[2:0] == (expected_cause | 3'b100))
+        expected_cause = link_status[2:0];
       // the overflow travels with the next value written, here the first of a symbol that arrives early
       if (expected_type == 6 && link_status[2:1] != 2'b01)
         fail($sformatf("link error cause 0x%0h after the link FIFO overflowed, OVERFLOW without TIMEOUT expected",
