@@ -82,7 +82,9 @@ module klang_tfp_tb;
   wire [2:0] fe_freq;
   wire fe_listen;
   logic spi_sck = 1'b0;
-  logic spi_csn = 1'b1;
+  // spi_csn starts low and rises within the first rst_n pulse. The SPI frame reset is rst_n gated by spi_csn, and a
+  // spi_csn held high from the start would leave it without a falling edge.
+  logic spi_csn = 1'b0;
   logic spi_mosi = 1'b0;
   wire spi_miso;
   wire irq;
@@ -2593,7 +2595,10 @@ module klang_tfp_tb;
       check_after_clock_stop();
     join_none
     #(RESET_PULSE_NS);
-    apply_reset();
+    fork
+      apply_reset();
+      #(RESET_PULSE_NS / 2) spi_csn = 1'b1;
+    join
     wait_cycles(20);
     fork
       run_actions();
