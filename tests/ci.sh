@@ -53,6 +53,13 @@ workload_runs() {
     && python3 tests/bench/workload_cycles.py build/bench
 }
 
+# the workloads from random power-up values, after the first rst_n; seed 1 tripped the decode_array and
+# row_noise history checks before they skipped the edges after a reset
+random_start() {
+  BENCH_BUILD=build/bench_random BENCH_ARGS="+verilator+rand+reset+2 +verilator+seed+1" \
+    sh tests/bench/run_bench.sh full_load partial_load idle
+}
+
 # the idle log with its run pushed to the limit
 long_idle() {
   mkdir -p "$log_dir/long_idle"
@@ -65,6 +72,7 @@ step model python3 -m pytest -q tests/model
 step cases python3 model/gen_cases.py --check
 step workloads workload_runs
 step_fails workloads_bad_input long_idle
+step random_start random_start
 step function signoff_verdict signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
 step setup_filter tclsh tests/setup_check/filter.tcl tests/setup_check/spare_pins.txt
 step_fails setup_filter_bad_input tclsh tests/setup_check/filter.tcl tests/setup_check/register_pin.txt

@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: tests/bench/run_bench.sh [test ...], from any directory; logs go to build/bench or BENCH_BUILD
+# usage: tests/bench/run_bench.sh [test ...], from any directory; logs go to build/bench or BENCH_BUILD, and
+# BENCH_ARGS adds plusargs to every run
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 build=${BENCH_BUILD:-build/bench}
@@ -49,7 +50,7 @@ tests=${*:-full_load partial_load idle registers resets link_errors segmentation
 failed=0
 for test in $tests; do
   start=$(date +%s.%N)
-  "$build/obj/Vklang_tfp_tb" "+test=$test" "+period_ns=$period" > "$build/$test.log" 2>&1
+  "$build/obj/Vklang_tfp_tb" "+test=$test" "+period_ns=$period" $BENCH_ARGS > "$build/$test.log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   figures=$(grep "^FIGURE" "$build/$test.log" | tr '\n' ' ')
   if grep -q "BENCH FAIL" "$build/$test.log" || ! grep -q "^BENCH PASS" "$build/$test.log"; then
