@@ -227,7 +227,8 @@ hand-off view of each mode holds them as the timer read them.
    * - ``spi_csn``
      - held at 0
    * - ``scan_in[3:0]``
-     - driven 20 to 25 ns after the rising edge of ``clk``
+     - driven 15 to 20 ns after the rising edge of ``clk``, before the falling edge that the first register of
+       chain 3, a falling-edge link register, takes in shift
    * - every other input
      - held steady; a change comes 15 to 20 ns after the rising edge of ``clk``, before the falling edge that
        the link's falling-edge registers take in shift
@@ -252,7 +253,7 @@ hand-off view of each mode holds them as the timer read them.
      - falls 5 to 10 ns after the last shift edge and rises 5 to 10 ns after the last capture edge; timed from the
        port to every scan flip-flop and clock gate
    * - ``scan_in[3:0]``
-     - driven 20 to 25 ns after the rising edge of ``clk``
+     - driven 15 to 20 ns after the rising edge of ``clk``
    * - ``rst_n``
      - may change 15 to 20 ns after the rising edge of ``clk``; it reaches every register's reset through the
        synchronizer bypass, with recovery and removal timed
@@ -435,7 +436,7 @@ one ``clk``. The tester proceeds as follows:
 #. Hold ``test_mode`` at 1 and ``spi_csn`` at 0 for the whole test, and ``rst_n`` at 1 while the chains shift.
    ``spi_csn`` high would hold the SPI target's bit counter and command state in reset and with them their scan
    flip-flops.
-#. Shift with ``scan_en`` at 1 and ``clk`` at 20 MHz, 2,436 cycles a load, driving ``scan_in`` 20 to 25 ns after
+#. Shift with ``scan_en`` at 1 and ``clk`` at 20 MHz, 2,436 cycles a load, driving ``scan_in`` 15 to 20 ns after
    each rising edge and sampling ``scan_out`` in the last 20 ns before the next one.
 #. Lower ``scan_en`` 5 to 10 ns after the last shift edge. The next rising edge of ``clk`` is the first capture
    edge. Give the pattern's capture cycles at 20 MHz, with inputs and ``rst_n`` as in the capture table.

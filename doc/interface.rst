@@ -541,6 +541,6 @@ With ``test_mode`` at 1 the ``fe_clk`` and ``spi_sck`` domains are clocked by ``
 pass ``rst_n`` straight through, and ``scan_en`` opens every clock gate. Four scan chains run from ``scan_in[i]`` to
 ``scan_out[i]`` at 20 MHz while ``scan_en`` is 1. ``rst_n`` must be held high and ``spi_csn`` low while the chains shift, the latter because
 the SPI target's bit counter and command state are reset while it is high and would hold their flip-flops. The
-tester drives ``scan_in`` 20 to 25 ns after the rising edge of ``clk`` and holds the other inputs steady; should
-one change, it changes 15 to 20 ns after the rising edge, since the link inputs also reach registers that shift
-takes on the falling edge at 25 ns. ``test_mode`` must be 0 in operation.
+tester drives ``scan_in`` 15 to 20 ns after the rising edge of ``clk`` and holds the other inputs steady; should
+one change, it changes 15 to 20 ns after the rising edge too, since the link inputs, and ``scan_in[3]`` through
+the first register of its chain, reach registers that shift takes on the falling edge at 25 ns. ``test_mode`` must be 0 in operation.

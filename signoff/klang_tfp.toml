@@ -64,7 +64,7 @@ output_ns = [0.0, 0.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift", "capture"]
-input_ns = [20.0, 25.0]
+input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = "scan_out*"

@@ -32,9 +32,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # scan ports
-# the tester drives every scan input 20 to 25 ns after the rising edge of clk, as in shift
-set_input_delay -clock clk -max 25.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 20.0 [get_ports {scan_in[*]}]
+# the tester drives scan_in 15 to 20 ns after the rising edge of clk, as in shift
+set_input_delay -clock clk -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 15.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 

@@ -31,11 +31,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # scan ports
-# the tester drives every input 20 to 25 ns after the rising edge of clk, in the middle of the 50 ns period,
-# and samples scan_out before the next edge. an input changing that late keeps its hold check clear of the
-# clock tree's 3.5 ns insertion.
-set_input_delay -clock clk -max 25.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 20.0 [get_ports {scan_in[*]}]
+# the tester drives scan_in 15 to 20 ns after the rising edge of clk and samples scan_out before the next edge.
+# chain 3 starts at the link's falling-edge capture registers, which take the falling edge at 25 ns: driven up
+# to 25 ns, scan_in missed their setup by 0.046 ns at the fast corner in run r33. from 15 ns the hold checks
+# stay clear of the clock tree's 3.5 ns insertion.
+set_input_delay -clock clk -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 15.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
