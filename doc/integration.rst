@@ -401,7 +401,7 @@ the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens e
 is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated with
 ``test_mode`` in the die, so it stays low in operation.
 
-.. list-table:: Scan chains, run r27 (``reports/chains.txt``; the same in r19)
+.. list-table:: Scan chains, run r33 (``reports/chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -412,7 +412,7 @@ is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2,435
+     - 2,436
      - 2
    * - 1
      - ``scan_in[1]``
@@ -427,7 +427,7 @@ is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2,436
+     - 2,437
      - 2
 
 Each chain is ordered by clock domain and edge, with a lockup latch at every change, so it shifts correctly on
@@ -436,7 +436,7 @@ one ``clk``. The tester proceeds as follows:
 #. Hold ``test_mode`` at 1 and ``spi_csn`` at 0 for the whole test, and ``rst_n`` at 1 while the chains shift.
    ``spi_csn`` high would hold the SPI target's bit counter and command state in reset and with them their scan
    flip-flops.
-#. Shift with ``scan_en`` at 1 and ``clk`` at 20 MHz, 2,436 cycles a load, driving ``scan_in`` 15 to 20 ns after
+#. Shift with ``scan_en`` at 1 and ``clk`` at 20 MHz, 2,437 cycles a load, driving ``scan_in`` 15 to 20 ns after
    each rising edge and sampling ``scan_out`` in the last 20 ns before the next one.
 #. Lower ``scan_en`` 5 to 10 ns after the last shift edge. The next rising edge of ``clk`` is the first capture
    edge. Give the pattern's capture cycles at 20 MHz, with inputs and ``rst_n`` as in the capture table.

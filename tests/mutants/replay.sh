@@ -15,7 +15,7 @@ change() {
 # survivors of the sign-off mutant run, numbered as in its mutants.csv, each with the bench run that must fail
 mutant_4() {
   run=link_errors
-  change frame_seq.sv 310 "bank_ready && bank_ready_learn" "!bank_ready && bank_ready_learn"
+  change frame_seq.sv 314 "bank_ready && bank_ready_learn" "!bank_ready && bank_ready_learn"
 }
 
 mutant_7() {
@@ -35,7 +35,7 @@ mutant_30() {
 
 mutant_98() {
   run=idle
-  change raw_ctrl.sv 359 "(raw_a_en != 4'd0) | listen_valid | sweep_start | sweep_end | sweep_abort" "1'b1"
+  change raw_ctrl.sv 386 "(raw_a_en != 4'd0) | listen_valid | sweep_start | sweep_end | sweep_abort" "1'b1"
 }
 
 # only u_fe_reset takes the change, so it gets a renamed copy of the module
