@@ -7,16 +7,11 @@ give what a chip or package team needs to place, bond, clock, test and power it.
 are specified in the Klang-TFP interface document, and the position and bond pad of every pad in the Klang-TFP
 pin table.
 
-Release 1.1 is the release to integrate; every figure below names the run that produced it. Run r27 first built
-its database, every stage through the routing ECO at commit 781bf31 and the rest at 353bdc0 in the same folder
-(the README's Releases section gives why). Run r30 built it again with ``make signoff`` at 6e4ee16 from an empty
-build folder, every stage at one commit, and its records (routing session, spare-cell table, clock, power,
-utilization, capture hold and sign-off timing) give r27's figures; an earlier such build, r28, had given
-databases byte-equal to r27's before its machine stopped during sign-off. The recorded whole sign-off runs of
-r27 and r30 gave SIGNOFF PASS, DRC with the extra rules and LVS included, and so did both release runs; nothing
-is pending. Release 1.1 adds the
-``capture`` mode to the sign-off timing, a larger hold margin and spare cells for metal-only changes to release
-1.0 (run r19), whose figures the rows marked r19 still give where nothing that they depend on changed.
+Release 1.2 is the release to integrate, and every figure below names the run that produced it. Run r33 built
+it with ``make signoff`` from an empty build folder, every stage at commit 4f82588, then the routing stage and
+every stage after it again at c79e398. The second routing stage wrote databases byte-equal to the first. Release
+1.2 repairs link recovery and the RTL's assertions across a reset, drives the scan inputs 15 to 20 ns after
+the rising edge of ``clk``, and extracts one corner a session in the routing stage.
 
 Die and seal ring
 -----------------
@@ -30,16 +25,16 @@ Die and seal ring
      - run
    * - die outline
      - 3,001.6 x 2,504.5 um, origin at the south-west corner
-     - r27
+     - r33
    * - core area
      - 2,277.12 x 1,780.38 um at (362.40, 362.04) um
-     - r27
+     - r33
    * - seal ring
      - the kit's seal ring, drawn inside the die outline by ``make gds``
-     - r27
+     - r33
    * - fill
      - Activ, GatPoly and Metal1 to TopMetal2, inside the seal ring, none over pads, corners or bond pads
-     - r27
+     - r33
    * - signal layers
      - Metal1 to Metal5
      - 
@@ -47,11 +42,12 @@ Die and seal ring
      - Metal5 over the memories, TopMetal1 and TopMetal2 over the whole core
      - 
 
-The GDS contains every cell of the die, the seal ring and the fill. Sign-off found the GDS of run r08 clean in
-the kit's DRC deck with its recommended rules and in LVS, without waivers. In the sign-off runs of r17, r18, r19 and r27 DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers. A
-release run leaves the kit's extra DRC rules out at this size; the recorded runs of r17, r19, r24 and r27 ran them.
+The GDS contains every cell of the die, the seal ring and the fill. The recorded sign-off run of r33 runs the
+kit's extra DRC rules. In it every check before LVS passes, and LVS passes 26 of 26 items without waivers.
+DRC_RESULT: the run's DRC (3 items) and the checks after it had not finished when these notes were written, and
+their result is to be entered here. A release run leaves the kit's extra DRC rules out at this size.
 
-Fill densities of the r27 stream, as ``seal_fill.py`` reports them (share of the die):
+Fill densities of the r33 stream, as ``seal_fill.py`` reports them (share of the die):
 
 .. list-table::
    :header-rows: 1
@@ -69,11 +65,11 @@ Fill densities of the r27 stream, as ``seal_fill.py`` reports them (share of the
    * - fill, %
      - 7.07
      - 4.64
-     - 18.35
-     - 21.90
-     - 17.22
-     - 19.51
-     - 28.02
+     - 18.18
+     - 21.95
+     - 17.29
+     - 20.22
+     - 27.47
      - 16.60
      - 16.94
 
@@ -122,7 +118,8 @@ passivation opening is 2.135 um smaller on every side (65.73 um square). A 7 um 
 is bridged by a strap on Metal2 to TopMetal2 for supply pads and on Metal2 to Metal5 for signal pads. The bond
 pads stand between the 70 um seal ring zone and the pad cells, so their centres lie 105 um from the die edge. In
 run r19 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
-the gap to the next. The Klang-TFP pin table gives each bond pad's centre in die coordinates.
+the gap to the next (not read again for r33, whose pad scripts are those of r19). The Klang-TFP pin table gives
+each bond pad's centre in die coordinates.
 
 Clocks
 ------
@@ -154,7 +151,7 @@ synchronized in the die.
 
 Insertion of ``clk`` counts from the clock pad's input to every flip-flop, latch and memory clock pin of the
 ``clk`` domain, without derates, and skew is the spread of insertion over all of them (``flow/clock_report.tcl``,
-run r27, 9,469 sinks):
+run r33, 9,471 sinks):
 
 .. list-table::
    :header-rows: 1
@@ -164,25 +161,26 @@ run r27, 9,469 sinks):
      - skew (ns)
      - memory clock lead (ns)
    * - slow (1.08 V, 125 C)
-     - 2.568 to 3.124
-     - 0.556
-     - 0.174 to 0.296
+     - 2.895 to 3.391
+     - 0.496
+     - 0.210 to 0.311
    * - typical (1.20 V, 25 C)
-     - 1.629 to 1.997
-     - 0.368
-     - 0.109 to 0.183
+     - 1.826 to 2.181
+     - 0.355
+     - 0.128 to 0.192
    * - fast (1.32 V, -40 C)
-     - 1.102 to 1.370
-     - 0.268
-     - 0.069 to 0.120
+     - 1.240 to 1.487
+     - 0.247
+     - 0.081 to 0.125
 
-The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r27 meets both. With the constraints'
-derates the arrival at the slow corner was 3.016 to 3.589 ns from the ``clk`` port in r19 (not read again for r27). The memory clock lead is each memory clock pin's
-lead on its read registers. The Klang-TFP specification (section Clocks) derives from each memory's setup and
-hold a window for that lead. In r27 every memory allows a lead from 0.047 ns (slow), -0.008 ns (typical) and
-0.027 ns (fast) up to at least 2.2 ns, and every lead lies inside its own memory's window, by 0.204, 0.168 and
-0.077 ns at the least (``u_raw2``, ``u_raw2`` and ``u_base1``; r19: 0.044, 0.036 and 0.015 ns at ``u_raw0`` and
-``u_raw1``, whose clock pins the routing ECO delayed to meet skew).
+The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r33 meets both. The latest sink at
+every corner is ``u_frame0`` ``rdata[3]``, 0.109 ns under the insertion limit at the slow corner. With the
+constraints' derates the arrival at the slow corner is 3.337 to 3.858 ns from the ``clk`` port (r33), and the
+limits apply without them. The memory clock lead is each memory clock pin's lead on its read registers. The
+Klang-TFP specification (section Clocks) derives from each memory's setup and hold a window for that lead. In
+r33 every memory allows a lead from 0.024 ns (slow), 0.029 ns (typical) and 0.041 ns (fast) up to at least
+2.2 ns. Every lead lies inside its own memory's window, at the least by 0.218 ns (slow) and 0.150 ns (typical)
+at ``u_raw2`` and by 0.079 ns (fast) at ``u_raw2`` and ``u_raw3``.
 
 Port timing
 -----------
@@ -264,12 +262,13 @@ hand-off view of each mode holds them as the timer read them.
    * - other outputs
      - output delay 0 to 10 ns, so each is valid in the last 10 ns before the next rising edge
 
-The capture mode was added in release 1.1; release 1.0's database was not timed in it. In run r27 sign-off meets
-setup, hold, recovery and removal in ``capture`` at every corner, with a worst hold of +0.0715 ns at the fast
-corner, hold between the former clock domains of +0.082 ns or more (``clk`` to ``spi_sck``, at the SPI target's
-acknowledge synchronizer; ``runs/r27_capture_hold_excerpt.txt``), and recovery and removal from ``rst_n`` of
-+5.108 and +12.20 ns or more. In capture every path between the functional clock domains is a path
-of ``clk``. The ``fe_clk`` and ``spi_sck``
+In run r33 sign-off meets setup, hold, recovery and removal in ``capture`` at every corner, with a worst hold of
++0.0723 ns at the fast corner and recovery and removal from ``rst_n`` of +4.617 and +12.037 ns or more (both at
+the slow corner). Hold between the former clock domains is +0.078 ns or more at the fast corner (``fe_clk`` to
+``clk``, at ``u_raw_ctrl`` ``entry_value[14]``; ``reports/capture_hold_fast.txt`` of ``make
+capture_hold_reports``).
+
+In capture every path between the functional clock domains is a path of ``clk``. The ``fe_clk`` and ``spi_sck``
 registers take ``clk`` through their test clock multiplexers and their own local trees, so their insertion
 differs from the ``clk`` registers', and hold between the domains is timed and signed off in this mode only.
 ``scan_en`` carries no case analysis in capture. Its input delay of 5 to 10 ns keeps it clear of the falling edge
@@ -277,18 +276,17 @@ at 25 ns, which the link and SPI falling-edge registers take in this mode, and o
 The settle time that the tester must give ``scan_en`` is therefore one ``clk`` cycle: the capture edge is the
 first rising edge after ``scan_en`` falls, and the first shift edge the first rising edge after it rises.
 
-In the sign-off runs of r27 and r30 setup and hold are met in every mode at every corner, ``shift`` and
-``capture`` included with the windows of the tables above. The worst hold slack is +0.0715 ns at the fast corner
-in every mode, from ``u_reg_file`` ``link_causes[2]`` to ``u_frame_seq`` ``learn_pending[1]`` (r19: +0.015 ns at
-the address input ``B_ADDR[8]`` of ``u_raw1``). The ports' worst slacks over the slow and fast corners below are
-run r30's, from ``make port_slack_report`` (``flow/port_slack_report.tcl``: each corner extracted in a session of
-its own and scaled as sign-off scales it, each mode and corner timed in a session of its own from the mode's
-constraints) on r30's final database after its build; they agree with the worst of sign-off's own slack records
-of r30 (``timing/MODE/CORNER/sta.tsv``) at every port group, mode and corner where sign-off lists a path, read
-by a script that was not kept. Setup includes recovery and hold includes removal at the resets; ``func`` and
-``bist`` read the same at every port.
+In the sign-off run of r33 setup and hold are met in every mode at every corner, ``shift`` and ``capture``
+included with the windows of the tables above. The worst hold slack is +0.0723 ns at the fast corner in every
+mode, from ``u_baseline`` ``shift[0]`` to the scan data input of ``u_reg_file`` ``report_buffer0[36][4]``. The
+ports' worst slacks over the slow and fast corners below are run r33's, from ``make port_slack_report``
+(``flow/port_slack_report.tcl``: each corner extracted in a session of its own and scaled as sign-off scales it,
+each mode and corner timed in a session of its own from the mode's constraints) on a copy of r33's build folder
+whose final database, DEF and netlist are byte-equal to r33's. The worst of sign-off's own slack records of r33
+(``timing/MODE/CORNER/sta.tsv``) give the same figure and corner at every port group and mode. Setup includes
+recovery and hold includes removal at the resets, and ``func`` and ``bist`` read the same at every port.
 
-.. list-table:: Worst slack at the ports, run r30 (ns, corner in brackets)
+.. list-table:: Worst slack at the ports, run r33 (ns, corner in brackets)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -300,67 +298,66 @@ by a script that was not kept. Setup includes recovery and hold includes removal
      - ``capture`` setup
      - ``capture`` hold
    * - ``fe_data[7:0]``, ``fe_frame``
-     - 4.411 (slow)
-     - 0.452 (slow)
-     - 4.816 (slow)
-     - 13.025 (slow)
-     - 4.816 (slow)
-     - 13.025 (slow)
+     - 4.551 (slow)
+     - 0.248 (slow)
+     - 4.283 (slow)
+     - 13.397 (slow)
+     - 4.283 (slow)
+     - 13.397 (slow)
    * - ``spi_mosi``, ``spi_csn``
-     - 4.483 (slow)
-     - 0.402 (fast)
-     - 29.729 (slow)
-     - 12.550 (slow)
-     - 29.729 (slow)
-     - 12.550 (slow)
+     - 5.669 (slow)
+     - 0.271 (fast)
+     - 30.357 (fast)
+     - 11.294 (slow)
+     - 30.357 (fast)
+     - 11.294 (slow)
    * - ``spi_miso``
-     - 2.685 (slow)
-     - 42.887 (fast)
-     - 3.855 (slow)
-     - 28.564 (fast)
-     - 3.855 (slow)
-     - 28.564 (fast)
+     - 4.140 (slow)
+     - 42.394 (fast)
+     - 4.858 (slow)
+     - 28.262 (fast)
+     - 4.858 (slow)
+     - 28.262 (fast)
    * - ``fe_sym[5:0]``, ``fe_sym_stb``, ``fe_freq[2:0]``, ``fe_listen``, ``irq``
-     - 1.916 (slow)
-     - 3.034 (fast)
-     - 29.917 (slow)
-     - 3.034 (fast)
-     - 29.917 (slow)
-     - 3.034 (fast)
+     - 1.945 (slow)
+     - 3.010 (fast)
+     - 29.946 (slow)
+     - 3.010 (fast)
+     - 29.946 (slow)
+     - 3.010 (fast)
    * - ``rst_n``
-     - 4.410 (slow)
+     - 3.780 (slow)
      - not timed, maximum delay only
      - held
      - held
-     - 5.108 (fast)
-     - 12.202 (slow)
+     - 4.617 (slow)
+     - 12.037 (slow)
    * - ``scan_en``
      - held
      - held
      - held
      - held
-     - 11.805 (slow)
-     - 4.187 (slow)
+     - 11.774 (slow)
+     - 4.579 (slow)
    * - ``scan_in[3:0]``
-     - 5.170 (slow)
-     - 0.289 (fast)
-     - 0.305 (fast)
-     - 20.289 (fast)
-     - 0.305 (fast)
-     - 20.289 (fast)
+     - 4.748 (slow)
+     - 0.124 (fast)
+     - 4.954 (fast)
+     - 15.124 (fast)
+     - 4.954 (fast)
+     - 15.124 (fast)
    * - ``scan_out[3:0]``
      - held low
      - held low
-     - 20.386 (slow)
-     - 2.911 (fast)
-     - 20.386 (slow)
-     - 2.911 (fast)
+     - 19.481 (slow)
+     - 2.979 (fast)
+     - 19.481 (slow)
+     - 2.979 (fast)
 
-The timing models of run r30, release 1.1 (functional mode, 10 pF, ideal input slew, no derates), as ``make
-views-check`` reads them back (``views/logs/check_model_CORNER.log``), put ``irq`` 8.888 ns after the rising edge
-at the ``clk`` pad at the slow corner and 3.308 ns at the earliest at the fast corner, and ``spi_miso`` 8.273 ns
-after the falling edge of ``spi_sck`` at the slow corner (release 1.0, r19: 8.839, 3.295 and 8.307 ns). Each
-corner's model is written in a session of its own (``flow/views.mk``).
+The timing models of run r33 (functional mode, 10 pF, ideal input slew, no derates), as
+``flow/view_check_model.tcl`` reads them back, put ``irq`` 8.776 ns after the rising edge at the ``clk`` pad at
+the slow corner and 3.247 ns at the earliest at the fast corner, and ``spi_miso`` 6.885 ns after the falling edge
+of ``spi_sck`` at the slow corner. Each corner's model is written in a session of its own (``flow/views.mk``).
 
 Reset
 -----
@@ -442,8 +439,8 @@ one ``clk``. The tester proceeds as follows:
    edge. Give the pattern's capture cycles at 20 MHz, with inputs and ``rst_n`` as in the capture table.
 #. Raise ``scan_en`` 5 to 10 ns after the last capture edge, and unload while the next pattern loads.
 
-The shift simulation on the final netlist passes all four chains (runs r08, r10, r14, r16, r17, r18, r19 and r27,
-``make scan_shift``). No pattern set is delivered.
+The shift simulation on the final netlist of r33 (``make scan_shift``) passes all four chains. No pattern set is
+delivered.
 
 Memory BIST
 -----------
@@ -461,8 +458,8 @@ The BIST controller runs March C- on every port of the eight SRAM macros at the 
 #. Clear the interrupt by writing 1 to IRQ_STATUS.BIST_DONE. The first capture after BIST is a learn capture.
 
 The bench's ``bist`` test, which follows these steps with refused starts first, passes on the final netlist of
-run r27 (``make bist_netlist``, 207,929 cycles), as it did on r08, r10, r14, r16, r17, r18 and r19. The kit's memory models hold no
-fault, so a failing BIST has not been simulated.
+run r33 (``make bist_netlist``, 207,929 cycles). The kit's memory models hold no fault, so a failing BIST has not
+been simulated.
 
 Power and static drop
 ---------------------
@@ -471,9 +468,9 @@ Power is computed at the typical corner on the final database with its extracted
 each workload's gate-level dump over the bench's power window (``flow/power_report.tcl``). The static drop is
 solved with each core rail fed at its six bond pads and the pads' own current left out. The memories' power
 rests on the kit's SRAM Liberty models and is an estimate, and the pads' power is that of the pad cells' Liberty
-models. The dumps come from the bench on the final netlist of r27.
+models. The dumps come from the bench on the final netlist of r33.
 
-.. list-table:: Run r27
+.. list-table:: Run r33
    :header-rows: 1
 
    * - workload
@@ -484,41 +481,41 @@ models. The dumps come from the bench on the final netlist of r27.
      - worst drop VDD
      - worst drop VSS
    * - full load
-     - 25.069
+     - 25.723
      - 1.000
-     - 0.465
-     - 26.533
-     - 1.70 mV (0.142%)
-     - 1.07 mV (0.089%)
+     - 0.464
+     - 27.187
+     - 1.74 mV (0.145%)
+     - 1.19 mV (0.099%)
    * - partial load
-     - 9.244
+     - 9.459
      - 0.149
      - 0.159
-     - 9.552
-     - 0.60 mV (0.050%)
-     - 0.38 mV (0.032%)
+     - 9.767
+     - 0.61 mV (0.051%)
+     - 0.42 mV (0.035%)
    * - idle
-     - 4.457
+     - 4.518
      - 0.052
-     - 0.077
-     - 4.585
-     - 0.33 mV (0.028%)
-     - 0.21 mV (0.018%)
+     - 0.076
+     - 4.646
+     - 0.34 mV (0.029%)
+     - 0.22 mV (0.018%)
 
-At 1.25 times full-load power the worst drop is 2.12 mV on VDD (0.177%) and 1.34 mV on VSS (0.111%), against the
+At 1.25 times full-load power the worst drop is 2.17 mV on VDD (0.181%) and 1.49 mV on VSS (0.124%), against the
 requirement of 2% per rail. The limit is for the die alone, so a package and board drop must be budgeted on top.
-Sign-off's own power and IR checks pass on r27. ``make reports`` draws each rail's drop map beside the reports
-(``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``); r19's map of VDD at full load is
-``runs/r19_ir_full_load_vdd.png``. In r27 the worst point on VDD at full load is the VDD pin of
-``clk_pad_67024120`` at (1821.7, 1493.4) um, the place of r19's.
+Sign-off's own power and IR checks pass on r33. ``make reports`` draws each rail's drop map beside the reports
+(``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``). In r33 the worst point on VDD at full load is the VDD pin
+of the clock padding buffer ``clk_pad_75724321`` at (1406.0, 1591.1) um.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/klang_tfp/views/`` from the final database and stream, and
-``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On runs r27 and r30 ``make
-views`` wrote every view, the abstract included, and ``make views-check`` passed on them, as on r19; on r30
-``make pin_table`` wrote the committed pin table unchanged.
+``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r33 ``make views`` wrote
+every view, the abstract included. Of ``make views-check`` only the timing models' read-back
+(``flow/view_check_model.tcl``, above) was run on r33, and ``make pin_table`` was not run on it. On r30, release
+1.1, ``make views-check`` passed and ``make pin_table`` wrote the committed pin table unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -562,12 +559,12 @@ views`` wrote every view, the abstract included, and ``make views-check`` passed
      - ``view_lib.tcl`` (``write_timing_model``)
      - ``view_check_model.tcl``: clock tree, clock-to-output, setup and hold arcs present, paths through a
        board netlist
-   * - ``klang_tfp_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+   * - ``klang_tfp_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
      - each mode's constraints as the timer holds them
-     - ``func``, ``shift``, ``bist``
+     - ``func``, ``shift``, ``capture``, ``bist``
      - ``view_sdc.tcl`` (``write_sdc``)
      - ``view_check_netlist.tcl``: read with the netlist (slow with ``func``, typical with ``shift``, fast with
-       ``bist``), every name matched, ``check_setup`` clean
+       ``bist`` and ``capture``), every name matched, ``check_setup`` clean
    * - ``klang_tfp_pins.csv``, Klang-TFP pin table
      - every pad in order along each side with its signal, direction, pad cell and bond pad centre
      - 
@@ -579,16 +576,15 @@ the reader applies, take setup, hold and clock-to-output at an ideal slew on the
 pins as inputs without arcs. The kit has no Verilog model of the bond pad, so neither netlist contains one.
 ``klang_tfp_bist.sdc`` equals ``klang_tfp_func.sdc``.
 
-On r27 the netlist with supplies holds the 60,288 cells of the linked netlist (the spare cells and their ties
-included) and 170,334 physical cells (r19: 59,498 and 170,581; on r16 a copy of it with one unknown cell failed
-its check). The timing of the final netlist with the SPEF and SDC views meets setup and hold in every mode and
-corner pair that it reads, ``capture`` included, with a worst hold of +0.071 ns at the fast corner (r19:
-+0.015 ns).
+On r27, release 1.1, the netlist with supplies held the 60,288 cells of the linked netlist (the spare cells and
+their ties included) and 170,334 physical cells, and the timing of the final netlist with the SPEF and SDC views
+met setup and hold in every mode and corner pair that it reads, ``capture`` included, with a worst hold of
++0.071 ns at the fast corner. These figures were not read again for r33.
 
 Spare cells
 -----------
 
-Release 1.1 carries 31 clusters of spare cells for metal-only changes, 496 cells and 155 tie cells (run r27),
+Release 1.2 carries 31 clusters of spare cells for metal-only changes, 496 cells and 155 tie cells (run r33),
 placed after global placement over the whole core and inside every unit of 200 logic cells or more. Each cluster
 holds two inverters, two NAND2, two NOR2, one AOI21, two OAI21, two 2-to-1 multiplexers, one ``sg13g2_buf_2``,
 one ``sg13g2_buf_8``, one clock gate and two scan flip-flops. Every input is tied low, the flip-flops' clock,
@@ -603,11 +599,8 @@ Known limits
 
 Nothing stands in a pending list. Limits of the delivery:
 
-- The flow's own fast-corner extraction in the routing session and the final stage's fast summary had about
-  10% less wire capacitance than sign-off's (run r30's record); the delivered database's fast-corner figures
-  here are sign-off's and the own reports', which extract one corner a session.
 - The slew ECO stage after routing (``make slew``) is not in the delivered chain, and the sign-off database has
-  none; r17, r18, r19 and r27 pass sign-off's slew checks without it.
+  none. r33 passes sign-off's slew checks without it.
 - The timing models cover only the functional mode and carry no supply arcs; ``capture`` has an SDC view only.
 - The spare cells have not been used by a metal-only change.
 - A failing memory BIST cannot be simulated with the kit's memory models.
