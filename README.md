@@ -9,37 +9,41 @@ clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,5
 
 ![routed design, cells coloured by unit, spare cells in black](runs/routed.png)
 
-The picture is the final database of release 1.1 (run r27; drawn again from run r30's, the file came out byte-equal): raw memories at the south edge, baseline and frame
-memories at the north edge, `segment` (blue) west, the decode array (red) east between the memory pairs,
-`row_noise` (light green) and `reg_file` (purple) in the middle, the clock root with its unit and memory gates in
-the south-west corner, and the 31 spare-cell clusters as black squares.
+The picture is the final database of release 1.2 (run r33): raw memories at the south-east edge, baseline and
+frame memories at the north edge, `segment` (blue) east between the memory pairs, the decode array (red) south of
+the middle beside the raw memories, `row_noise` (light green) north-west, `reg_file` (purple) in the middle, the
+clock root with its unit and memory gates in the south-west corner, and the 31 spare-cell clusters as black
+squares.
 
 ## Status
 
-Release 1.1 is signed off and is the release to use. Run r30 (`runs/r30_release_1_1_from_empty.rst`) built it
-with `make signoff NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3` in a clean clone of 6e4ee16 with an empty build
-folder: every stage, the sealed and filled GDS, the views, the recorded whole sign-off run and the own checks,
-at one commit. The recorded run `signoff run signoff/klang_tfp.toml --record`, with the kit's extra DRC rules,
-gives SIGNOFF PASS (29 passed; its record item wrote `runs/signoff.csv` and so is not applicable), and the release run `signoff run signoff/klang_tfp.toml --release` gives SIGNOFF
-PASS (30 passed, record 20 of 20). Every own check passes. Run r27 (`runs/r27_release_1_1.rst`) had built the same release in two
-steps; r30's figures are r27's in every record that both wrote, and the figures below are r30's. Release 1.0
-(r19) stays signed off at its own commits. Main's routing stage has changed since release 1.1 and is signed off as trial r31, which is not a release
-(see Main after release 1.1).
+Release 1.2 is signed off and is the release to use. Run r33 (`runs/r33_release_1_2.rst`) built it with
+`make signoff NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3` in a clean clone with an empty build folder: every stage
+at 4f82588, then the routing stage and everything after it again at c79e398, whose only change to a stage input
+is the scan inputs' timing in the shift and capture constraints. The second routing stage wrote databases, DEF
+and netlist byte-equal to the first. The recorded run `signoff run signoff/klang_tfp.toml --record`, with the
+kit's extra DRC rules, gives SIGNOFF PASS (29 passed; DRC 3 of 3 items with the extra rules, LVS 26 of 26; its record item wrote `runs/signoff.csv` and so is not applicable), and the release run `signoff run signoff/klang_tfp.toml --release`
+gives SIGNOFF PASS (30 passed, record 20 of 20). The release run ran beside the recorded one, in a second clone
+on the same build folder, against a record that a run of every check but DRC and LVS had written there; that
+file is byte-equal to the one that the recorded run wrote. Every own check, the views check and the pin table
+pass. Release 1.2 repairs link recovery (answers still owed by the front
+end are counted) and the assertions that compared with `$past` across a reset, and has the routing stage of
+trial r31 (see Release 1.2). Releases 1.1 (r30) and 1.0 (r19) stay signed off at their own commits.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles, the largest of four FRAME_DONE intervals between consecutive normal captures (Klang-TFP specification, Capture scheduling) | bench `+test=full_load` in sign-off, r30 (as r27) |
-| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r30 (as r27) |
-| setup at the slow corner | met in `func`, `shift`, `capture` and `bist` at every corner; worst +0.692 ns (slow, `func`) outside the scan lockup latches | sign-off, r30 (as r27) |
-| hold at the slow and fast corners | met in every mode and corner; worst +0.0715 ns (fast, every mode, `u_frame_seq` `learn_pending[1]`) | sign-off, r30 (as r27) |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.124 / 0.556 ns slow, 1.997 / 0.368 typical, 1.370 / 0.268 fast | `flow/clock_report.tcl`, r30 (as r27) |
-| idle standard-cell power at most 18% of full load | 17.8% (4.457 of 25.069 mW) | `flow/power_report.tcl` on gate-level dumps, r30 (as r27) |
-| partial-load standard-cell power at most 45% of full load | 36.9% (9.244 of 25.069 mW) | as above, r30 (as r27) |
-| at least 90% of flip-flops behind clock gates | 98.7% (9,613 of 9,743; the 62 spare flip-flops are left out) | `flow/gating_report.tcl`, r30 (as r27) |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r30 (as r27) |
-| static IR drop at most 2% at 1.25 x full-load power | VDD 0.177%, VSS 0.111% at 1.25 times | `flow/power_report.tcl`, r30 (as r27) |
-| core utilization 53%, die 1.2:1, the frozen outline | 53.92% (53.66% without the spare cells); die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r30 (as r27) |
-| DRC and LVS without waivers | DRC passes (3 of 3 items, the kit's extra rules included) and LVS passes (26 of 26 items), no waivers | sign-off, r30 (as r27) |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles, the largest interval between normal captures (specification, Capture scheduling) | bench `+test=full_load` in sign-off, r33 |
+| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r33 |
+| setup at the slow corner | met in `func`, `shift`, `capture` and `bist` at every corner; worst +0.355 ns (slow, `func`) outside the scan lockup latches | sign-off, r33 |
+| hold at the slow and fast corners | met in every mode and corner; worst +0.0723 ns (fast, every mode, `u_reg_file` report buffer scan input) | sign-off, r33 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.391 / 0.496 ns slow, 2.181 / 0.355 typical, 1.487 / 0.247 fast | `flow/clock_report.tcl`, r33 |
+| idle standard-cell power at most 18% of full load | 17.6% (4.518 of 25.723 mW) | `flow/power_report.tcl` on gate-level dumps, r33 |
+| partial-load standard-cell power at most 45% of full load | 36.8% (9.459 of 25.723 mW) | as above, r33 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,615 of 9,745; the 62 spare flip-flops are left out) | `flow/gating_report.tcl`, r33 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r33 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.181%, VSS 0.124% at 1.25 times | `flow/power_report.tcl`, r33 |
+| core utilization 53%, die 1.2:1, the frozen outline | 54.06% (53.81% without the spare cells); die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r33 |
+| DRC and LVS without waivers | DRC passes (3 of 3 items, the kit's extra rules included) and LVS passes (26 of 26 items), no waivers | sign-off, r33 |
 
 ## Releases
 
@@ -47,9 +51,11 @@ steps; r30's figures are r27's in every record that both wrote, and the figures 
 |---|---|---|---|---|
 | 1.0 | f0e0eb4 | 4647c51 | r19 | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 | 1.1 | 353bdc0 | 6e4ee16 | r30 (every stage from an empty build folder at 6e4ee16); r27 | signed off: recorded whole sign-off run and release run SIGNOFF PASS in r30 and in r27 |
+| 1.2 | c79e398 | DOCS_COMMIT | r33 (every stage from an empty build folder at 4f82588, the routing stage and all after it again at c79e398) | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 
 The repository carries no tags. A release's documents commit differs from its layout commit only in the README,
-`doc/`, `runs/` and the flow notes (`flow/README.rst`); every stage's inputs are the same, so `make signoff` at either builds the same database.
+`doc/`, `runs/` and the flow notes (`flow/README.rst`), and for release 1.2 also in the mutant replay script's line
+numbers; every stage's inputs are the same, so `make signoff` at either builds the same database.
 
 Release 1.1 was first built as run r27 (`runs/r27_release_1_1.rst`): the stages through detailed route and the
 routing ECO in a clean clone of 781bf31 with an empty build folder, and the final stage and all after it in a
@@ -65,6 +71,10 @@ run's DRC, after LVS had passed. Run r30 ran the same make on a new machine (`ru
 | `signoff run signoff/klang_tfp.toml --record` (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (9,720 s); LVS 26 of 26 (2,932 s); record not applicable (it wrote `runs/signoff.csv`, byte-equal to the file that r27 wrote) |
 | `signoff run signoff/klang_tfp.toml --release` | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells (3,183 s); LVS 26 of 26 (3,102 s); record 20 of 20 against `runs/signoff.csv`; run beside the recorded run, against the file as r27 wrote it (r30's record) |
 | `make -k own_checks` (by `make signoff`), `make views-check`, `make pin_table` | every own check passes; the views pass their checks; the pin table and the spare-cell table are written unchanged |
+
+To rebuild release 1.2, clone the repository, check out its documents commit (or c79e398), make `build/` empty
+and run `make signoff NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3`. On r33's machine the stages through the GDS
+took about 70 minutes, 51 of them the routing stage, and the recorded sign-off run 81 minutes at twelve jobs.
 
 To rebuild release 1.0, clone the repository, check out 4647c51 (or f0e0eb4), make `build/` empty and run
 `make signoff NUM_CORES=14 SIGNOFF_JOBS=10 OWN_CORES=4`. Its sign-off configuration and limits are those of
@@ -117,28 +127,50 @@ Release 1.1 adds to release 1.0, with the RTL unchanged:
 | spare cells | none | 496 in 31 clusters, 155 tie cells (10,237 um²) |
 | detailed route and ECO | 1,925 s at 14 threads | 3,470 s at 12 threads (three hold rounds) |
 
-## Main after release 1.1
+## Release 1.2
 
-Since ef6863b the flow extracts one corner a session, and the routing ECO names the padding buffers' tie nets
-apart from their tie cells; the routing stage and everything after it differ from release 1.1. Trial r31
-(`runs/r31_trial_extraction_per_corner.rst`) built them at ef6863b on release 1.1's earlier stages (run r30's
-databases through global route, whose inputs ef6863b did not change) with twelve threads. Its recorded whole
-sign-off run gives SIGNOFF PASS (29 passed, DRC with the kit's extra rules and LVS), and `runs/signoff.csv` is the file that it wrote (release
-1.1's is at 6e4ee16). Main's layout is not a release: it was not built from an empty build folder, and no
-release run was made on it.
+Release 1.2 changes the RTL, the constraints of the scan inputs and the routing stage:
 
-| item | r30 (release 1.1) | r31 (main's routing stage) |
+- Link recovery counts the answers that the front end owes. `raw_ctrl` counts each toggle of `fe_sym_stb` until
+  the `fe_frame` of its answer arrives, keeps the count through link errors and soft resets, and ends recovery
+  only once no answer is owed and no `fe_frame` has come for LINK_TIMEOUT cycles, or once none has come for the
+  longer of LINK_TIMEOUT and 4,096 cycles. An `fe_frame` that raises an early-frame error is not counted. Before,
+  recovery ended LINK_TIMEOUT cycles after the last `fe_frame`, which at the least timeout of 64 cycles falls
+  between two answers sent back to back (77 cycles apart at 50 MHz), and the next capture's symbol 0 was paired
+  with an old answer. The interface (Front-end link, Link errors) states what recovery needs of the front end.
+- The assertions of `decode_array`, `row_noise`, `mbist`, `noise_hop` and `segment` that compare with `$past` on
+  the unit's gated clock skip the first edges after a reset, through a history register that synthesis does not
+  read. `make synth` gives a byte-equal netlist with and without it.
+- The testbench has a twelfth run, `+test=link_recovery`: late answers owed at a timeout, a soft reset and an
+  early `fe_frame` with answers owed, `fe_clk` stopped with an answer owed, soft resets at the end of a decode
+  and in post-processing, and `rst_n` in a decode. It fails on the RTL before each repair (wrong captures before
+  the first, `decode_array` line 477 before the second). CI also runs the three workloads from random power-up
+  values, which stopped at `decode_array` line 487 before the second repair. The bench now starts with
+  `spi_csn` low, so the SPI frame reset falls with the first `rst_n` in a two-state simulator.
+- The tester drives `scan_in` 15 to 20 ns after the rising edge of `clk` in shift and capture, no longer 20 to
+  25 ns, because the head of chain 3 is a falling-edge link register that takes the falling edge at 25 ns (it
+  missed setup by 0.046 ns at the fast corner in r33 before the change).
+- The routing stage extracts one corner a session and names the padding buffers' tie nets apart from their
+  cells (ef6863b, first signed off as trial r31).
+- The documents close gaps a reader of the interface had to guess: soft reset during a learn capture and during
+  post-processing, the peak of a tie, when the timeout count starts, the listen sweep count, refused BIST
+  starts, STATUS.CAPTURING, the set-up and hold of the front-end controls around a toggle, ENERGY of
+  frequencies a sweep did not cover, and a soft reset before a hop decision. The specification gives the
+  capture interval once (Capture scheduling).
+
+| item | r30 (release 1.1) | r33 (release 1.2) |
 |---|---|---|
-| routing session: fast hold before and after the ECO, as sign-off reads it | -0.040 / +0.049 ns, sign-off +0.0715 | -0.014 / +0.068 ns, sign-off +0.0684 |
-| hold rounds, detailed route and ECO time | three (71, 3 and 0 cells), 7,556 s | one (62 cells), 5,388 s |
-| STA-1652 warnings in the routing session | 928 | 0 |
-| worst setup outside the lockup latches, slow | +0.692 ns | +0.688 ns |
-| insertion / skew, slow | 3.124 / 0.556 ns | 3.159 / 0.591 ns |
-| power idle / partial against full load, utilization | 17.8% / 36.9%, 53.92% | 17.8% / 36.9%, 53.91% |
+| hold, fast corner, every mode (sign-off) | +0.0715 ns | +0.0723 ns |
+| worst setup outside the lockup latches, slow, `func` | +0.692 ns | +0.355 ns |
+| insertion / skew, slow | 3.124 / 0.556 ns | 3.391 / 0.496 ns |
+| routing session: fast hold after the ECO, as sign-off reads it | +0.049 ns, sign-off +0.0715 | +0.072 ns, sign-off +0.0723 |
+| hold rounds, detailed route and ECO time | three (71, 3 and 0 cells), 7,556 s on a 2.0 GHz machine | one (45 cells), 3,148 s |
+| power idle / partial against full load, utilization | 17.8% / 36.9%, 53.92% | 17.6% / 36.8%, 54.06% |
 
-The session's own fast-corner reading now equals sign-off's. The slow skew rose by 35 ps because the ECO routed
-one clock trunk net again (`clk_trunk_60_out`, with two antenna diodes), on which no cell changed; the
-record gives the path.
+Scripts of ECOs that release 1.2 does not use stay in the tree, outside the default chain and CI: the slew ECO
+(`make slew`, `flow/slew_eco.tcl` with `flow/clock_slew_check.tcl`) last ran in run r16, at 84c6f6a and once more
+rewritten on r16's routed database (`runs/r16_root_buffers_and_slew_eco.rst`), before it took the shared ECO
+procedures; in its present form it has not run (see Open).
 
 ## Repository
 
@@ -164,7 +196,8 @@ the tools and installs pytest.
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's tests, the check that the committed cases
 equal the model's output, the three workload runs of the bench with `tests/bench/workload_cycles.py` (and once on
-a log pushed to 50,000 cycles, where it must fail), `signoff run signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants`, the
+a log pushed to 50,000 cycles, where it must fail), the same three runs from random power-up values
+(Verilator's random initial values, seed 1), `signoff run signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants`, the
 flow's `check_setup` filter on a saved report of spare flip-flops (and once on one with another unclocked pin,
 where it must fail), the
 flow through detailed placement, `flow/check_floorplan.tcl` on the placed database (and once on a database with
@@ -180,7 +213,7 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table, which rewrites `doc/spare_cells.rst`), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
 | `make port_slack_report` | worst setup and hold at each port group by mode and corner on the final database, each mode and corner in a session of its own (`reports/port_slack.txt`; it judges nothing and is not among the own checks) |
 | `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores for the signoff command, `OWN_CORES` threads for the own checks, log in `build/klang_tfp/logs/signoff_run.log`) |
-| `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench` |
+| `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench`; `BENCH_ARGS` adds plusargs to every run |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
 
 `DECODE_COLUMNS` (default 32), `NUM_CORES` (default 8) and `SPARE_CELLS` (default 1, the spare-cell clusters;
@@ -189,8 +222,9 @@ the content of its inputs changes.
 
 ## Mutant survivors
 
-The sign-off mutant run of cf9604d catches 26 of 30 in the whole draw and 18 of 20 in control logic, against 26
-and 14. It reads the RTL without its assertions, so it still lists 7, 30 and 98 below as survivors.
+The sign-off mutant run of release 1.2 (r33) catches 26 of 30 in the whole draw and 18 of 20 in control logic,
+against 26 and 14; its survivors are 7, 16, 23, 30, 97 and 98 below. It reads the RTL without its assertions, so
+7, 30 and 98 survive there although assertions catch them.
 `sh tests/mutants/replay.sh [NUMBER ...]` applies each survivor that a test catches to a copy of `rtl/` and runs
 the bench run that must fail; a number given by hand, such as 16, replays any listed change.
 `sh tests/mutants/prove.sh` proves with SymbiYosys, by k-induction, that survivors 16 and 23 change no output. A
@@ -200,7 +234,7 @@ requests fall one cycle after their work ends.
 
 | number | change | seen by |
 |---|---|---|
-| 4 | `frame_seq` learn commit with `bank_ready` inverted | `link_errors` at the pins: learn captures abandoned by link errors leave a later capture learning |
+| 4 | `frame_seq` learn commit with `bank_ready` inverted | `link_errors`: the `frame_seq` check that a learn commit has a receiving learn capture (replayed at 8031335 and later) |
 | 7 | `mbist` clock request held on | request assertion of `mbist` in every run (`bist` replayed) |
 | 16 | `row_noise_clock_request` left out of the post-processing gate's enable | none, since `baseline` requests every cycle that `row_noise` requests (`post_request` proof) |
 | 23 | `noise_hop` `final_energy[2]` inverted at the first value of a sweep | none, since the bit is rewritten before any compare reads it (`hop_energy` proof) |
@@ -214,55 +248,66 @@ The `hop_energy` proof assumes what `noise_hop` asserts in every bench run: a sw
 listen value in the squaring stages. Without that assumption the bit can reach a compare. Survivor 97 leaves the
 learn flag of a drive capture on the listen symbols after it. `raw_ctrl` reads a symbol's learn flag only when
 the symbol completes a drive capture, and every drive strobe loads `sym_learn` afresh, so no output changes. The
-`link_errors` catch of 4 rests on where the link errors fall: under the mutant the count of receiving learn
-captures changes every cycle, so a timing change of that run can move it.
+`link_errors` catch of 4 rests on where the link errors fall, so a timing change of that run can move it.
 
 ## Closed
 
-- Release 1.1 (run r30, `runs/r30_release_1_1_from_empty.rst`, every stage from an empty build folder at
-  6e4ee16; earlier run r27, `runs/r27_release_1_1.rst`): the recorded whole sign-off run gave SIGNOFF PASS
-  (29 passed; its record item wrote `runs/signoff.csv` and so is not applicable, DRC with the kit's extra rules and LVS included) and the release run SIGNOFF PASS (30 passed, record 20 of 20):
-  lock, design, size, structure, bench, antenna, placement, coverage, parasitics, electrical, slack, corners,
-  crossings, equiv, grid, exceptions, constrained, clocks, sdc, gatesim, macros, routing, power, mutants, ir,
-  rtl, LVS, DRC, goals and record pass; frozen, rebuilt, levels and faults have nothing to judge. Nothing is
-  pending. `runs/signoff.csv` is release 1.1's record (r30's recorded run wrote it byte-equal to r27's).
-- Scan capture is timed in its own mode, `capture`: setup, hold, recovery and removal are signed off at every
-  corner in r27 and r30, with hold between the former clock domains at +0.082 ns or more at the fast corner
-  (`runs/r27_capture_hold_excerpt.txt`, whose fast-corner report r30 wrote unchanged) and `scan_en` timed from its port with one `clk` cycle of settle time.
-- Hold margin: +0.0715 ns at the fast corner in every mode at sign-off (r27, r30), above trial r20's +0.063 ns in
-  `func` and `bist` and +0.026 in `shift`, with the routing ECO's hold rounds and delay cells in the default flow
-  and the repeated legalize, unroute, route and violator-reading lines folded into `flow/eco_common.tcl`.
-- Spare cells: 31 clusters, 496 cells with flip-flops and a clock gate each, tied and open, tabled from the final
-  database (`doc/spare_cells.rst`) and drawn in `runs/routed.png`; utilization 53.92% with them and 53.66%
-  without, idle power 17.8% of full load. The routing ECO's crash with spares (r22, r23) is gone since the skew
-  step stopped deleting instances (trial r23c, r24, r25, r27).
-- Release 1.0 (r19) stays signed off and can be rebuilt from 4647c51 or f0e0eb4 (see Releases).
-- Own checks on r30, as on r27 (`make -k own_checks`, started by `make signoff`): clock and hold reports, capture hold,
+- Release 1.2 (run r33, `runs/r33_release_1_2.rst`): the recorded whole sign-off run gave SIGNOFF PASS (29 passed; DRC 3 of 3 items with the extra rules, LVS 26 of 26; its record item wrote `runs/signoff.csv` and so is not applicable) and
+  the release run SIGNOFF PASS (30 passed, record 20 of 20). `runs/signoff.csv` is release 1.2's record, written by r33's recorded run.
+  Nothing is pending.
+- Link recovery with answers still owed by the front end: after a timeout, a soft reset, an early `fe_frame` or
+  a stopped `fe_clk`, the next capture's symbol 0 is paired with the answer to its own strobe (bench run
+  `link_recovery`, which fails on the RTL before the repair). The interface states how late an owed answer may
+  come (the longer of LINK_TIMEOUT and 4,096 cycles after the error, the reset or the previous `fe_frame`), what
+  a front end does with toggles it has not answered when `fe_clk` stops, and the limit of 0.94 MHz of `fe_clk`
+  below which back-to-back owed answers need a longer LINK_TIMEOUT.
+- The history assertions of `decode_array`, `row_noise`, `mbist`, `noise_hop` and `segment` hold after `rst_n` and
+  soft resets in mid-traffic (bench run `link_recovery`, and the workloads from random power-up values in CI,
+  each of which failed on the assertions before the repair). The clock-request checks of `baseline`, `irq_ctrl`,
+  `reg_file` and the free-running-clock checks of `frame_seq`, `raw_ctrl` and `tfp_core` were read and left as
+  they were, since their reset values or the reset's own edges satisfy them.
+- Scan inputs: the head of chain 3 is a falling-edge register, and the tester drives `scan_in` 15 to 20 ns
+  after the rising edge (+5 ns of setup at every corner in sign-off, r33).
+- The interface and specification close the gaps listed under Release 1.2, and the utilization report's comment
+  gives the 13.5% growth that the floorplan plans.
+- Releases 1.1 (r30) and 1.0 (r19) stay signed off and can be rebuilt from their commits (see Releases).
+- Own checks on r33 (`make -k own_checks`, started by `make signoff`): clock and hold reports, capture hold,
   gating, utilization, power targets, spare table, the scan shift simulation through all four chains, the
-  four-state run, BIST on the final netlist (207,929 cycles) and the workload run lengths pass; `make views`
+  four-state run, BIST on the final netlist and the workload run lengths pass; `make views`
   wrote every hand-off view, `make views-check` passed on them, and `make pin_table` wrote the committed pin
   table unchanged.
-- Coverage 99.50% of lines and 98.68% of branches (sign-off coverage check).
-- Main's routing stage (ef6863b, one extraction a corner) in trial r31: recorded whole sign-off run SIGNOFF PASS
-  (29 passed), every own check, the views check and the pin table pass, and the routing session reads the fast
-  corner as sign-off does (+0.068 ns against +0.0684 ns).
-- The stage input hashes no longer race when two makes hash on one folder, and the own clock, hold, capture
-  hold and power reports share one session procedure (`flow/report_session.tcl`), with every report byte-equal
-  on r30's final database.
+- Coverage 99.50% of lines (1,811 of 1,820) and 98.7% of branches (835 of 846) (sign-off coverage check, r33).
+- Scan capture is timed in its own mode, `capture`, with hold between the former clock domains at +0.078 ns or
+  more at the fast corner in r33 (`fe_clk` to `clk`), and `scan_en` timed from its port with one `clk` cycle of settle time.
+- Spare cells: 31 clusters, 496 cells with flip-flops and a clock gate each, tied and open, tabled from the final
+  database (`doc/spare_cells.rst`) and drawn in `runs/routed.png`.
+- The routing session extracts one corner a session and reads the fast corner as sign-off does (r33: +0.072 ns
+  in the session, +0.0723 ns in sign-off); the stage input hashes no longer race when two makes hash on one
+  folder; the own reports share one session procedure (`flow/report_session.tcl`).
 
 ## Open
 
 Nothing is in a pending list. Known limits and weaknesses:
 
-- Main's routing stage differs from release 1.1's since ef6863b (one extraction a corner, tie nets named
-  apart); trial r31 signed it off in a whole recorded run, but not from an empty build folder, and made no
-  release run (see Main after release 1.1). In release 1.1 the corner extracted second in one session came
-  out scaled again: the routing session's fast corner had about 10% less wire capacitance than sign-off's and
-  read `u_frame1` `A_ADDR[2]` at +0.049 ns where the corner extracted alone reads +0.079 ns (r30's record).
-- The routing ECO can route clock nets again that no changed cell is on: in r31 the trunk net
+- The routing ECO can route clock nets again that no changed cell is on: in trial r31 the trunk net
   `clk_trunk_60_out` took two antenna diodes in the first round and 47 ps more wire delay at the slow corner,
   which raised the slow skew from 0.556 to 0.591 ns against the limit of 0.6 ns. Why the router took it up
-  was not established.
+  was not established, and the ECO still does not keep clock nets out. In r33 the skew is 0.496 ns.
+- The slow-corner clock insertion is 3.391 ns in r33 (limit 3.5 ns, release 1.1: 3.124 ns), at `u_frame0`
+  `rdata[3]`; the new placement puts the latest sinks further from the root. Not changed.
+- The worst functional setup outside the lockup latches is +0.355 ns in r33 (release 1.1: +0.692 ns), a
+  baseline memory's read data to `u_baseline` `post_wdata[9]`. Met; not looked into further.
+- The design's assertions are evaluated from the first clock edge, so from an arbitrary power-up state with
+  `rst_n` high several of them fail before the first reset has acted (random initial values, seeds 3 and 5 to
+  12 of full_load stop at 4 ns). The CI step uses seed 1, which stops only after the reset without the repair.
+  The `row_noise` datapath check's failure after a reset was reproduced only by a probe bench kept outside the
+  repository; the committed checks stop at the `decode_array` checks first.
+- The `link_recovery` run shows the failure of the `decode_array` five-cycle check only for a soft reset 4,100
+  to 4,103 cycles after a capture's last value (it uses 4,101); if the RTL's timing moves, the run still checks
+  every report but may no longer show that failure on the old assertions.
+- A front end that answers an owed toggle later than recovery allows, or answers a toggle that recovery has
+  written off, has that answer taken for a new strobe (interface, Link errors). A symbol cut short by the next
+  answer's `fe_frame` costs the longer wait of 4,096 cycles.
 - After `repair_timing -hold` has run, the routing session times on the resizer's own parasitics, not on the
   extraction (on r27's last extraction one hold repair that changed nothing moved `A_ADDR[2]` from +0.049 to
   +0.0945 ns, and reading the extraction again restored it). The hold rounds' repair and their delay-cell step
@@ -272,25 +317,17 @@ Nothing is in a pending list. Known limits and weaknesses:
   functional mode alone and in sign-off (r27's final database, r30's record). The cause is that `define_scene`
   clears its mode's port loads, and the scenes are defined after the modes are read; defining the scenes first
   and reading each mode with one of its scenes as the command scene restores the load with no other change
-  among the worst endpoints (probe on r30's final database, flow notes). Not yet in the flow, because
-  `open.tcl` is an input of every stage. The ECO therefore reads the output paths about 2 ns faster than
+  among the worst endpoints (probe on r30's final database, flow notes). Not in the flow: `open.tcl` is an input
+  of every stage, and release 1.2 was built for its repairs alone. The ECO therefore reads the output paths about 2 ns faster than
   sign-off; sign-off's port slacks (integration notes) are read one mode a session.
-- In release 1.1 the routing ECO named the tie net of each padding buffer that it takes out of the clock path
-  as the tie cell itself, which gave 928 warnings (STA-1652) in the routing session, 116 on each of its eight
-  readings of an extraction (r30); the final stage renames such nets (`_net`). Since ef6863b the ECO names
-  them `NAME_tie_net`.
-- Two makes on one build folder at once raced on the stage input hashes: with `make views-check` and `make
-  port_slack_report` started together on r30's folder, one stopped with "mv: cannot stat
-  .../inputs/synth.hash.new". Each make now writes its hash to a temporary file of its own and moves it into
-  place (tried with 20 pairs of makes at once on one folder). Two makes can still run the same stage at once,
-  so run one make a folder at a time.
+- Two makes can still run the same stage at once on one build folder, so run one make a folder at a time.
 - The resizer's closing line ("Inserted N hold buffers") counts only its last pass (r24: 10 for 120 new cells);
   the ECO's own count of changed cells is the one the records give.
 - The spare cells have not been used by a metal-only change; the flow notes give how to take one into use. The
   spare flip-flops are left free of dont_touch because the sign-off tool's ECO notes give ODB-0370 for a held
   flip-flop in the clock tree builder; that error was not reproduced here.
 - The slew ECO (`make slew`) was changed to the shared ECO procedures and to time every mode, and has not been
-  run since; it stays out of the default chain. Its first pass reads the routed database from disk, which the
+  run since; it stays out of the default chain and CI (see Release 1.2). Its first pass reads the routed database from disk, which the
   detailed router routes whole (in r30 the first detailed route took 13.8 CPU hours), so it was started on
   r30's routed database at three threads and stopped when that was seen.
 - In a session with every mode, `set_mode` does not move commands into an existing mode and `check_setup` counts
