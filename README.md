@@ -51,7 +51,7 @@ trial r31 (see Release 1.2). Releases 1.1 (r30) and 1.0 (r19) stay signed off at
 |---|---|---|---|---|
 | 1.0 | f0e0eb4 | 4647c51 | r19 | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 | 1.1 | 353bdc0 | 6e4ee16 | r30 (every stage from an empty build folder at 6e4ee16); r27 | signed off: recorded whole sign-off run and release run SIGNOFF PASS in r30 and in r27 |
-| 1.2 | c79e398 | DOCS_COMMIT | r33 (every stage from an empty build folder at 4f82588, the routing stage and all after it again at c79e398) | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
+| 1.2 | c79e398 | c9b583a | r33 (every stage from an empty build folder at 4f82588, the routing stage and all after it again at c79e398) | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 
 The repository carries no tags. A release's documents commit differs from its layout commit only in the README,
 `doc/`, `runs/` and the flow notes (`flow/README.rst`), and for release 1.2 also in the mutant replay script's line
