@@ -382,8 +382,8 @@ a learn capture. The host then enables captures through CTRL as described in the
        writes. The link FIFO is emptied and the link resynchronizes as after a link error.
    * - ``fe_clk`` stopped, or its domain held in reset
      - no values arrive, so a capture in progress ends with a timeout link error (LINK_ERROR interrupt), and the
-       link recovers as after any link error, provided the front end sends each answer that it owes either
-       within the time that recovery allows or never (interface document, Front-end link and Link errors)
+       link recovers as after any link error, provided the front end answers as the interface document
+       requires once ``fe_clk`` runs again (Front-end link)
    * - ``spi_csn`` high
      - ends the SPI transaction and clears only the SPI bit counter and command state
 

@@ -161,10 +161,11 @@ least 22 cycles after it, and toggles are at least 24 cycles apart, so a front e
 synchronizer of ``fe_sym_stb``. Klang-TFP keeps at most two strobes outstanding, so the front end can integrate
 the next symbol while it sends the last one.
 
-When ``fe_clk`` stops, each toggle that the front end has not answered, and each toggle made while it is
-stopped, is answered once it runs again, in strobe order and within the time that link recovery allows (see Link
-errors), or is never answered. Two toggles made while ``fe_clk`` is stopped leave ``fe_sym_stb`` at its old level,
-and a front end that therefore answers neither of them meets this rule.
+Once ``fe_clk`` runs again after a stop, the front end answers, in strobe order, every toggle that it has not
+answered and every toggle made while it was stopped, which it detects by comparing ``fe_sym_stb`` with the level
+that it last answered, so that it answers neither of two such toggles. An answer that can no longer be started
+within the time that link recovery allows (see Link errors) is never sent. The front end never leaves another
+toggle unanswered while it answers a later one.
 
 .. list-table:: Front-end controls
    :header-rows: 1
@@ -531,8 +532,8 @@ Resets
      - ends the SPI transaction; clears only the SPI bit counter and command state
    * - ``fe_clk`` domain held in reset or ``fe_clk`` stopped
      - no values arrive, so a capture in progress ends with a timeout link error. The last value sent before
-       ``fe_clk`` stops is received only when it runs again, and the front end answers the toggles that it owes
-       as stated under Front-end link
+       ``fe_clk`` stops is received only when it runs again. The front end's answers after a stop are as stated
+       under Front-end link
 
 Test
 ----
