@@ -163,9 +163,13 @@ the next symbol while it sends the last one.
 
 Once ``fe_clk`` runs again after a stop, the front end answers, in strobe order, every toggle that it has not
 answered and every toggle made while it was stopped, which it detects by comparing ``fe_sym_stb`` with the level
-that it last answered, so that it answers neither of two such toggles. An answer that can no longer be started
-within the time that link recovery allows (see Link errors) is never sent. The front end never leaves another
-toggle unanswered while it answers a later one.
+that it last answered, so that it answers neither of two such toggles. ``fe_clk`` runs again soon enough that the
+front end's next ``fe_frame`` is received within the time that link recovery allows (the longer of LINK_TIMEOUT
+and 4,096 cycles, see Link errors), so that recovery writes off no answer while ``fe_clk`` is stopped. A symbol cut
+short by the stop is continued with its next value. After a longer stop, Klang-TFP and the front end are reset
+together: ``rst_n`` is held low until ``fe_clk`` runs again, and the front end then owes no answer and takes the
+level of ``fe_sym_stb``, 0, as the level that it last answered. The front end never leaves another toggle
+unanswered while it answers a later one.
 
 .. list-table:: Front-end controls
    :header-rows: 1

@@ -29,8 +29,8 @@ file is byte-equal to the one that the recorded run wrote. Every own check, the 
 pass. Release 1.2 repairs link recovery (answers still owed by the front
 end are counted) and the assertions that compared with `$past` across a reset, and has the routing stage of
 trial r31 (see Release 1.2). Releases 1.1 (r30) and 1.0 (r19) stay signed off at their own commits. Since
-release 1.2's documents commit only the interface and the integration notes changed (df0cc7c, the front end's
-answers after a stop of `fe_clk`); no stage input changed, so every figure here stays r33's.
+release 1.2's documents commit only the interface and the integration notes changed (the front end's answers
+after a stop of `fe_clk`); no stage input changed, so every figure here stays r33's.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
@@ -270,15 +270,13 @@ the symbol completes a drive capture, and every drive strobe loads `sym_learn` a
   they were, since their reset values or the reset's own edges satisfy them.
 - Scan inputs: the head of chain 3 is a falling-edge register, and the tester drives `scan_in` 15 to 20 ns
   after the rising edge (+5 ns of setup at every corner in sign-off, r33).
-- A stop of `fe_clk` (interface, Front-end link): once it runs again the front end detects the toggles made
-  while it stood by comparing `fe_sym_stb` with the level that it last answered, answers the rest in strobe
-  order, sends no answer that can no longer start within link recovery's time, and never leaves a toggle
-  unanswered while it answers a later one. An answer carries no symbol index, so a front end that skipped one
-  toggle and answered the later ones would keep every later capture one symbol out of step without an error;
-  the rule now excludes it. The Resets rows of the interface and integration notes refer to that sentence.
-  Documents only, with no bench run. The bench's front end was read: it sees each toggle as it is made, and after
-  its stops of `fe_clk` sends the owed answers in strobe order or none; the level comparison for toggles made
-  while `fe_clk` stands is not modelled.
+- A stop of `fe_clk` (interface, Front-end link): once it runs again the front end answers in strobe order every
+  toggle that it owes and every toggle made while it stood, found by comparing `fe_sym_stb` with the level that
+  it last answered, and never leaves a toggle unanswered while it answers a later one. `fe_clk` runs again soon
+  enough that link recovery writes off no answer while it stands; after a longer stop `rst_n` is held low until
+  it runs again, and the front end then owes no answer and takes level 0 as the level that it last answered.
+  The Resets rows of the interface and integration notes refer to that paragraph. Documents only, with no bench
+  run (see Open).
 - The interface and specification close the gaps listed under Release 1.2, and the utilization report's comment
   gives the 13.5% growth that the floorplan plans.
 - Releases 1.1 (r30) and 1.0 (r19) stay signed off and can be rebuilt from their commits (see Releases).
@@ -318,9 +316,13 @@ Nothing is in a pending list. Known limits and weaknesses:
   every report but may no longer show that failure on the old assertions.
 - A front end that answers an owed toggle later than recovery allows, or answers a toggle that recovery has
   written off, has that answer taken for a new strobe (interface, Link errors). A symbol cut short by the next
-  answer's `fe_frame` costs the longer wait of 4,096 cycles. The bench makes no toggle of `fe_sym_stb` while its
-  `fe_clk` stands unseen by its front end, so the interface's rule for such toggles (Front-end link) is stated,
-  not simulated.
+  answer's `fe_frame` costs the longer wait of 4,096 cycles.
+- The interface's rule for a stop of `fe_clk` (Front-end link) is stated, not simulated in full. The bench's front
+  end was read, not changed: it sees each toggle as it is made, so the level comparison is not modelled; in
+  `link_recovery` (code 10) it finishes the cut symbol and sends the answer that it owes, as the rule requires;
+  in `resets` (code 3) it finishes the cut symbol but drops the answer that it owes, which the rule does not
+  allow and which recovery writes off; no run stops `fe_clk` for longer than recovery allows with `rst_n` held
+  low.
 - After `repair_timing -hold` has run, the routing session times on the resizer's own parasitics, not on the
   extraction (on r27's last extraction one hold repair that changed nothing moved `A_ADDR[2]` from +0.049 to
   +0.0945 ns, and reading the extraction again restored it). The hold rounds' repair and their delay-cell step
