@@ -51,7 +51,7 @@ export SPARE_CELLS
 SETTINGS_3_3_dpl := SPARE_CELLS=$(SPARE_CELLS)
 INPUTS_3_4_chains := $(OPEN_FILES) $(FLOW_DIR)/chains.tcl $(SDC_FILES)
 INPUTS_4_1_cts := $(OPEN_FILES) $(FLOW_DIR)/cts.tcl $(SDC_FILES)
-INPUTS_5_1_grt := $(OPEN_FILES) $(FLOW_DIR)/global_route.tcl $(SDC_FILES)
+INPUTS_5_1_grt := $(OPEN_FILES) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/memory_diodes.tcl $(SDC_FILES)
 # the routed ECOs time every mode of sign-off
 MODE_SDC_FILES := $(foreach mode,func shift capture bist,$(FLOW_DIR)/sdc/$(mode).sdc)
 INPUTS_5_2_drt := $(OPEN_FILES) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
@@ -158,7 +158,7 @@ bist_netlist: $(BUILD)/6_1_final.odb
 workload_cycles:
 	BENCH_BUILD=$(BUILD)/bench sh tests/bench/run_bench.sh full_load partial_load idle
 	python3 tests/bench/workload_cycles.py $(BUILD)/bench
-own_checks: clock_reports hold_reports capture_hold_reports reports scan_shift four_state bist_netlist workload_cycles
+own_checks: clock_reports hold_reports capture_hold_reports reports scan_shift four_state bist_netlist workload_cycles antenna
 
 # the whole sign-off from the sources: every stage to the sealed GDS, the hand-off views, the signoff command
 # with its record, and the project's own checks. every part runs even when an earlier one misses, and the

@@ -28,3 +28,17 @@ $(BUILD)/final.gds: $(BUILD)/6_1_final.odb $(BUILD)/inputs/final_gds.hash
 # the kit's density rules alone on the final GDS
 drc: $(BUILD)/final.gds
 	python3 $(FLOW_DIR)/density.py $< --out $(BUILD)/reports/density --threads $(DRC_THREADS)
+
+# the strict antenna check on the final GDS (flow/antenna_strict.py): the kit's antenna deck, with each
+# layer's metal counted towards a gate until a diffusion joins the gate through the metals up to that layer,
+# and the metal and gates inside the memories read from the GDS. it fails on any reported item.
+ANTENNA_THREADS ?= 4
+INPUTS_antenna := $(FLOW_DIR)/antenna_strict.py $(KIT_KLAYOUT)/tech/drc/rule_decks/antenna.drc
+.PHONY: antenna
+antenna: $(BUILD)/reports/antenna.ok
+$(BUILD)/reports/antenna.ok: $(BUILD)/final.gds $(BUILD)/inputs/antenna.hash
+	rm -f $@
+	mkdir -p $(BUILD)/reports $(BUILD)/logs
+	env time -f 'elapsed %e s, peak %M kB' python3 $(FLOW_DIR)/antenna_strict.py $< klang_tfp \
+	  $(BUILD)/reports/antenna --threads $(ANTENNA_THREADS) 2>&1 | tee $(BUILD)/logs/antenna.log
+	touch $@

@@ -6,6 +6,11 @@ set reports $::env(BUILD)/reports
 # scan_en is left free while timing is repaired, so that hold is also repaired on the scan paths
 unset_case_analysis [get_ports scan_en]
 
+# antenna diodes beside the memories' inputs, before the first route
+source $::env(FLOW_DIR)/memory_diodes.tcl
+place_memory_diodes $block $reports/5_1_memory_diodes.txt
+global_connect
+
 # global route
 # Metal2 and Metal3 are held back the most, because crowding them slows detailed routing. the stage stops on
 # any overflow.

@@ -68,12 +68,40 @@ long_idle() {
   python3 tests/bench/workload_cycles.py "$log_dir/long_idle"
 }
 
+# the strict antenna check (flow/antenna_strict.py) on drawn layouts of one gate: it passes a small pad and a
+# plate whose diode joins on Metal1, and must fail a plate on Metal1 alone and a plate on Metal2 whose diode
+# joins only through Metal3, each at the rule named
+antenna_case() {
+  local dir="$log_dir/antenna_$1"
+  mkdir -p "$dir"
+  "$PYTHON_EXE" tests/antenna/draw.py "$1" "$dir/$1.gds" && python3 flow/antenna_strict.py "$dir/$1.gds" top "$dir" --threads 1
+}
+antenna_clean() {
+  antenna_case small && antenna_case diode_m1
+}
+# succeeds only when the drawing was made and the check failed it at the rule given, so that step_fails
+# passes for that reason alone
+antenna_bad() {
+  local out
+  out=$(antenna_case "$1")
+  local status=$?
+  echo "$out"
+  if [ "$status" -eq 1 ] && echo "$out" | grep -q "^  gate at .*: $2, ratio"; then
+    return 1
+  fi
+  echo "the check did not fail at $2 (status $status)"
+  return 0
+}
+
 step model python3 -m pytest -q tests/model
 step cases python3 model/gen_cases.py --check
 step workloads workload_runs
 step_fails workloads_bad_input long_idle
 step random_start random_start
 step function signoff_verdict signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
+step antenna_clean antenna_clean
+step_fails antenna_plate_bad_input antenna_bad plate Ant.b_Metal1
+step_fails antenna_late_diode_bad_input antenna_bad diode_m3 Ant.b_Metal2
 step setup_filter tclsh tests/setup_check/filter.tcl tests/setup_check/spare_pins.txt
 step_fails setup_filter_bad_input tclsh tests/setup_check/filter.tcl tests/setup_check/register_pin.txt
 step place make place NUM_CORES="$jobs"
