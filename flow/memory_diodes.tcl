@@ -21,7 +21,7 @@ proc place_memory_diodes { block report_file } {
   set max_dx [expr { 6 * $dbu }]
   # rows searched on the pin side, nearest first; a diode goes to the row where its offset from the pin in x,
   # plus row_cost for each row further out, is least
-  set max_rows 4
+  set max_rows 6
   set row_cost [expr { 1 * $dbu }]
 
   set memories {}
@@ -111,6 +111,9 @@ proc place_memory_diodes { block report_file } {
       foreach entry $rows {
         set row [lindex $entry 1]
         set site_width [[$row getSite] getWidth]
+        # the stage legalizes with a padding of one site on each side of every cell, and check_placement
+        # holds the diodes to it too, so two sites stay free between a diode and any other cell
+        set gap [expr { 2 * $site_width }]
         set origin [lindex [$row getOrigin] 0]
         set spans [lindex $taken $index]
         # the site nearest the pin's centre, then outwards in both directions
@@ -123,7 +126,7 @@ proc place_memory_diodes { block report_file } {
             set x2 [expr { $x1 + $diode_width }]
             set free 1
             foreach span $spans {
-              if { $x1 < [lindex $span 1] && $x2 > [lindex $span 0] } {
+              if { $x1 < [lindex $span 1] + $gap && $x2 + $gap > [lindex $span 0] } {
                 set free 0
                 break
               }
