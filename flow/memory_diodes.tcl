@@ -1,4 +1,4 @@
-# an antenna diode beside every signal input of every memory
+# an antenna diode beside every input of every memory, its clock pins too
 # sourced by the global routing stage before the first global route.
 # the memories' abstracts give each input its gate area and the metal inside the macro (up to a third of the
 # limit on one pin), but check_antennas and repair_antennas do not add that metal, so a net into a memory can
@@ -46,7 +46,8 @@ proc place_memory_diodes { block report_file } {
     set high 0
     foreach iterm [$memory getITerms] {
       set mterm [$iterm getMTerm]
-      if { [$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" } {
+      # the clock pins (CLOCK in the database) are inputs as much as the rest
+      if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT" } {
         continue
       }
       set net [$iterm getNet]
