@@ -102,6 +102,9 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    # KLayout takes a relative report path from the layout's folder, so every path is made absolute
+    args.gds = os.path.abspath(args.gds)
+    args.out_dir = os.path.abspath(args.out_dir)
 
     if not os.path.isfile(args.gds):
         raise SystemExit(f"antenna: no GDS at {args.gds}")
