@@ -7,11 +7,12 @@ give what a chip or package team needs to place, bond, clock, test and power it.
 are specified in the Klang-TFP interface document, and the position and bond pad of every pad in the Klang-TFP
 pin table.
 
-Release 1.2 is the release to integrate, and every figure below names the run that produced it. Run r33 built
-it with ``make signoff`` from an empty build folder, every stage at commit 4f82588, then the routing stage and
-every stage after it again at c79e398. The second routing stage wrote databases byte-equal to the first. Release
-1.2 repairs link recovery and the RTL's assertions across a reset, drives the scan inputs 15 to 20 ns after
-the rising edge of ``clk``, and extracts one corner a session in the routing stage.
+Release 1.3 is the release to integrate, and every figure below names the run that produced it. Run r34 built
+it from an empty build folder, every stage from global routing on at commit b08fab8, with ``make signoff``
+after the stages. Release 1.3 is release 1.2 with an antenna diode beside every input of every memory, placed
+before global routing, and a strict antenna check of the final GDS that counts the metal inside the memories.
+Release 1.2 repaired link recovery and the RTL's assertions across a reset, drives the scan inputs 15 to 20 ns
+after the rising edge of ``clk``, and extracts one corner a session in the routing stage.
 
 Die and seal ring
 -----------------
@@ -25,16 +26,16 @@ Die and seal ring
      - run
    * - die outline
      - 3,001.6 x 2,504.5 um, origin at the south-west corner
-     - r33
+     - r34
    * - core area
      - 2,277.12 x 1,780.38 um at (362.40, 362.04) um
-     - r33
+     - r34
    * - seal ring
      - the kit's seal ring, drawn inside the die outline by ``make gds``
-     - r33
+     - r34
    * - fill
      - Activ, GatPoly and Metal1 to TopMetal2, inside the seal ring, none over pads, corners or bond pads
-     - r33
+     - r34
    * - signal layers
      - Metal1 to Metal5
      - 
@@ -42,11 +43,14 @@ Die and seal ring
      - Metal5 over the memories, TopMetal1 and TopMetal2 over the whole core
      - 
 
-The GDS contains every cell of the die, the seal ring and the fill. In the recorded sign-off run of r33, which
+The GDS contains every cell of the die, the seal ring and the fill. In the recorded sign-off run of r34, which
 runs the kit's extra DRC rules, DRC (3 of 3 items) and LVS (26 of 26 items) pass without waivers, and so do both
-in r33's release run, which leaves the extra rules out at this size.
+in r34's release run, which leaves the extra rules out at this size. The strict antenna check
+(``make antenna``), which counts the metal and gates inside the memories and each layer's metal until a diffusion
+joins the gate below it, finds no item on r34's GDS; sign-off's antenna check reads the memories' abstracts
+only.
 
-Fill densities of the r33 stream, as ``seal_fill.py`` reports them (share of the die):
+Fill densities of the r34 stream, as ``seal_fill.py`` reports them (share of the die):
 
 .. list-table::
    :header-rows: 1
@@ -62,13 +66,13 @@ Fill densities of the r33 stream, as ``seal_fill.py`` reports them (share of the
      - TopMetal1
      - TopMetal2
    * - fill, %
-     - 7.07
-     - 4.64
-     - 18.18
-     - 21.95
-     - 17.29
-     - 20.22
-     - 27.47
+     - 6.46
+     - 4.24
+     - 18.02
+     - 21.88
+     - 17.18
+     - 20.26
+     - 27.53
      - 16.60
      - 16.94
 
@@ -117,7 +121,7 @@ passivation opening is 2.135 um smaller on every side (65.73 um square). A 7 um 
 is bridged by a strap on Metal2 to TopMetal2 for supply pads and on Metal2 to Metal5 for signal pads. The bond
 pads stand between the 70 um seal ring zone and the pad cells, so their centres lie 105 um from the die edge. In
 run r19 the smallest centre distance between neighbouring bond pads on a side is 90.0 um, a pad cell's width and
-the gap to the next (not read again for r33, whose pad scripts are those of r19). The Klang-TFP pin table gives
+the gap to the next (not read again for r34, whose pad scripts are those of r19). The Klang-TFP pin table gives
 each bond pad's centre in die coordinates.
 
 Clocks
@@ -150,7 +154,7 @@ synchronized in the die.
 
 Insertion of ``clk`` counts from the clock pad's input to every flip-flop, latch and memory clock pin of the
 ``clk`` domain, without derates, and skew is the spread of insertion over all of them (``flow/clock_report.tcl``,
-run r33, 9,471 sinks):
+run r34, 9,471 sinks):
 
 .. list-table::
    :header-rows: 1
@@ -160,26 +164,27 @@ run r33, 9,471 sinks):
      - skew (ns)
      - memory clock lead (ns)
    * - slow (1.08 V, 125 C)
-     - 2.895 to 3.391
-     - 0.496
-     - 0.210 to 0.311
+     - 2.897 to 3.438
+     - 0.541
+     - 0.209 to 0.303
    * - typical (1.20 V, 25 C)
-     - 1.826 to 2.181
-     - 0.355
-     - 0.128 to 0.192
+     - 1.828 to 2.215
+     - 0.387
+     - 0.128 to 0.187
    * - fast (1.32 V, -40 C)
-     - 1.240 to 1.487
-     - 0.247
-     - 0.081 to 0.125
+     - 1.241 to 1.509
+     - 0.268
+     - 0.081 to 0.122
 
-The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r33 meets both. The latest sink at
-every corner is ``u_frame0`` ``rdata[3]``, 0.109 ns under the insertion limit at the slow corner. With the
-constraints' derates the arrival at the slow corner is 3.337 to 3.858 ns from the ``clk`` port (r33), and the
-limits apply without them. The memory clock lead is each memory clock pin's lead on its read registers. The
+The limits are 3.5 ns of insertion and 0.6 ns of skew, and every corner of r34 meets both. The latest sink is
+``u_frame0`` ``rdata[9]`` at the slow and typical corners and ``u_frame0`` ``rdata[31]`` at the fast corner,
+0.062 ns under the insertion limit at the slow corner. With the constraints' derates the arrival at the slow
+corner is 3.339 to 3.907 ns from the ``clk`` port (r34), and the limits apply without them. The memory clock lead is each memory clock pin's lead on its read registers. The
 Klang-TFP specification (section Clocks) derives from each memory's setup and hold a window for that lead. In
-r33 every memory allows a lead from 0.024 ns (slow), 0.029 ns (typical) and 0.041 ns (fast) up to at least
-2.2 ns. Every lead lies inside its own memory's window, at the least by 0.218 ns (slow) and 0.150 ns (typical)
-at ``u_raw2`` and by 0.079 ns (fast) at ``u_raw2`` and ``u_raw3``.
+r34 every memory allows a lead from -0.010 ns (slow), 0.005 ns (typical) and 0.033 ns (fast) up to at least
+0.820 ns (slow, ``u_raw3``), 3.539 ns (typical) and 2.213 ns (fast). Every lead lies inside its own memory's
+window, at the least by 0.256 ns (slow) and 0.160 ns (typical) at ``u_raw2`` and by 0.065 ns (fast) at
+``u_base0``.
 
 Port timing
 -----------
@@ -261,9 +266,9 @@ hand-off view of each mode holds them as the timer read them.
    * - other outputs
      - output delay 0 to 10 ns, so each is valid in the last 10 ns before the next rising edge
 
-In run r33 sign-off meets setup, hold, recovery and removal in ``capture`` at every corner, with a worst hold of
-+0.0723 ns at the fast corner and recovery and removal from ``rst_n`` of +4.617 and +12.037 ns or more (both at
-the slow corner). Hold between the former clock domains is +0.078 ns or more at the fast corner (``fe_clk`` to
+In run r34 sign-off meets setup, hold, recovery and removal in ``capture`` at every corner, with a worst hold of
++0.0617 ns at the fast corner and recovery and removal from ``rst_n`` of +4.634 and +12.040 ns or more (both at
+the slow corner). Hold between the former clock domains is +0.076 ns or more at the fast corner (``fe_clk`` to
 ``clk``, at ``u_raw_ctrl`` ``entry_value[14]``; ``reports/capture_hold_fast.txt`` of ``make
 capture_hold_reports``).
 
@@ -275,17 +280,17 @@ at 25 ns, which the link and SPI falling-edge registers take in this mode, and o
 The settle time that the tester must give ``scan_en`` is therefore one ``clk`` cycle: the capture edge is the
 first rising edge after ``scan_en`` falls, and the first shift edge the first rising edge after it rises.
 
-In the sign-off run of r33 setup and hold are met in every mode at every corner, ``shift`` and ``capture``
-included with the windows of the tables above. The worst hold slack is +0.0723 ns at the fast corner in every
-mode, from ``u_baseline`` ``shift[0]`` to the scan data input of ``u_reg_file`` ``report_buffer0[36][4]``. The
-ports' worst slacks over the slow and fast corners below are run r33's, from ``make port_slack_report``
+In the sign-off run of r34 setup and hold are met in every mode at every corner, ``shift`` and ``capture``
+included with the windows of the tables above. The worst hold slack is +0.0617 ns at the fast corner in every
+mode, from ``u_segment`` ``buffer[0][15]`` to the scan data input of ``u_reg_file`` ``report_buffer0[6][14]``. The
+ports' worst slacks over the slow and fast corners below are run r34's, from ``make port_slack_report``
 (``flow/port_slack_report.tcl``: each corner extracted in a session of its own and scaled as sign-off scales it,
-each mode and corner timed in a session of its own from the mode's constraints) on a copy of r33's build folder
-whose final database, DEF and netlist are byte-equal to r33's. The worst of sign-off's own slack records of r33
-(``timing/MODE/CORNER/sta.tsv``) give the same figure and corner at every port group and mode. Setup includes
+each mode and corner timed in a session of its own from the mode's constraints) on r34's build folder. The worst
+of sign-off's own slack records of r34 (``timing/MODE/CORNER/sta.tsv``) over the same two corners give the same
+figure and corner at every port group and mode. Setup includes
 recovery and hold includes removal at the resets, and ``func`` and ``bist`` read the same at every port.
 
-.. list-table:: Worst slack at the ports, run r33 (ns, corner in brackets)
+.. list-table:: Worst slack at the ports, run r34 (ns, corner in brackets)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -299,63 +304,63 @@ recovery and hold includes removal at the resets, and ``func`` and ``bist`` read
    * - ``fe_data[7:0]``, ``fe_frame``
      - 4.551 (slow)
      - 0.248 (slow)
-     - 4.283 (slow)
-     - 13.397 (slow)
-     - 4.283 (slow)
-     - 13.397 (slow)
+     - 4.284 (slow)
+     - 13.394 (slow)
+     - 4.284 (slow)
+     - 13.394 (slow)
    * - ``spi_mosi``, ``spi_csn``
-     - 5.669 (slow)
-     - 0.271 (fast)
-     - 30.357 (fast)
-     - 11.294 (slow)
-     - 30.357 (fast)
-     - 11.294 (slow)
+     - 5.628 (slow)
+     - 0.283 (fast)
+     - 30.356 (fast)
+     - 11.299 (slow)
+     - 30.356 (fast)
+     - 11.299 (slow)
    * - ``spi_miso``
-     - 4.140 (slow)
-     - 42.394 (fast)
-     - 4.858 (slow)
-     - 28.262 (fast)
-     - 4.858 (slow)
-     - 28.262 (fast)
+     - 4.183 (slow)
+     - 42.390 (fast)
+     - 4.910 (slow)
+     - 28.254 (fast)
+     - 4.910 (slow)
+     - 28.254 (fast)
    * - ``fe_sym[5:0]``, ``fe_sym_stb``, ``fe_freq[2:0]``, ``fe_listen``, ``irq``
-     - 1.945 (slow)
+     - 1.947 (slow)
      - 3.010 (fast)
-     - 29.946 (slow)
+     - 29.948 (slow)
      - 3.010 (fast)
-     - 29.946 (slow)
+     - 29.948 (slow)
      - 3.010 (fast)
    * - ``rst_n``
-     - 3.780 (slow)
+     - 3.769 (slow)
      - not timed, maximum delay only
      - held
      - held
-     - 4.617 (slow)
-     - 12.037 (slow)
+     - 4.634 (slow)
+     - 12.040 (slow)
    * - ``scan_en``
      - held
      - held
      - held
      - held
-     - 11.774 (slow)
-     - 4.579 (slow)
+     - 11.825 (slow)
+     - 4.481 (slow)
    * - ``scan_in[3:0]``
-     - 4.748 (slow)
-     - 0.124 (fast)
-     - 4.954 (fast)
-     - 15.124 (fast)
-     - 4.954 (fast)
-     - 15.124 (fast)
+     - 5.291 (slow)
+     - 0.098 (fast)
+     - 4.956 (fast)
+     - 15.098 (fast)
+     - 4.956 (fast)
+     - 15.098 (fast)
    * - ``scan_out[3:0]``
      - held low
      - held low
-     - 19.481 (slow)
-     - 2.979 (fast)
-     - 19.481 (slow)
-     - 2.979 (fast)
+     - 19.485 (slow)
+     - 2.982 (fast)
+     - 19.485 (slow)
+     - 2.982 (fast)
 
-The timing models of run r33 (functional mode, 10 pF, ideal input slew, no derates), as
-``flow/view_check_model.tcl`` reads them back, put ``irq`` 8.776 ns after the rising edge at the ``clk`` pad at
-the slow corner and 3.247 ns at the earliest at the fast corner, and ``spi_miso`` 6.885 ns after the falling edge
+The timing models of run r34 (functional mode, 10 pF, ideal input slew, no derates), as
+``flow/view_check_model.tcl`` reads them back, put ``irq`` 8.768 ns after the rising edge at the ``clk`` pad at
+the slow corner and 3.243 ns at the earliest at the fast corner, and ``spi_miso`` 6.845 ns after the falling edge
 of ``spi_sck`` at the slow corner. Each corner's model is written in a session of its own (``flow/views.mk``).
 
 Reset
@@ -397,7 +402,7 @@ the reset synchronizers pass ``rst_n`` straight through, and ``scan_en`` opens e
 is a scan flip-flop on one of four chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated with
 ``test_mode`` in the die, so it stays low in operation.
 
-.. list-table:: Scan chains, run r33 (``reports/chains.txt``)
+.. list-table:: Scan chains, run r34 (``reports/chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -438,7 +443,7 @@ one ``clk``. The tester proceeds as follows:
    edge. Give the pattern's capture cycles at 20 MHz, with inputs and ``rst_n`` as in the capture table.
 #. Raise ``scan_en`` 5 to 10 ns after the last capture edge, and unload while the next pattern loads.
 
-The shift simulation on the final netlist of r33 (``make scan_shift``) passes all four chains. No pattern set is
+The shift simulation on the final netlist of r34 (``make scan_shift``) passes all four chains. No pattern set is
 delivered.
 
 Memory BIST
@@ -457,7 +462,7 @@ The BIST controller runs March C- on every port of the eight SRAM macros at the 
 #. Clear the interrupt by writing 1 to IRQ_STATUS.BIST_DONE. The first capture after BIST is a learn capture.
 
 The bench's ``bist`` test, which follows these steps with refused starts first, passes on the final netlist of
-run r33 (``make bist_netlist``, 207,929 cycles). The kit's memory models hold no fault, so a failing BIST has not
+run r34 (``make bist_netlist``, 207,929 cycles). The kit's memory models hold no fault, so a failing BIST has not
 been simulated.
 
 Power and static drop
@@ -467,9 +472,9 @@ Power is computed at the typical corner on the final database with its extracted
 each workload's gate-level dump over the bench's power window (``flow/power_report.tcl``). The static drop is
 solved with each core rail fed at its six bond pads and the pads' own current left out. The memories' power
 rests on the kit's SRAM Liberty models and is an estimate, and the pads' power is that of the pad cells' Liberty
-models. The dumps come from the bench on the final netlist of r33.
+models. The dumps come from the bench on the final netlist of r34.
 
-.. list-table:: Run r33
+.. list-table:: Run r34
    :header-rows: 1
 
    * - workload
@@ -480,38 +485,38 @@ models. The dumps come from the bench on the final netlist of r33.
      - worst drop VDD
      - worst drop VSS
    * - full load
-     - 25.723
+     - 25.761
      - 1.000
-     - 0.464
-     - 27.187
-     - 1.74 mV (0.145%)
-     - 1.19 mV (0.099%)
+     - 0.465
+     - 27.225
+     - 1.78 mV (0.148%)
+     - 1.23 mV (0.103%)
    * - partial load
-     - 9.459
+     - 9.473
      - 0.149
      - 0.159
-     - 9.767
-     - 0.61 mV (0.051%)
-     - 0.42 mV (0.035%)
+     - 9.781
+     - 0.62 mV (0.052%)
+     - 0.43 mV (0.036%)
    * - idle
-     - 4.518
+     - 4.524
      - 0.052
      - 0.076
-     - 4.646
-     - 0.34 mV (0.029%)
+     - 4.652
+     - 0.34 mV (0.028%)
      - 0.22 mV (0.018%)
 
-At 1.25 times full-load power the worst drop is 2.17 mV on VDD (0.181%) and 1.49 mV on VSS (0.124%), against the
+At 1.25 times full-load power the worst drop is 2.23 mV on VDD (0.185%) and 1.54 mV on VSS (0.128%), against the
 requirement of 2% per rail. The limit is for the die alone, so a package and board drop must be budgeted on top.
-Sign-off's own power and IR checks pass on r33. ``make reports`` draws each rail's drop map beside the reports
-(``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``). In r33 the worst point on VDD at full load is the VDD pin
+Sign-off's own power and IR checks pass on r34. ``make reports`` draws each rail's drop map beside the reports
+(``reports/ir_WORKLOAD.NET.png``, ``flow/ir_map.py``). In r34 the worst point on VDD at full load is the VDD pin
 of the clock padding buffer ``clk_pad_75724321`` at (1406.0, 1591.1) um.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/klang_tfp/views/`` from the final database and stream, and
-``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r33 ``make views`` wrote
+``make views-check`` reads each one back. ``make pin_table`` writes the pin table. On run r34 ``make views`` wrote
 every view, the abstract included, ``make views-check`` passed on them, and ``make pin_table`` wrote the
 committed pin table unchanged.
 
@@ -574,15 +579,15 @@ the reader applies, take setup, hold and clock-to-output at an ideal slew on the
 pins as inputs without arcs. The kit has no Verilog model of the bond pad, so neither netlist contains one.
 ``klang_tfp_bist.sdc`` equals ``klang_tfp_func.sdc``.
 
-On r33 the netlist with supplies holds the 60,335 cells of the linked netlist (the spare cells and their ties
-included) and 169,651 physical cells, and the timing of the final netlist with the SPEF and SDC views meets
-setup and hold in every mode and corner pair that it reads, ``capture`` included, with a worst hold of
-+0.072 ns at the fast corner.
+On r34 the netlist with supplies holds the 62,655 cells of the linked netlist (the spare cells and their ties
+and the antenna diodes included) and 176,340 physical cells, and the timing of the final netlist with the SPEF
+and SDC views meets setup and hold in every mode and corner pair that it reads, ``capture`` included, with a
+worst hold of +0.062 ns at the fast corner.
 
 Spare cells
 -----------
 
-Release 1.2 carries 31 clusters of spare cells for metal-only changes, 496 cells and 155 tie cells (run r33),
+Release 1.3 carries 31 clusters of spare cells for metal-only changes, 496 cells and 155 tie cells (run r34),
 placed after global placement over the whole core and inside every unit of 200 logic cells or more. Each cluster
 holds two inverters, two NAND2, two NOR2, one AOI21, two OAI21, two 2-to-1 multiplexers, one ``sg13g2_buf_2``,
 one ``sg13g2_buf_8``, one clock gate and two scan flip-flops. Every input is tied low, the flip-flops' clock,
@@ -598,7 +603,7 @@ Known limits
 Nothing stands in a pending list. Limits of the delivery:
 
 - The slew ECO stage after routing (``make slew``) is not in the delivered chain, and the sign-off database has
-  none. r33 passes sign-off's slew checks without it.
+  none. r34 passes sign-off's slew checks without it.
 - The timing models cover only the functional mode and carry no supply arcs; ``capture`` has an SDC view only.
 - The spare cells have not been used by a metal-only change.
 - A failing memory BIST cannot be simulated with the kit's memory models.

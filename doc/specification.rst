@@ -415,9 +415,9 @@ DOUT to the read registers L more time and the memory's inputs L less, and moves
 way. With the worst setup and hold slacks S and H on a memory's input pins (in) and output pins (out), read with
 the SDC's derates as sign-off reads them, every lead from max(L - H_in, L - S_out) to min(L + S_in, L + H_out)
 meets all four at that corner. ``flow/clock_report.tcl`` prints this window for every memory clock pin and
-fails when a pin's lead lies outside it. On run r33's final database, release 1.2's:
+fails when a pin's lead lies outside it. On run r34's final database, release 1.3's:
 
-.. list-table:: Memory clock lead and the window that every memory allows, run r33
+.. list-table:: Memory clock lead and the window that every memory allows, run r34
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -426,27 +426,28 @@ fails when a pin's lead lies outside it. On run r33's final database, release 1.
      - window held by every memory (ns)
      - least distance of a lead to its own window's lower edge (ns)
    * - slow
-     - 0.210 to 0.311
-     - 0.024 to 2.439
-     - 0.218 (``u_raw2``)
+     - 0.209 to 0.303
+     - -0.010 to 0.820
+     - 0.256 (``u_raw2``)
    * - typical
-     - 0.128 to 0.192
-     - 0.029 to 3.627
-     - 0.150 (``u_raw2``)
+     - 0.128 to 0.187
+     - 0.005 to 3.539
+     - 0.160 (``u_raw2``)
    * - fast
-     - 0.081 to 0.125
-     - 0.041 to 2.215
-     - 0.079 (``u_raw2`` and ``u_raw3``)
+     - 0.081 to 0.122
+     - 0.033 to 2.213
+     - 0.065 (``u_base0``)
 
 Each memory's own window starts lower than the window that every memory holds: in release 1.0 (run r19) the
 leads of ``u_raw0`` (0.136 ns at the slow corner) lay below that window's 0.166 ns, yet inside their own
 memory's window. The window's lower edge
 moves with the hold slack at the memory's inputs, so it is a figure of the layout, not of the memory alone; run
 r14 read a lower edge of 0.044 ns (slow), 0.024 ns (typical) and 0.033 ns (fast), and every window allows up to
-2.2 ns. The planned 0.2 to 0.3 ns is the slow corner's figure. The routing ECO's clock skew step delays the raw
+2.2 ns. The upper edge moves with the setup slack at the memory's inputs: in r34 that of ``u_raw3`` ends at 0.820
+ns at the slow corner, 0.525 ns above its lead. The planned 0.2 to 0.3 ns is the slow corner's figure. The routing ECO's clock skew step delays the raw
 memories' clock pins to meet the skew limit, which brought their leads to 0.015 ns above their lower edge at the
 fast corner in r19 and r18 (0.062 ns in r14). With the hold rounds of release 1.1 the memory inputs' hold slack
-grew, and the least distance at the fast corner is 0.079 ns (r33; r27: 0.077 ns).
+grew, and the least distance at the fast corner is 0.065 ns (r34; r33: 0.079 ns, r27: 0.077 ns).
 
 ``fe_clk`` runs whenever the front end forwards it. Its tree from the test clock mux, with the inverter of the
 falling-edge registers driven from the mux's output and 9 padding buffers, took 0.24 mW of the idle window in run

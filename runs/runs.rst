@@ -317,6 +317,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 3 of 3 (extra rules), LVS 26 of 26
      - 31 spare clusters, 496 cells; cell area 1,124,820 um², utilization 54.06%
+   * - r34
+     - every stage from an empty build folder, global routing and after at b08fab8
+     - release 1.3, diodes at every memory input: whole sign-off run SIGNOFF PASS (29 passed), release run SIGNOFF PASS (30 passed)
+     - 0.000 (scan lockup latches); +0.499 outside them
+     - 0
+     - +0.0617 (sign-off, every mode)
+     - 0
+     - 3 of 3 (extra rules), LVS 26 of 26; strict antenna check 0 items
+     - 2,128 memory diodes; utilization 54.39%
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -343,4 +352,5 @@ release 1.0), ``r27_capture_hold_excerpt.txt``, ``r30_release_1_1_from_empty.rst
 1.1 from an empty build folder at one commit, against r27; two findings on the flow's own timing),
 ``r31_trial_extraction_per_corner.rst`` (trial of the routing stage with one extraction a corner, against
 release 1.1), ``r33_release_1_2.rst`` (runs r32 and r33: release 1.2 with the link recovery and assertion
-repairs, the scan input timing found in it, its recorded whole sign-off run and its release run).
+repairs, the scan input timing found in it, its recorded whole sign-off run and its release run), ``r34_release_1_3.rst`` (release 1.3: antenna diodes at every memory
+input, the strict antenna check, its recorded whole sign-off run and its release run).

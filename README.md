@@ -9,43 +9,45 @@ clock, eight SRAM macros and about 39,000 logic cells, on a die of 3,001.6 x 2,5
 
 ![routed design, cells coloured by unit, spare cells in black](runs/routed.png)
 
-The picture is the final database of release 1.2 (run r33): raw memories at the south-east edge, baseline and
+The picture is the final database of release 1.3 (run r34): raw memories at the south-east edge, baseline and
 frame memories at the north edge, `segment` (blue) east between the memory pairs, the decode array (red) south of
 the middle beside the raw memories, `row_noise` (light green) north-west, `reg_file` (purple) in the middle, the
 clock root with its unit and memory gates in the south-west corner, and the 31 spare-cell clusters as black
-squares.
+squares. The 2,128 antenna diodes at the memories' inputs stand in the rows along each memory's pin edge.
 
 ## Status
 
-Release 1.2 is signed off and is the release to use. Run r33 (`runs/r33_release_1_2.rst`) built it with
-`make signoff NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3` in a clean clone with an empty build folder: every stage
-at 4f82588, then the routing stage and everything after it again at c79e398, whose only change to a stage input
-is the scan inputs' timing in the shift and capture constraints. The second routing stage wrote databases, DEF
-and netlist byte-equal to the first. The recorded run `signoff run signoff/klang_tfp.toml --record`, with the
-kit's extra DRC rules, gives SIGNOFF PASS (29 passed; DRC 3 of 3 items with the extra rules, LVS 26 of 26; its record item wrote `runs/signoff.csv` and so is not applicable), and the release run `signoff run signoff/klang_tfp.toml --release`
-gives SIGNOFF PASS (30 passed, record 20 of 20). The release run ran beside the recorded one, in a second clone
-on the same build folder, against a record that a run of every check but DRC and LVS had written there; that
-file is byte-equal to the one that the recorded run wrote. Every own check, the views check and the pin table
-pass. Release 1.2 repairs link recovery (answers still owed by the front
-end are counted) and the assertions that compared with `$past` across a reset, and has the routing stage of
-trial r31 (see Release 1.2). Releases 1.1 (r30) and 1.0 (r19) stay signed off at their own commits. Since
-release 1.2's documents commit only the interface and the integration notes changed (the front end's answers
-after a stop of `fe_clk`); no stage input changed, so every figure here stays r33's.
+Release 1.3 is signed off and is the release to use. It is release 1.2 with an antenna diode beside every input
+of every memory and a strict antenna check of the final GDS (see Release 1.3). Run r34
+(`runs/r34_release_1_3.rst`) built it from an empty build folder: synthesis to the scan stage with release 1.2's
+inputs at eight threads (the same databases as at twelve), placement and the clock tree at twelve, then every
+stage from global routing to the views at b08fab8 (`make final gds views NUM_CORES=12`), and `make signoff
+NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3` on that folder. The recorded run `signoff run signoff/klang_tfp.toml
+--record`, with the kit's extra DRC rules, gives SIGNOFF PASS (29 passed; DRC 3 of 3 items with the extra rules, LVS 26 of 26; its record item wrote
+`runs/signoff.csv` and so is not applicable), and the release run `signoff run
+signoff/klang_tfp.toml --release` gives SIGNOFF PASS (30 passed, record 20 of 20). The release run ran in a
+second clone of b08fab8 on the same build folder, after the recorded run, against a record that a run of every check but DRC and LVS had written there; that file is
+byte-equal to the one that the recorded run wrote.
+The strict antenna check (`make antenna`) finds no item on r34's GDS, and every other own check, the views check
+and the pin table pass. Releases 1.2 (r33), 1.1 (r30) and 1.0 (r19) stay signed off at their own commits, but
+the GDS of each was built without the memory diodes: release 1.2's breaks the kit's antenna rule at one memory
+input (see Open), and the GDS of releases 1.1 and 1.0 were not checked with the strict check.
 
 | target (Klang-TFP requirements) | measured | run |
 |---|---|---|
-| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles, the largest interval between normal captures (specification, Capture scheduling) | bench `+test=full_load` in sign-off, r33 |
-| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r33 |
-| setup at the slow corner | met in `func`, `shift`, `capture` and `bist` at every corner; worst +0.355 ns (slow, `func`) outside the scan lockup latches | sign-off, r33 |
-| hold at the slow and fast corners | met in every mode and corner; worst +0.0723 ns (fast, every mode, `u_reg_file` report buffer scan input) | sign-off, r33 |
-| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.391 / 0.496 ns slow, 2.181 / 0.355 typical, 1.487 / 0.247 fast | `flow/clock_report.tcl`, r33 |
-| idle standard-cell power at most 18% of full load | 17.6% (4.518 of 25.723 mW) | `flow/power_report.tcl` on gate-level dumps, r33 |
-| partial-load standard-cell power at most 45% of full load | 36.8% (9.459 of 25.723 mW) | as above, r33 |
-| at least 90% of flip-flops behind clock gates | 98.7% (9,615 of 9,745; the 62 spare flip-flops are left out) | `flow/gating_report.tcl`, r33 |
-| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r33 |
-| static IR drop at most 2% at 1.25 x full-load power | VDD 0.181%, VSS 0.124% at 1.25 times | `flow/power_report.tcl`, r33 |
-| core utilization 53%, die 1.2:1, the frozen outline | 54.06% (53.81% without the spare cells); die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r33 |
-| DRC and LVS without waivers | DRC passes (3 of 3 items, the kit's extra rules included) and LVS passes (26 of 26 items), no waivers | sign-off, r33 |
+| one capture every 8,192 cycles (`bench_capture_cycles` at most 8,192) | 5,872 cycles, the largest interval between normal captures (specification, Capture scheduling) | bench `+test=full_load` in sign-off, r34 |
+| each workload under 50,000 cycles | full load 49,173, partial load 42,879, idle 49,803 | `make workload_cycles`, r34 |
+| setup at the slow corner | met in `func`, `shift`, `capture` and `bist` at every corner; worst +0.499 ns (slow, `func` and `bist`) outside the scan lockup latches | sign-off, r34 |
+| hold at the slow and fast corners | met in every mode and corner; worst +0.0617 ns (fast, every mode, `u_reg_file` report buffer scan input) | sign-off, r34 |
+| clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.438 / 0.541 ns slow, 2.215 / 0.387 typical, 1.509 / 0.268 fast | `flow/clock_report.tcl`, r34 |
+| idle standard-cell power at most 18% of full load | 17.6% (4.524 of 25.761 mW) | `flow/power_report.tcl` on gate-level dumps, r34 |
+| partial-load standard-cell power at most 45% of full load | 36.8% (9.473 of 25.761 mW) | as above, r34 |
+| at least 90% of flip-flops behind clock gates | 98.7% (9,615 of 9,745; the 62 spare flip-flops are left out) | `flow/gating_report.tcl`, r34 |
+| SRAM idle power at most 15% of full load | 5.2% (0.052 of 1.000 mW, an estimate from the kit's Liberty model) | `flow/power_report.tcl`, r34 |
+| static IR drop at most 2% at 1.25 x full-load power | VDD 0.185%, VSS 0.128% at 1.25 times | `flow/power_report.tcl`, r34 |
+| core utilization 53%, die 1.2:1, the frozen outline | 54.39% (54.14% without the spare cells); die 3,001.6 x 2,504.5 um, 7,517,507 um² against at most 7,520,000 | `flow/utilization_report.tcl`, r34 |
+| DRC and LVS without waivers | DRC passes (3 of 3 items, the kit's extra rules included) and LVS passes (26 of 26 items), no waivers | sign-off, r34 |
+| the kit's antenna rules in the GDS (DRC) | no item from the strict antenna check, which counts the memories' own metal and a layer's metal until a diffusion joins below it; sign-off's antenna check (`check_antennas`) passes | `make antenna`, r34 |
 
 ## Releases
 
@@ -53,11 +55,14 @@ after a stop of `fe_clk`); no stage input changed, so every figure here stays r3
 |---|---|---|---|---|
 | 1.0 | f0e0eb4 | 4647c51 | r19 | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 | 1.1 | 353bdc0 | 6e4ee16 | r30 (every stage from an empty build folder at 6e4ee16); r27 | signed off: recorded whole sign-off run and release run SIGNOFF PASS in r30 and in r27 |
-| 1.2 | c79e398 | c9b583a | r33 (every stage from an empty build folder at 4f82588, the routing stage and all after it again at c79e398) | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
+| 1.2 | c79e398 | c9b583a | r33 (every stage from an empty build folder at 4f82588, the routing stage and all after it again at c79e398) | signed off: recorded whole sign-off run and release run SIGNOFF PASS; its GDS breaks the kit's antenna rule at one memory input, which sign-off does not see (see Open) |
+| 1.3 | b08fab8 | the commit that adds `runs/r34_release_1_3.rst` | r34 (every stage from an empty build folder, global routing and after at b08fab8) | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 
 The repository carries no tags. A release's documents commit differs from its layout commit only in the README,
-`doc/`, `runs/` and the flow notes (`flow/README.rst`), and for release 1.2 also in the mutant replay script's line
-numbers; every stage's inputs are the same, so `make signoff` at either builds the same database.
+`doc/`, `runs/` and the flow notes (`flow/README.rst`), for release 1.2 also in the mutant replay script's line
+numbers, and for release 1.3 also in the strict antenna check's path handling (`flow/antenna_strict.py`, an own
+check, not a stage input); every stage's inputs are the same, so `make signoff` at either builds the same
+database.
 
 Release 1.1 was first built as run r27 (`runs/r27_release_1_1.rst`): the stages through detailed route and the
 routing ECO in a clean clone of 781bf31 with an empty build folder, and the final stage and all after it in a
@@ -73,6 +78,11 @@ run's DRC, after LVS had passed. Run r30 ran the same make on a new machine (`ru
 | `signoff run signoff/klang_tfp.toml --record` (by `make signoff`) | SIGNOFF PASS, 29 passed: DRC 3 of 3 items with the kit's extra rules (9,720 s); LVS 26 of 26 (2,932 s); record not applicable (it wrote `runs/signoff.csv`, byte-equal to the file that r27 wrote) |
 | `signoff run signoff/klang_tfp.toml --release` | SIGNOFF PASS, 30 passed: DRC 3 of 3 items without the kit's extra rules, which the release bars leave out at over 10,000 cells (3,183 s); LVS 26 of 26 (3,102 s); record 20 of 20 against `runs/signoff.csv`; run beside the recorded run, against the file as r27 wrote it (r30's record) |
 | `make -k own_checks` (by `make signoff`), `make views-check`, `make pin_table` | every own check passes; the views pass their checks; the pin table and the spare-cell table are written unchanged |
+
+To rebuild release 1.3, clone the repository, check out its documents commit (or b08fab8), make `build/` empty
+and run `make signoff NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3`. On r34's machine the stages through the GDS
+took about 90 minutes, 63 of them the routing stage and 16 the global routing stage, and the recorded sign-off
+run 92 minutes at twelve jobs; the strict antenna check among the own checks takes about half an hour.
 
 To rebuild release 1.2, clone the repository, check out its documents commit (or c79e398), make `build/` empty
 and run `make signoff NUM_CORES=12 SIGNOFF_JOBS=12 OWN_CORES=3`. On r33's machine the stages through the GDS
@@ -174,6 +184,34 @@ Scripts of ECOs that release 1.2 does not use stay in the tree, outside the defa
 rewritten on r16's routed database (`runs/r16_root_buffers_and_slew_eco.rst`), before it took the shared ECO
 procedures; in its present form it has not run (see Open).
 
+## Release 1.3
+
+Release 1.3 changes the global routing stage and adds an own check, with the RTL and the constraints of release
+1.2:
+
+- The memories' abstracts give each input its gate area and the Metal2 inside the macro (up to 41% of the
+  antenna limit of 200 on one pin), but `check_antennas` and `repair_antennas`, and so sign-off's antenna check,
+  do not add that metal. Before its first route the global routing stage puts an `sg13g2_antennanp` beside every
+  input of every memory, its clock pins too (`flow/memory_diodes.tcl`): 2,128 diodes on the four rows along each
+  pin edge, at most 3.15 um from their pins in x, FIRM, two sites from any other cell. The pin-edge halos give
+  those rows up and keep the rest of their depth.
+- `make antenna`, among the own checks, checks the final GDS with a copy of the kit's antenna deck written at run
+  time (`flow/antenna_strict.py`): a layer's metal counts towards a gate until a diffusion joins the gate
+  through the metals up to that layer, and every gate is held to the limits without a protection diode. It
+  reads the memories' own metal and gates from the GDS. CI shows it failing on two drawn one-gate layouts (flow
+  notes, Antennas).
+
+| item | r33 (release 1.2) | r34 (release 1.3) |
+|---|---|---|
+| strict antenna check of the final GDS | not run on it; measured outside the project with the same deck changes: one memory input at 238 on Metal3 against 200 | no item |
+| antenna diodes | not counted | 2,263: 2,128 at the memory inputs, 135 from the router's repair |
+| hold, fast corner, every mode (sign-off) | +0.0723 ns | +0.0617 ns |
+| worst setup outside the lockup latches, slow, `func` | +0.355 ns | +0.499 ns |
+| insertion / skew, slow | 3.391 / 0.496 ns | 3.438 / 0.541 ns |
+| routing session: fast hold after the hold rounds, as sign-off reads it | +0.072 ns, sign-off +0.0723 | +0.062 ns, sign-off +0.0617 |
+| hold rounds | one (45 cells) | three (49, 3 and 0 cells) |
+| power idle / partial against full load, utilization | 17.6% / 36.8%, 54.06% | 17.6% / 36.8%, 54.39% |
+
 ## Repository
 
 | folder | content |
@@ -199,7 +237,9 @@ the tools and installs pytest.
 The test command is `bash .ci/run`, which runs `make ci`: the model's tests, the check that the committed cases
 equal the model's output, the three workload runs of the bench with `tests/bench/workload_cycles.py` (and once on
 a log pushed to 50,000 cycles, where it must fail), the same three runs from random power-up values
-(Verilator's random initial values, seed 1), `signoff run signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants`, the
+(Verilator's random initial values, seed 1), the strict antenna check on drawn one-gate layouts (two that it must
+pass, and two that it must fail at the rule named: a Metal1 plate alone, and a Metal2 plate whose diode joins
+only through Metal3), `signoff run signoff/klang_tfp.toml --only lock,design,bench,coverage,mutants`, the
 flow's `check_setup` filter on a saved report of spare flip-flops (and once on one with another unclocked pin,
 where it must fail), the
 flow through detailed placement, `flow/check_floorplan.tcl` on the placed database (and once on a database with
@@ -212,11 +252,16 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make gds` | seal ring and fill: `build/klang_tfp/final.gds` |
 | `make pin_table` | `doc/pin_table.rst` from the final database, with a check of the pad sides |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/klang_tfp/views` |
-| `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table, which rewrites `doc/spare_cells.rst`), scan shift, four-state run, BIST on the final netlist, workload run lengths; `make reports` also draws the drop maps |
+| `make antenna` | the strict antenna check of the final GDS (`flow/antenna_strict.py`, a copy of the kit's antenna deck written at run time that counts each layer's metal until a diffusion joins the gate through the metals up to that layer; `reports/antenna/antenna.txt`) |
+| `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table, which rewrites `doc/spare_cells.rst`), scan shift, four-state run, BIST on the final netlist, workload run lengths, the strict antenna check; `make reports` also draws the drop maps |
 | `make port_slack_report` | worst setup and hold at each port group by mode and corner on the final database, each mode and corner in a session of its own (`reports/port_slack.txt`; it judges nothing and is not among the own checks) |
 | `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores for the signoff command, `OWN_CORES` threads for the own checks, log in `build/klang_tfp/logs/signoff_run.log`) |
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench`; `BENCH_ARGS` adds plusargs to every run |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
+
+Sign-off's LVS runs Magic, which stops with a segmentation fault at start-up when `HOME` is unset (seen on this
+machine in r34's first release runs): run `make signoff` and `signoff run` with `HOME` set. `.ci/run` sets
+`HOME` to a folder of its own when none is given, and CI runs no LVS.
 
 `DECODE_COLUMNS` (default 32), `NUM_CORES` (default 8) and `SPARE_CELLS` (default 1, the spare-cell clusters;
 0 leaves them out) are make variables. `build/` may be a link to a folder elsewhere, and every stage reruns when
@@ -224,7 +269,7 @@ the content of its inputs changes.
 
 ## Mutant survivors
 
-The sign-off mutant run of release 1.2 (r33) catches 26 of 30 in the whole draw and 18 of 20 in control logic,
+The sign-off mutant run of release 1.3 (r34, as in r33) catches 26 of 30 in the whole draw and 18 of 20 in control logic,
 against 26 and 14; its survivors are 7, 16, 23, 30, 97 and 98 below. It reads the RTL without its assertions, so
 7, 30 and 98 survive there although assertions catch them.
 `sh tests/mutants/replay.sh [NUMBER ...]` applies each survivor that a test catches to a copy of `rtl/` and runs
@@ -254,9 +299,17 @@ the symbol completes a drive capture, and every drive strobe loads `sym_learn` a
 
 ## Closed
 
-- Release 1.2 (run r33, `runs/r33_release_1_2.rst`): the recorded whole sign-off run gave SIGNOFF PASS (29 passed; DRC 3 of 3 items with the extra rules, LVS 26 of 26; its record item wrote `runs/signoff.csv` and so is not applicable) and
-  the release run SIGNOFF PASS (30 passed, record 20 of 20). `runs/signoff.csv` is release 1.2's record, written by r33's recorded run.
-  Nothing is pending.
+- Release 1.3 (run r34, `runs/r34_release_1_3.rst`): the recorded whole sign-off run gave SIGNOFF PASS (29 passed; DRC 3 of 3 items with
+  the extra rules, LVS 26 of 26; its record item wrote `runs/signoff.csv` and so is not applicable) and the
+  release run SIGNOFF PASS (30 passed, record 20 of 20), at its third start: the first two, started without
+  `HOME`, failed LVS when Magic stopped at start-up (see Use). `runs/signoff.csv` is release 1.3's record, written by r34's recorded run. Nothing is
+  pending.
+- Antennas at the memory inputs: every input of every memory has an antenna diode on the rows beside its pin
+  edge, and the strict antenna check finds no item on r34's GDS (`make antenna`, 31 rules, 1,890 s). It counts
+  the memories' own metal, which sign-off's antenna check (`check_antennas` on the abstracts) does not see, and
+  a layer's metal towards a gate until a diffusion joins the gate through the metals up to that layer. CI shows
+  it passing two drawn one-gate layouts and failing two (a Metal1 plate alone at Ant.b_Metal1, and a Metal2
+  plate whose diode joins only through Metal3 at Ant.b_Metal2, which the kit's deck passes).
 - Link recovery with answers still owed by the front end: after a timeout, a soft reset, an early `fe_frame` or
   a stopped `fe_clk`, the next capture's symbol 0 is paired with the answer to its own strobe (bench run
   `link_recovery`, which fails on the RTL before the repair). The interface states how late an owed answer may
@@ -279,19 +332,19 @@ the symbol completes a drive capture, and every drive strobe loads `sym_learn` a
   run (see Open).
 - The interface and specification close the gaps listed under Release 1.2, and the utilization report's comment
   gives the 13.5% growth that the floorplan plans.
-- Releases 1.1 (r30) and 1.0 (r19) stay signed off and can be rebuilt from their commits (see Releases).
-- Own checks on r33 (`make -k own_checks`, started by `make signoff`): clock and hold reports, capture hold,
+- Releases 1.2 (r33), 1.1 (r30) and 1.0 (r19) stay signed off and can be rebuilt from their commits (see
+  Releases); their GDS lack the memory diodes (see Open).
+- Own checks on r34 (`make -k own_checks`, started by `make signoff`): clock and hold reports, capture hold,
   gating, utilization, power targets, spare table, the scan shift simulation through all four chains, the
-  four-state run, BIST on the final netlist and the workload run lengths pass; `make views`
-  wrote every hand-off view, `make views-check` passed on them, and `make pin_table` wrote the committed pin
-  table unchanged.
-- Coverage 99.50% of lines (1,811 of 1,820) and 98.7% of branches (835 of 846) (sign-off coverage check, r33).
-- Scan capture is timed in its own mode, `capture`, with hold between the former clock domains at +0.078 ns or
-  more at the fast corner in r33 (`fe_clk` to `clk`), and `scan_en` timed from its port with one `clk` cycle of settle time.
+  four-state run, BIST on the final netlist, the workload run lengths and the strict antenna check pass;
+  `make views` wrote every hand-off view, `make views-check` passed on them, and `make pin_table` wrote the committed pin table unchanged.
+- Coverage 99.50% of lines (1,811 of 1,820) and 98.7% of branches (835 of 846) (sign-off coverage check, r34).
+- Scan capture is timed in its own mode, `capture`, with hold between the former clock domains at +0.076 ns or
+  more at the fast corner in r34 (`fe_clk` to `clk`), and `scan_en` timed from its port with one `clk` cycle of settle time.
 - Spare cells: 31 clusters, 496 cells with flip-flops and a clock gate each, tied and open, tabled from the final
   database (`doc/spare_cells.rst`) and drawn in `runs/routed.png`.
-- The routing session extracts one corner a session and reads the fast corner as sign-off does (r33: +0.072 ns
-  in the session, +0.0723 ns in sign-off); the stage input hashes no longer race when two makes hash on one
+- The routing session extracts one corner a session and reads the fast corner as sign-off does (r34: +0.062 ns
+  in the session, +0.0617 ns in sign-off); the stage input hashes no longer race when two makes hash on one
   folder; the own reports share one session procedure (`flow/report_session.tcl`).
 
 ## Open
@@ -301,11 +354,29 @@ Nothing is in a pending list. Known limits and weaknesses:
 - The routing ECO can route clock nets again that no changed cell is on: in trial r31 the trunk net
   `clk_trunk_60_out` took two antenna diodes in the first round and 47 ps more wire delay at the slow corner,
   which raised the slow skew from 0.556 to 0.591 ns against the limit of 0.6 ns. Why the router took it up
-  was not established, and the ECO still does not keep clock nets out. In r33 the skew is 0.496 ns.
-- The slow-corner clock insertion is 3.391 ns in r33 (limit 3.5 ns, release 1.1: 3.124 ns), at `u_frame0`
-  `rdata[3]`; the new placement puts the latest sinks further from the root. Not changed.
-- The worst functional setup outside the lockup latches is +0.355 ns in r33 (release 1.1: +0.692 ns), a
-  baseline memory's read data to `u_baseline` `post_wdata[9]`. Met; not looked into further.
+  was not established, and the ECO still does not keep clock nets out. In r34 the skew is 0.541 ns.
+- The slow-corner clock insertion is 3.438 ns in r34 (limit 3.5 ns; r33: 3.391 ns, release 1.1: 3.124 ns), at
+  `u_frame0` `rdata[9]`, and the slow skew 0.541 ns (limit 0.6 ns; r33: 0.496 ns). Why both rose from r33 was
+  not looked into; among the changes, each memory clock pin carries a diode of 1.1 fF. Not changed.
+- The worst functional setup outside the lockup latches is +0.499 ns in r34 (r33: +0.355 ns, release 1.1:
+  +0.692 ns), `u_segment` `buffer[0][18]` to `row_cells[106]`. Met; not looked into further.
+- The GDS of release 1.2 (r33) breaks the kit's antenna rule at `u_frame0` `A_BIST_ADDR[0]` (238 on Metal3
+  against 200, counting the memory's own metal); that figure was measured outside the project with the same
+  changes to the kit's deck as `make antenna`, whose own check was not run on that GDS, since its layout was not
+  built again. The GDS of releases 1.1 and 1.0 were not checked with it. Release 1.3 replaces them.
+- The strict antenna check is shown to fail only on drawn one-gate layouts in CI, not on a full layout. It
+  reports the gate's place, not its net. Sign-off's antenna check, which reads the memories' abstracts, passed
+  release 1.2's layout, which breaks the rule as the strict deck counts it, so the strict check stands beside it
+  as an own check; no pending row is kept, since sign-off's item passes and states that it sees only what a
+  macro's LEF states.
+- The header comment of `flow/memory_diodes.tcl` says that a memory's own metal takes up to a third of the
+  limit on one pin (it is 41%, from the LEF) and that each diode is joined to its pin by the pin's own Metal2
+  column. Which layers the router joins each diode with was not read; the strict check finds no item on r34's
+  GDS. The script is an input of the global routing stage, so the comment stays as release 1.3's layout was
+  built with it, and the flow notes (Antennas) state both points as measured.
+- The diodes at the memory inputs stand in the pin-edge halos' first four rows, which the halos no longer
+  cover, so legalization also puts other cells in the free sites there: in r34, 18 to 42 a memory, most of
+  them the resizer's fanout buffers (read from the final database). Routing passed with them.
 - The design's assertions are evaluated from the first clock edge, so from an arbitrary power-up state with
   `rst_n` high several of them fail before the first reset has acted (random initial values, seeds 3 and 5 to
   12 of full_load stop at 4 ns). The CI step uses seed 1, which stops only after the reset without the repair.
