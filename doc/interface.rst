@@ -222,8 +222,9 @@ Every answer owed must therefore be started, with its ``fe_frame`` received, wit
 4,096 cycles of the error, the end of the soft reset or the previous ``fe_frame`` received, whichever is latest,
 or never be sent. An answer started later is taken as the answer to a new strobe, or raises an early-frame error
 when none is outstanding. Answers sent back to back have their ``fe_frame`` 32 ``fe_clk`` periods apart (77
-cycles at 50 MHz). The 4,096 cycles cover that spacing for an ``fe_clk`` down to 0.94 MHz, and a slower front end
-needs a LINK_TIMEOUT longer than 32 of its periods.
+cycles at 50 MHz). The 4,096 cycles cover that spacing for an ``fe_clk`` down to 0.94 MHz. Below 50 MHz,
+LINK_TIMEOUT must be longer than 32 ``fe_clk`` periods. Otherwise recovery can end while the front end still sends
+an answer, and the next capture's first strobes then make three outstanding.
 
 SPI
 ---

@@ -302,7 +302,7 @@ resets the count, so it is kept through link errors and soft resets. Recovery af
 ends when no ``fe_frame`` has been read for LINK_TIMEOUT cycles and none is owed, or, while answers are owed, when
 none has been read for the longer of LINK_TIMEOUT and 4,096 cycles. The silence count restarts at the error, at the
 reset and at every ``fe_frame``, and the owed count is cleared when recovery ends. What this requires of the front
-end, and its limit below an ``fe_clk`` of 0.94 MHz, are given in the interface document (Link errors).
+end, and the least LINK_TIMEOUT for an ``fe_clk`` below 50 MHz, are given in the interface document (Link errors).
 
 Clocks
 ------

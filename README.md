@@ -314,8 +314,8 @@ the symbol completes a drive capture, and every drive strobe loads `sym_learn` a
   a stopped `fe_clk`, the next capture's symbol 0 is paired with the answer to its own strobe (bench run
   `link_recovery`, which fails on the RTL before the repair). The interface states how late an owed answer may
   come (the longer of LINK_TIMEOUT and 4,096 cycles after the error, the reset or the previous `fe_frame`), what
-  a front end does with toggles it has not answered when `fe_clk` stops, and the limit of 0.94 MHz of `fe_clk`
-  below which back-to-back owed answers need a longer LINK_TIMEOUT.
+  a front end does with toggles it has not answered when `fe_clk` stops, and the least LINK_TIMEOUT for an
+  `fe_clk` below 50 MHz (interface, Link errors).
 - The history assertions of `decode_array`, `row_noise`, `mbist`, `noise_hop` and `segment` hold after `rst_n` and
   soft resets in mid-traffic (bench run `link_recovery`, and the workloads from random power-up values in CI,
   each of which failed on the assertions before the repair). The clock-request checks of `baseline`, `irq_ctrl`,
@@ -388,6 +388,10 @@ Nothing is in a pending list. Known limits and weaknesses:
 - A front end that answers an owed toggle later than recovery allows, or answers a toggle that recovery has
   written off, has that answer taken for a new strobe (interface, Link errors). A symbol cut short by the next
   answer's `fe_frame` costs the longer wait of 4,096 cycles.
+- The bench drives `fe_clk` at 50 MHz only, so no committed run shows the interface's least LINK_TIMEOUT below
+  50 MHz (Link errors) or the three outstanding strobes that a shorter one allows. A trial of `link_recovery`
+  with a 33.3 MHz `fe_clk` (the bench's half period changed in a copy) failed on link timeouts that the bench had
+  not injected; its front end and LINK_TIMEOUT settings are written for 50 MHz, and the cause was not looked into.
 - The interface's rule for a stop of `fe_clk` (Front-end link) is stated, not simulated in full. The bench's front
   end was read, not changed: it sees each toggle as it is made, so the level comparison is not modelled; in
   `link_recovery` (code 10) it finishes the cut symbol and sends the answer that it owes, as the rule requires;
