@@ -122,6 +122,20 @@ clock_reports: $(BUILD)/6_1_final.odb
 	    $(OPENROAD) $(FLOW_DIR)/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_$$corner.log || status=1; \
 	done; exit $${status:-0}
 
+# clock trunk detours round the memories, and the slow corner's clk insertion with those nets scaled to their
+# bounding boxes (a what-if, not a check). it reads the slow SPEF that the clock report wrote.
+.PHONY: trunk_detours
+trunk_detours: $(BUILD)/6_1_final.odb
+	test -f $(BUILD)/objects/clock_slow.spef || { echo "run make clock_reports first"; exit 1; }
+	python3 $(FLOW_DIR)/trunk_detours.py $(BUILD)/final.def $(BUILD)/reports/trunk_detours.txt
+	python3 $(FLOW_DIR)/spef_scale.py $(BUILD)/reports/trunk_detours.txt $(BUILD)/objects/clock_slow.spef \
+	  $(BUILD)/objects/trunk_whatif_slow.spef
+	for spef in clock_slow trunk_whatif_slow; do \
+	  WHATIF_CORNER=slow WHATIF_SPEF=$(BUILD)/objects/$$spef.spef WHATIF_REPORT=$(BUILD)/reports/whatif_$$spef.txt \
+	    STAGE_INPUT=$(BUILD)/final.odb $(OPENROAD) $(FLOW_DIR)/clock_whatif.tcl 2>&1 \
+	    | tee $(BUILD)/logs/whatif_$$spef.log || exit 1; \
+	done
+
 # hold on the link and memory inputs at the slow and fast corners, one corner a session
 .PHONY: hold_reports
 hold_reports: $(BUILD)/6_1_final.odb

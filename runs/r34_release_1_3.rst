@@ -247,3 +247,14 @@ What was not run or not checked
 - Why the global route and the routing stage took longer than in r33 (984 against 403 s, 3,806 against 3,148 s)
   was not looked into.
 - Which endpoint gave -1.805 ns in ``func`` on the routed database before the ECO was not read.
+
+Clock trunk detours, read after the release
+-------------------------------------------
+
+``make trunk_detours`` on this run's build folder, after the release (excerpt in ``runs/r34_trunk_detours.txt``):
+175 trunk and tap nets, 28,592 um of pin half perimeter and 33,768 um of routed wire. Seven nets are routed 390
+to 850 um beyond their half perimeters, round the raw and frame memories, and four of them (``clk_trunk_17_out``,
+``clk_trunk_19_out``, ``clk_trunk_20_out``, ``clk_tap_frame_memory_u_frame0_out``) lie on the way to
+``u_frame0``'s registers, the latest sinks. With those seven nets' resistance and capacitance scaled to their
+half perimeters in the slow SPEF, a what-if and no extraction, the registers read 2.956 to 3.364 ns
+(``u_frame0`` 3.074 ns) and the memory clock pins 2.760 to 2.978 ns, so the skew over every sink reads 0.605 ns.

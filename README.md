@@ -255,6 +255,7 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make antenna` | the strict antenna check of the final GDS (`flow/antenna_strict.py`, a copy of the kit's antenna deck written at run time that counts each layer's metal until a diffusion joins the gate through the metals up to that layer; `reports/antenna/antenna.txt`) |
 | `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table, which rewrites `doc/spare_cells.rst`), scan shift, four-state run, BIST on the final netlist, workload run lengths, the strict antenna check; `make reports` also draws the drop maps |
 | `make port_slack_report` | worst setup and hold at each port group by mode and corner on the final database, each mode and corner in a session of its own (`reports/port_slack.txt`; it judges nothing and is not among the own checks) |
+| `make trunk_detours` | after `make clock_reports`: routed length of each clock trunk and tap net against its pins' half perimeter (`reports/trunk_detours.txt`), and the slow corner's `clk` insertion by unit from the extraction and from a what-if SPEF with the detoured nets scaled to their half perimeters (`reports/whatif_*.txt`; it judges nothing and is not among the own checks) |
 | `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores for the signoff command, `OWN_CORES` threads for the own checks, log in `build/klang_tfp/logs/signoff_run.log`) |
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench`; `BENCH_ARGS` adds plusargs to every run |
 | `python3 model/gen_cases.py` | rewrites `tests/cases` from the model |
@@ -356,8 +357,14 @@ Nothing is in a pending list. Known limits and weaknesses:
   which raised the slow skew from 0.556 to 0.591 ns against the limit of 0.6 ns. Why the router took it up
   was not established, and the ECO still does not keep clock nets out. In r34 the skew is 0.541 ns.
 - The slow-corner clock insertion is 3.438 ns in r34 (limit 3.5 ns; r33: 3.391 ns, release 1.1: 3.124 ns), at
-  `u_frame0` `rdata[9]`, and the slow skew 0.541 ns (limit 0.6 ns; r33: 0.496 ns). Why both rose from r33 was
-  not looked into; among the changes, each memory clock pin carries a diode of 1.1 fF. Not changed.
+  `u_frame0` `rdata[9]`, and the slow skew 0.541 ns (limit 0.6 ns; r33: 0.496 ns). The trunk builder does not see
+  the memories: in r34 seven trunk and tap nets are routed round one, 4.3 mm beyond their pins' half perimeters,
+  and four of them lie on the branch to `u_frame0`'s registers, the latest sinks (`make trunk_detours`, flow
+  notes, Scan chains, clock tree and routing). With those nets scaled to their half perimeters in the slow SPEF (a
+  what-if), `u_frame0`'s registers read 3.074 ns and the latest register 3.364 ns, but the skew over every sink
+  0.605 ns, since the memory clock pins move earlier too; so a trunk kept out of the memories needs the tree
+  balanced again, and is not built. Why insertion and skew rose from r33 was not established: the clock tree stage
+  had release 1.2's inputs in both runs, but r33's routed database was not kept to compare the routes.
 - The worst functional setup outside the lockup latches is +0.499 ns in r34 (r33: +0.355 ns, release 1.1:
   +0.692 ns), `u_segment` `buffer[0][18]` to `row_cells[106]`. Met; not looked into further.
 - The GDS of release 1.2 (r33) breaks the kit's antenna rule at `u_frame0` `A_BIST_ADDR[0]` (238 on Metal3
