@@ -326,6 +326,15 @@ standard-cell area of synthesis without buffers, or the placed design area with 
      - 0
      - 3 of 3 (extra rules), LVS 26 of 26; strict antenna check 0 items
      - 2,128 memory diodes; utilization 54.39%
+   * - r35
+     - 099cd13 with a change to ``flow/cts.tcl`` not committed, from r34's stages through the chain stage
+     - trial: clock trunk kept out of the memories, through the final stage; clock skew 0.700 ns at the slow corner (limit 0.6), not adopted; no sign-off run
+     - 0.000 (routing ECO, slow)
+     - 0
+     - +0.062 (routing ECO, fast)
+     - 0
+     - 
+     - 
 
 Records (r04 is a trial in a development build): ``r01_first_synthesis.rst`` (cell counts and the choice of ``DECODE_COLUMNS``), ``r02_first_placement.rst``
 (the ``segment`` read path), ``r03_post_processing_fix.rst`` (the delta path; placement meets the clock), ``r04_trial_route.rst`` (the
@@ -353,4 +362,6 @@ release 1.0), ``r27_capture_hold_excerpt.txt``, ``r30_release_1_1_from_empty.rst
 ``r31_trial_extraction_per_corner.rst`` (trial of the routing stage with one extraction a corner, against
 release 1.1), ``r33_release_1_2.rst`` (runs r32 and r33: release 1.2 with the link recovery and assertion
 repairs, the scan input timing found in it, its recorded whole sign-off run and its release run), ``r34_release_1_3.rst`` (release 1.3: antenna diodes at every memory
-input, the strict antenna check, its recorded whole sign-off run and its release run).
+input, the strict antenna check, its recorded whole sign-off run and its release run), ``r34_trunk_detours.txt``
+(the clock trunk's detours round the memories in r34), ``r35_trial_trunk_round_memories.rst`` (trial: the clock
+trunk kept out of the memories, not adopted).

@@ -362,9 +362,13 @@ Nothing is in a pending list. Known limits and weaknesses:
   and four of them lie on the branch to `u_frame0`'s registers, the latest sinks (`make trunk_detours`, flow
   notes, Scan chains, clock tree and routing). With those nets scaled to their half perimeters in the slow SPEF (a
   what-if), `u_frame0`'s registers read 3.074 ns and the latest register 3.364 ns, but the skew over every sink
-  0.605 ns, since the memory clock pins move earlier too; so a trunk kept out of the memories needs the tree
-  balanced again, and is not built. Why insertion and skew rose from r33 was not established: the clock tree stage
-  had release 1.2's inputs in both runs, but r33's routed database was not kept to compare the routes.
+  0.605 ns. Trial r35 (`runs/r35_trial_trunk_round_memories.rst`) kept the trunk out of the memories and routed
+  it: 1.7 mm of trunk detour was left, but the slow skew read 0.700 ns and the insertion 3.466 ns, so it was not
+  adopted. The tree is balanced on Metal4's wire for every clock net, and the double-width trunk nets extract with
+  about half that capacitance, so branches with more trunk wire come out early once routed, and in r34 the detours
+  hid this (read from the reports, not tested). The balance reading the trunk nets with their own resistance and
+  capacitance was not tried. Why insertion and skew rose from r33 was not established: the clock tree stage had
+  release 1.2's inputs in both runs, but r33's routed database was not kept to compare the routes.
 - The worst functional setup outside the lockup latches is +0.499 ns in r34 (r33: +0.355 ns, release 1.1:
   +0.692 ns), `u_segment` `buffer[0][18]` to `row_cells[106]`. Met; not looked into further.
 - The GDS of release 1.2 (r33) breaks the kit's antenna rule at `u_frame0` `A_BIST_ADDR[0]` (238 on Metal3
