@@ -122,6 +122,13 @@ clock_reports: $(BUILD)/6_1_final.odb
 	    $(OPENROAD) $(FLOW_DIR)/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_$$corner.log || status=1; \
 	done; exit $${status:-0}
 
+# the highest layer on the way from each memory input to its antenna diode, and the memory inputs whose net
+# carries no diode, on the final database (a report, not a check)
+.PHONY: diode_joins
+diode_joins: $(BUILD)/6_1_final.odb
+	DIODE_DATABASE=$(BUILD)/final.odb DIODE_REPORT=$(BUILD)/reports/diode_joins.txt \
+	  openroad -python -exit $(FLOW_DIR)/diode_joins.py 2>&1 | tee $(BUILD)/logs/diode_joins.log
+
 # clock trunk detours round the memories, and the slow corner's clk insertion with those nets scaled to their
 # bounding boxes (a what-if, not a check). it reads the slow SPEF that the clock report wrote.
 .PHONY: trunk_detours

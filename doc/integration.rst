@@ -10,7 +10,9 @@ pin table.
 Release 1.3 is the release to integrate, and every figure below names the run that produced it. Run r34 built
 it from an empty build folder, every stage from global routing on at commit b08fab8, with ``make signoff``
 after the stages. Release 1.3 is release 1.2 with an antenna diode beside every input of every memory, placed
-before global routing, and a strict antenna check of the final GDS that counts the metal inside the memories.
+before global routing, and a strict antenna check of the final GDS that counts the metal inside the memories. In
+the final database 23 of the 2,128 memory inputs are behind a buffer that a later repair put ahead of them, and
+their diode stands on the net before it (the project README, Open).
 Release 1.2 repaired link recovery and the RTL's assertions across a reset, drives the scan inputs 15 to 20 ns
 after the rising edge of ``clk``, and extracts one corner a session in the routing stage.
 

@@ -258,3 +258,12 @@ to 850 um beyond their half perimeters, round the raw and frame memories, and fo
 ``u_frame0``'s registers, the latest sinks. With those seven nets' resistance and capacitance scaled to their
 half perimeters in the slow SPEF, a what-if and no extraction, the registers read 2.956 to 3.364 ns
 (``u_frame0`` 3.074 ns) and the memory clock pins 2.760 to 2.978 ns, so the skew over every sink reads 0.605 ns.
+
+Diode joins, read after the release
+-----------------------------------
+
+``make diode_joins`` on this run's final database (excerpt in ``runs/r34_diode_joins.txt``): of the 2,128 memory
+inputs, 2,105 keep a diode on their net, and the router joins them to it through Metal2 at most (1,496), Metal3
+(460), Metal4 (148) or Metal5 (one, ``u_raw3`` ``A_BIST_WEN``). The other 23 are behind a buffer that a repair put
+ahead of them after the diodes stood (names ``hold*``, ``wire*``, ``load_slew*`` and one ``fanout*``), and their
+diode stays on the net before it. The strict antenna check above found no item on this run's GDS.

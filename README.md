@@ -17,8 +17,9 @@ squares. The 2,128 antenna diodes at the memories' inputs stand in the rows alon
 
 ## Status
 
-Release 1.3 is signed off and is the release to use. It is release 1.2 with an antenna diode beside every input
-of every memory and a strict antenna check of the final GDS (see Release 1.3). Run r34
+Release 1.3 is signed off and is the release to use. It is release 1.2 with an antenna diode placed beside every
+input of every memory before global routing (23 of the 2,128 inputs are behind a buffer of a later repair in the
+final database, see Open) and a strict antenna check of the final GDS (see Release 1.3). Run r34
 (`runs/r34_release_1_3.rst`) built it from an empty build folder: synthesis to the scan stage with release 1.2's
 inputs at eight threads (the same databases as at twelve), placement and the clock tree at twelve, then every
 stage from global routing to the views at b08fab8 (`make final gds views NUM_CORES=12`), and `make signoff
@@ -194,7 +195,8 @@ Release 1.3 changes the global routing stage and adds an own check, with the RTL
   do not add that metal. Before its first route the global routing stage puts an `sg13g2_antennanp` beside every
   input of every memory, its clock pins too (`flow/memory_diodes.tcl`): 2,128 diodes on the four rows along each
   pin edge, at most 3.15 um from their pins in x, FIRM, two sites from any other cell. The pin-edge halos give
-  those rows up and keep the rest of their depth.
+  those rows up and keep the rest of their depth. In r34's final database 2,105 memory inputs keep a diode on
+  their net; the other 23 are behind a buffer that a later repair put ahead of them (see Open).
 - `make antenna`, among the own checks, checks the final GDS with a copy of the kit's antenna deck written at run
   time (`flow/antenna_strict.py`): a layer's metal counts towards a gate until a diffusion joins the gate
   through the metals up to that layer, and every gate is held to the limits without a protection diode. It
@@ -255,6 +257,7 @@ a turned memory, where it must fail), and `signoff run --early` on the placed da
 | `make antenna` | the strict antenna check of the final GDS (`flow/antenna_strict.py`, a copy of the kit's antenna deck written at run time that counts each layer's metal until a diffusion joins the gate through the metals up to that layer; `reports/antenna/antenna.txt`) |
 | `make own_checks` | clock reports, hold reports, capture-mode hold between the clock domains, `make reports` (gating, utilization, power and IR, and the spare table, which rewrites `doc/spare_cells.rst`), scan shift, four-state run, BIST on the final netlist, workload run lengths, the strict antenna check; `make reports` also draws the drop maps |
 | `make port_slack_report` | worst setup and hold at each port group by mode and corner on the final database, each mode and corner in a session of its own (`reports/port_slack.txt`; it judges nothing and is not among the own checks) |
+| `make diode_joins` | the highest layer on the router's way from each memory input to its antenna diode, and the memory inputs whose net carries no diode, on the final database (`reports/diode_joins.txt`, `flow/diode_joins.py`; it judges nothing and is not among the own checks) |
 | `make trunk_detours` | after `make clock_reports`: routed length of each clock trunk and tap net against its pins' half perimeter (`reports/trunk_detours.txt`), and the slow corner's `clk` insertion by unit from the extraction and from a what-if SPEF with the detoured nets scaled to their half perimeters (`reports/whatif_*.txt`; it judges nothing and is not among the own checks) |
 | `make signoff` | all of the above from the sources, with `signoff run ... --record` beside the own checks (`SIGNOFF_JOBS` cores for the signoff command, `OWN_CORES` threads for the own checks, log in `build/klang_tfp/logs/signoff_run.log`) |
 | `sh tests/bench/run_bench.sh [RUN ...]` | the testbench runs in Verilator, logs in `build/bench`; `BENCH_ARGS` adds plusargs to every run |
@@ -305,8 +308,9 @@ the symbol completes a drive capture, and every drive strobe loads `sym_learn` a
   release run SIGNOFF PASS (30 passed, record 20 of 20), at its third start: the first two, started without
   `HOME`, failed LVS when Magic stopped at start-up (see Use). `runs/signoff.csv` is release 1.3's record, written by r34's recorded run. Nothing is
   pending.
-- Antennas at the memory inputs: every input of every memory has an antenna diode on the rows beside its pin
-  edge, and the strict antenna check finds no item on r34's GDS (`make antenna`, 31 rules, 1,890 s). It counts
+- Antennas at the memory inputs: every input of every memory gets an antenna diode on the rows beside its pin
+  edge before global routing (2,105 of the 2,128 keep it on their net in r34's final database, see Open), and
+  the strict antenna check finds no item on r34's GDS (`make antenna`, 31 rules, 1,890 s). It counts
   the memories' own metal, which sign-off's antenna check (`check_antennas` on the abstracts) does not see, and
   a layer's metal towards a gate until a diffusion joins the gate through the metals up to that layer. CI shows
   it passing two drawn one-gate layouts and failing two (a Metal1 plate alone at Ant.b_Metal1, and a Metal2
@@ -380,11 +384,19 @@ Nothing is in a pending list. Known limits and weaknesses:
   release 1.2's layout, which breaks the rule as the strict deck counts it, so the strict check stands beside it
   as an own check; no pending row is kept, since sign-off's item passes and states that it sees only what a
   macro's LEF states.
-- The header comment of `flow/memory_diodes.tcl` says that a memory's own metal takes up to a third of the
-  limit on one pin (it is 41%, from the LEF) and that each diode is joined to its pin by the pin's own Metal2
-  column. Which layers the router joins each diode with was not read; the strict check finds no item on r34's
-  GDS. The script is an input of the global routing stage, so the comment stays as release 1.3's layout was
-  built with it, and the flow notes (Antennas) state both points as measured.
+- The header comment of `flow/memory_diodes.tcl` says that a memory's own metal takes up to a third of the limit
+  on one pin (it is 41%, from the LEF) and that each diode is joined to its pin by the pin's own Metal2 column. In
+  r34's final database the router joins 1,496 of the 2,105 memory inputs that keep a diode on their net to one
+  through Metal2 at most, 460 through Metal3, 148 through Metal4 and one (`u_raw3` `A_BIST_WEN`) through Metal5
+  (`make diode_joins`, `runs/r34_diode_joins.txt`); the strict check finds no item on r34's GDS. The script is an
+  input of the global routing stage, so the comment stays as release 1.3's layout was built with it, and the flow
+  notes (Antennas) state both points as measured.
+- In r34's final database 23 memory inputs have no diode on their net: a later repair put a buffer ahead of them,
+  and their diode stands on the net before it (cells of the hold repair ahead of 15 of them, 14 delay cells and
+  one `sg13g2_buf_8`, wire and load-slew buffers ahead of 7, and a fanout buffer ahead of one;
+  `runs/r34_diode_joins.txt`). Each of those nets runs from the buffer to the memory, and the strict check finds
+  no item on them; the flow does not move a memory's diode onto the new net. Found by `make diode_joins` after the
+  release.
 - The diodes at the memory inputs stand in the pin-edge halos' first four rows, which the halos no longer
   cover, so legalization also puts other cells in the free sites there: in r34, 18 to 42 a memory, most of
   them the resizer's fanout buffers (read from the final database). Routing passed with them.
