@@ -57,7 +57,7 @@ input (see Open), and the GDS of releases 1.1 and 1.0 were not checked with the 
 | 1.0 | f0e0eb4 | 4647c51 | r19 | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 | 1.1 | 353bdc0 | 6e4ee16 | r30 (every stage from an empty build folder at 6e4ee16); r27 | signed off: recorded whole sign-off run and release run SIGNOFF PASS in r30 and in r27 |
 | 1.2 | c79e398 | c9b583a | r33 (every stage from an empty build folder at 4f82588, the routing stage and all after it again at c79e398) | signed off: recorded whole sign-off run and release run SIGNOFF PASS; its GDS breaks the kit's antenna rule at one memory input, which sign-off does not see (see Open) |
-| 1.3 | b08fab8 | efbfeb1 | r34 (every stage from an empty build folder, global routing and after at b08fab8) | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
+| 1.3 | b08fab8 | efbfeb1; amended from 15fd286 to 6205785 with no layout change (the interface's least LINK_TIMEOUT below 50 MHz, and the clock trunk and memory diode findings read from r34 after the release) | r34 (every stage from an empty build folder, global routing and after at b08fab8) | signed off: recorded whole sign-off run and release run SIGNOFF PASS |
 
 The repository carries no tags. A release's documents commit differs from its layout commit only in the README,
 `doc/`, `runs/` and the flow notes (`flow/README.rst`), for release 1.2 also in the mutant replay script's line
